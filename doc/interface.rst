@@ -1,0 +1,636 @@
+=======================
+Cerulean-PCU interface
+=======================
+
+The PCU has four interfaces: the fill port, which takes chunks from the
+streaming engine, the splat port, which sends splat records to the binning
+unit, an AXI4-Lite slave with one interrupt for configuration, and the clocks,
+resets and scan ports. The fill and splat ports run on ``core_clk`` (800 MHz),
+and the AXI4-Lite slave and ``irq`` on ``axi_clk`` (400 MHz), whose rising edges
+coincide with every other ``core_clk`` rising edge. Record formats, the
+arithmetic, the reset lengths and the timing budgets are defined in the
+Cerulean-PCU specification.
+
+Ports
+=====
+
+Every valid/ready pair transfers at a rising edge of its clock where both are
+high. A sender holds valid and its data stable until the transfer, and the PCU
+does the same on its own valid outputs. The PCU's ready outputs may fall in any
+cycle. The budget is the external input or output delay, with a minimum of
+zero.
+
+The last two columns say what a reset of one domain alone does to the port.
+"Ignored" means that no transfer completes and the input has no effect. Outputs
+marked "low" fall in the cycle in which the reset takes hold and stay low until
+it has been released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 5 5 7 8 29 29
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Core reset alone
+     - AXI reset alone
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     -
+     - Must keep running
+     - None
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     -
+     - None
+     - Must keep running
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Active low
+     - None
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - None
+     - Active low
+   * - ``fill_valid``
+     - in
+     - 1
+     - core
+     - 680 ps
+     - Ignored
+     - None
+   * - ``fill_ready``
+     - out
+     - 1
+     - core
+     - 680 ps
+     - Low
+     - None
+   * - ``fill_data``
+     - in
+     - 128
+     - core
+     - 680 ps
+     - Ignored
+     - None
+   * - ``fill_last``
+     - in
+     - 1
+     - core
+     - 680 ps
+     - Ignored
+     - None
+   * - ``splat_valid``
+     - out
+     - 1
+     - core
+     - 500 ps
+     - Low, and the record on offer is lost
+     - None
+   * - ``splat_ready``
+     - in
+     - 1
+     - core
+     - 500 ps
+     - Ignored
+     - None
+   * - ``splat_data``
+     - out
+     - 192
+     - core
+     - 500 ps
+     - Undefined while ``splat_valid`` is low
+     - None
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Low
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Low
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Low, and the response is dropped
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - axi
+     - 1,250 ps
+     - None
+     - Undefined while ``s_axi_bvalid`` is low
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Low
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Low, and the response is dropped
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - axi
+     - 1,250 ps
+     - None
+     - Ignored
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - axi
+     - 1,250 ps
+     - Core-side fields read their reset values while the core is in reset
+     - Undefined while ``s_axi_rvalid`` is low
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - axi
+     - 1,250 ps
+     - None
+     - Undefined while ``s_axi_rvalid`` is low
+   * - ``irq``
+     - out
+     - 1
+     - axi
+     - 1,250 ps
+     - None, the reset raises no event
+     - Low
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - 4.0 ns
+     - None
+     - None
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - 4.0 ns
+     - None
+     - None
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - 4.0 ns
+     - None
+     - None
+
+``scan_en`` is low in functional operation, and the scan ports are timed only
+in shift mode. The chains are stitched in the layout, so in the RTL
+``scan_out`` is driven low and ``scan_in`` is unused. A reset input is held low for at least the minimum length given
+in the specification, and the testbench changes it away from clock edges.
+From the first edge after a reset input falls, no handshake completes on that
+domain's ports. A port may be offered a transfer in the first cycle after its
+reset input rises, and the transfer completes when the ready output rises,
+which is no earlier than the second edge of its clock after the rise.
+
+Fill port
+---------
+
+The fill port takes one 128-bit beat per cycle in the chunk format of the
+specification. After reset the first beat accepted is a header. ``fill_ready``
+is low while the fill waits for a free chunk context and a free node part of
+the chunk's half (at a header), or for a free Gaussian part (at the first
+Gaussian beat). A framing or header error never stalls the port, because the
+rest of the chunk is accepted and dropped.
+
+Splat port
+----------
+
+A splat record, once offered, stays on ``splat_data`` with ``splat_valid`` high
+until ``splat_ready`` takes it. ``splat_ready`` acts in the cycle in which it is
+sampled, so the record is never sent twice and never lost, whatever the pattern
+of ``splat_ready``.
+
+AXI4-Lite slave
+---------------
+
+The address is 12 bits and the data 32 bits, with byte strobes and no
+protection signals. The low two address bits are ignored. The slave accepts AW
+and W together, raising ``s_axi_awready`` and ``s_axi_wready`` in the same
+cycle once both valids are high. It has at most one write and one read
+outstanding: the next write is accepted only after the previous write's B
+transfer, and the next read only after the previous read's R transfer. A read
+and a write can be accepted in the same cycle. ``s_axi_bresp`` is OKAY (0b00)
+or SLVERR (0b10), and ``s_axi_rresp`` is always OKAY. ``s_axi_bready`` and
+``s_axi_rready`` act in the cycle in which they are sampled. Response latency
+is not fixed, and the testbench waits for each handshake.
+
+Registers
+=========
+
+All registers reset to zero. Shadow registers are read and written by the host
+and copied into the core's active copy at a commit. A read of a shadow register
+returns the shadow value, never the active copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - write, reads 0
+     - [0] COMMIT: write 1 to commit the shadow set
+   * - 0x004
+     - ``STATUS``
+     - read, bit 3 W1C
+     - [0] ACTIVE_VALID, [1] COMMIT_PENDING, [2] BUSY, [3] ABORTED, [4]
+       reserved for the near-depth flag, reads 0
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - read/write
+     - [0] CHUNK_DONE, [1] CHUNK_ERROR, [2] COMMIT_TAKEN
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - read, W1C
+     - [0] CHUNK_DONE, [1] CHUNK_ERROR, [2] COMMIT_TAKEN, sticky
+   * - 0x010
+     - ``VIEWPORT``
+     - shadow
+     - [7:0] last tile column, [15:8] last tile row
+   * - 0x014
+     - ``NEAR``
+     - shadow
+     - [31:0] near view distance, FP32
+   * - 0x018
+     - ``FAR``
+     - shadow
+     - [31:0] far view distance, FP32
+   * - 0x01C
+     - ``LOD_SCALE``
+     - shadow
+     - [23:0] focal length over the error threshold, both in pixels,
+       unsigned Q12.12
+   * - 0x040 + 4i
+     - ``MATRIX0`` to ``MATRIX15``
+     - shadow
+     - [31:0] FP32, row major, M[r][c] = ``MATRIX`` (4r + c)
+   * - 0x080 + 12k
+     - ``ROW0_AB`` to ``ROW4_AB``
+     - shadow
+     - [15:0] a, [31:16] b, signed Q1.14
+   * - 0x084 + 12k
+     - ``ROW0_C`` to ``ROW4_C``
+     - shadow
+     - [15:0] c, signed Q1.14
+   * - 0x088 + 12k
+     - ``ROW0_D`` to ``ROW4_D``
+     - shadow
+     - [23:0] d, signed Q16.8
+   * - 0x100
+     - ``NODES_TESTED``
+     - read
+     - [31:0] nodes tested
+   * - 0x104
+     - ``NODES_CULLED``
+     - read
+     - [31:0] nodes culled
+   * - 0x108
+     - ``NODES_EMITTED``
+     - read
+     - [31:0] nodes emitted, with or without Gaussians
+   * - 0x10C
+     - ``SPLATS_SENT``
+     - read
+     - [31:0] splats accepted at the splat port
+   * - 0x110
+     - ``CHUNKS_DONE``
+     - read
+     - [31:0] chunks done, aborted ones included
+
+Rows 0 to 3 are the four side planes of the node test and row 4 is the
+view-depth row, so ``ROW4_AB`` is at 0x0B0, ``ROW4_C`` at 0x0B4 and ``ROW4_D``
+at 0x0B8. Bits not listed read 0 and ignore writes. Addresses not listed read
+0, ignore writes and respond OKAY, and so do writes to read-only registers and
+bits.
+
+A write changes only the byte lanes whose strobe is 1, which also holds for
+``CTRL``, the W1C bit of ``STATUS`` and ``IRQ_STATUS``. A W1C bit clears when
+it is written with 1 and is unchanged when written with 0.
+
+Status bits
+-----------
+
+* ACTIVE_VALID is 1 while the core's active copy is valid, from the first
+  commit taken after a core reset.
+* COMMIT_PENDING is 1 from an accepted write of 1 to ``CTRL.COMMIT`` until the
+  core has taken the set.
+* BUSY is 1 while any chunk context is in use, from the header's acceptance to
+  chunk done.
+* ABORTED is set when a chunk aborts, in traversal or at the fill, and stays set
+  until it is cleared by a write or a core reset.
+
+Counters
+--------
+
+The counters are 32 bits wide and wrap. ``NODES_TESTED`` counts every node
+tested, but not the nodes of an aborted chunk that are discarded after its
+fault. A node that descends is tested and neither culled nor emitted.
+``SPLATS_SENT`` counts transfers at the splat port. ``CHUNKS_DONE`` counts a
+chunk when its last splat has been accepted, so when it advances, the chunk's
+splats and node counts are all in. For a legal chunk the counts are exact. For
+an aborted chunk they are not, and the testbench checks only that they are at
+most the counts of the same chunk without the fault. Counters are cleared by a
+core reset only.
+
+Interrupt
+---------
+
+``IRQ_STATUS`` collects three events as sticky bits:
+
+* CHUNK_DONE, when a chunk is done,
+* CHUNK_ERROR, together with CHUNK_DONE, when the chunk had aborted,
+* COMMIT_TAKEN, when the core has taken a committed set.
+
+``irq`` is a registered level, the OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, and
+follows a change of either register one ``axi_clk`` cycle later.
+
+Commit
+======
+
+The host writes the shadow registers and then writes 1 to ``CTRL.COMMIT``.
+Until the core takes the set, COMMIT_PENDING reads 1 and the shadow set is
+locked. A
+write to any shadow register while the lock holds gets SLVERR and changes
+nothing, whatever its strobes. The core takes the set into its active copy when
+no chunk is live, which means no chunk has started and is not yet done. Chunks
+that are ready wait for the commit, so every chunk runs under one setting. If
+nothing is live, the set is taken within a few cycles. Taking the set clears
+COMMIT_PENDING and sets ``IRQ_STATUS.COMMIT_TAKEN``, and the shadow set is
+writable again.
+
+Taking a set also sets ACTIVE_VALID. A chunk starts only when the active copy is
+valid and no commit is pending, so after a core reset no chunk starts until a
+set has been committed. The fill still takes up to two chunks in the meantime.
+
+The commit is a level handshake between the domains. A write of 1 to
+``CTRL.COMMIT`` raises the request ``cfg_req`` (an AXI flop), which is
+COMMIT_PENDING. The core copies the shadow set and raises the acknowledge
+``cfg_ack``. The AXI side clears ``cfg_req`` and sets COMMIT_TAKEN when it
+sees ``cfg_ack``, and the core drops ``cfg_ack`` once ``cfg_req`` is low. The
+shadow set stays static while ``cfg_req`` is high, so the core never copies a
+set that is being written.
+
+To change the setting between chunk c and chunk c + 1 with a known result, the
+testbench waits until ``CHUNKS_DONE`` counts chunk c, commits, waits for
+COMMIT_TAKEN, and only then sends chunk c + 1's header. Chunk c then runs under
+the old setting and chunk c + 1 under the new one.
+
+Crossings between the clocks
+============================
+
+The two clocks are synchronous, so these are timed paths with no synchronizer.
+Every crossing is a level, or a pulse that lasts two core cycles (one AXI
+cycle). A crossing is ignored while its sender is in reset, and its flops clear
+under either reset, apart from ``cfg_req``, which only an AXI reset clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 23 23
+
+   * - Signal
+     - Direction
+     - Kind
+     - Core reset alone
+     - AXI reset alone
+   * - ``cfg_req``, commit request
+     - AXI to core
+     - Level, request of the handshake
+     - Stays high, and the core takes the set after the reset
+     - Cleared, the commit is cancelled
+   * - ``cfg_ack``, commit acknowledge
+     - core to AXI
+     - Level, acknowledge of the handshake
+     - Cleared, and ignored by the AXI side during the reset
+     - Cleared
+   * - Shadow set
+     - AXI to core
+     - Levels, static while ``cfg_req`` is high
+     - None
+     - Back to reset values, never copied because ``cfg_req`` clears at the
+       same edge
+   * - Chunk done, chunk error and commit taken events
+     - core to AXI
+     - Pulses of two core cycles into the sticky ``IRQ_STATUS`` bits
+     - Cleared, and no event is raised
+     - Lost while the AXI side is in reset
+   * - ABORTED clear
+     - AXI to core
+     - Pulse of one AXI cycle
+     - Ignored, ABORTED is cleared by the reset anyway
+     - A clear not yet seen by the core is dropped
+   * - Counters, ACTIVE_VALID, BUSY, ABORTED
+     - core to AXI
+     - Levels, read directly
+     - Read as reset values
+     - None
+   * - Synchronized core reset
+     - core to AXI
+     - Level
+     - Asserted
+     - None
+   * - Synchronized AXI reset
+     - AXI to core
+     - Level
+     - None
+     - Asserted
+
+Resets
+======
+
+.. list-table:: Registers under one reset
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Core reset alone
+     - AXI reset alone
+   * - Shadow registers
+     - Unchanged
+     - Reset to zero
+   * - Active copy (not readable)
+     - Invalid until the next commit
+     - Unchanged and in use
+   * - ``STATUS`` ACTIVE_VALID, BUSY, ABORTED
+     - Reset to zero
+     - Unchanged
+   * - ``STATUS`` COMMIT_PENDING
+     - Unchanged
+     - Reset to zero
+   * - ``IRQ_ENABLE``, ``IRQ_STATUS``
+     - Unchanged
+     - Reset to zero
+   * - Counters
+     - Reset to zero
+     - Unchanged, still counting
+
+A core reset alone drops every chunk in the block, including the one being
+filled and the splats not yet sent, and raises no event for them. Both halves
+and all four contexts are free afterwards. An AXI reset alone leaves traversal,
+projection and the fill and splat ports running under the active copy. Events
+that occur while the AXI side is in reset are lost from ``IRQ_STATUS``, but
+``CHUNKS_DONE`` still counts them. After a core reset with COMMIT_PENDING still
+1, the core takes the locked set at once. If COMMIT_PENDING reads 0 after a core
+reset, ACTIVE_VALID is 0 and the host must commit again, even when it saw
+COMMIT_TAKEN just before the reset.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An AXI read and write of one register accepted in the same cycle
+     - The read returns the value from before the write.
+   * - A write to a shadow register while COMMIT_PENDING is 1
+     - SLVERR, nothing changes. The lock is judged in the cycle the write is
+       accepted, and OKAY means the write took effect.
+   * - A write of 1 to ``CTRL.COMMIT`` while COMMIT_PENDING is 1
+     - OKAY and no effect. One commit takes the set once.
+   * - A commit while chunks are live
+     - The commit waits until the live chunks are done, ready chunks wait for
+       it, and the fill goes on. A chunk that started before the core saw the
+       request runs under the old setting, and a chunk that starts later runs
+       under the new one. When a start and a commit fall close together,
+       either order is possible, and the testbench uses the sequence under
+       Commit when it needs a known result.
+   * - A commit while the core is in reset
+     - COMMIT_PENDING stays 1 and the core takes the set after its reset.
+   * - A fill write and a node read on one bank in one cycle
+     - The fill write wins and the read waits in its bank queue. Records still
+       reach the node test in pop order, so only timing changes.
+   * - A fill write and a Gaussian read on one bank in one cycle
+     - The same on the bank's Gaussian macros. A node write never blocks a
+       Gaussian read, and a Gaussian write never blocks a node read.
+   * - A fill into a half that is still being read
+     - Never happens. ``fill_ready`` stays low until the half's part is
+       released.
+   * - A header while all four contexts are in use
+     - ``fill_ready`` stays low until a chunk is done.
+   * - Splats within a chunk and across chunk boundaries
+     - The order is free. The set of splats of each chunk is exact, and each
+       carries its chunk tag. Chunks that are live together must have
+       different tags, which the PCU does not check.
+   * - Two events of one kind in one AXI cycle
+     - The sticky bit is set once. ``CHUNKS_DONE`` counts every chunk.
+   * - An event and a W1C clear of its ``IRQ_STATUS`` bit in one cycle
+     - The bit stays set.
+   * - A chunk abort and a W1C clear of ABORTED in the same cycle
+     - ABORTED stays set.
+   * - A counter read while chunks run
+     - The value is taken in one cycle of the read. The testbench compares
+       counters only when BUSY reads 0, or when ``CHUNKS_DONE`` covers the
+       chunks it checks and no later chunk has been sent.
+   * - A core reset during a fill burst
+     - The partial chunk is dropped. The first beat accepted after the reset
+       is taken as a header.
+   * - A core reset while a splat is on offer
+     - ``splat_valid`` falls and the record is lost with its chunk.
+   * - A core reset during an AXI transfer
+     - The transfer completes. Core-side fields read their reset values.
+   * - An AXI reset during an AXI transfer
+     - The transfer is dropped with no response. Every AXI-side register is
+       reset, so apart from a commit already taken (next row), the only write
+       whose effect can survive is a W1C of ABORTED that the core saw before
+       the reset took hold.
+   * - An AXI reset while a commit is pending
+     - The commit is cancelled. If the core took the set before the reset took
+       hold, the active copy holds it, otherwise the active copy is unchanged.
+       COMMIT_TAKEN is not recorded in either case.
+   * - An AXI reset during fill or splat traffic
+     - No effect on either port.
+   * - Both resets together
+     - Each domain resets as above, and the active copy is invalid.

@@ -1,0 +1,1058 @@
+==========================
+Cerulean-PCU specification
+==========================
+
+The PCU is the Gaussian projection and level-of-detail culling unit of a
+splatting renderer SoC, which carries four of them, one per render slice. It
+takes one chunk of a scene's bounding-sphere hierarchy at a time (up to 512
+nodes and 512 Gaussians), walks it depth first with a level-of-detail test, and
+turns every Gaussian of each emitted node into a 192-bit splat record for the
+binning unit. The streaming engine writes the next chunk into the idle half of
+every memory bank while we traverse the other half, so fill and traversal
+overlap. The block is one flat level, ``pcu``, in ASAP7 at 800 MHz, with about
+50,000 cells and twelve SRAM macros.
+
+The ports, the register map and every outcome at the ports are given in the
+Cerulean-PCU interface document. This document covers the function, the sizes, the
+floorplan, the clocking and the budgets.
+
+Figures marked *(estimate)* rest on the cell counts below, which no synthesis
+has made yet, or on the typical-only SRAM timing model. The first full
+synthesis and the first placement replace them.
+
+Data flow
+=========
+
+A chunk enters through the 128-bit fill port and is written into the idle half
+of the four banks. When the whole chunk is written, the traversal engine
+pushes the root and starts popping nodes. Each pop sends a node read to the
+bank that holds the node, the reorder buffer returns the records in pop
+order, and the node test decides whether the node is culled, emitted or
+descended into. A descend pushes the node's child range onto the stack. An
+emitted node's Gaussian range goes into the Gaussian queue, and the Gaussian
+fetch reads one Gaussian per interval and hands it to the projection pipeline.
+The projection transforms the Gaussian and forms its screen position,
+2D covariance, conic and tile box, and the splat output sends the result on a
+valid/ready port.
+
+.. list-table:: Units and their cell budgets at eight multiply-add units
+   :header-rows: 1
+   :widths: 18 52 12
+
+   * - Module
+     - Function
+     - Cells
+   * - ``pcu_fill``
+     - Fill port, header and framing checks, Gaussian packing, bank writes,
+       halves and chunk contexts
+     - 3,500
+   * - ``pcu_bank`` (x4)
+     - One node macro, one 256x128 and one 256x32 Gaussian macro, write
+       arbitration, read data registers
+     - in fill and fetch
+   * - ``pcu_trav``
+     - 32-entry stack, pops, node read queues per bank
+     - 3,000
+   * - ``pcu_rob``
+     - Eight-entry reorder buffer
+     - 3,000
+   * - ``pcu_ntest``
+     - Range checks, frustum and distance test, error test, decision
+     - 5,500
+   * - ``pcu_gfetch``
+     - Eight-entry Gaussian queue, one Gaussian read per interval
+     - 1,500
+   * - ``pcu_proj``
+     - ``MAC_COUNT`` FP32 fused multiply-add units (3,500 cells each), one
+       reciprocal and square-root unit used by all of them, operand muxes, result registers
+     - 36,000
+   * - ``pcu_out``
+     - Two-entry skid buffer to the splat port
+     - 1,000
+   * - ``pcu_regs``
+     - AXI4-Lite slave, shadow set, commit handshake, interrupt, active copy,
+       counters
+     - 5,000
+   * - Wrappers
+     - ``pcu_sram_256x128``, ``pcu_sram_256x32``, ``pcu_icg``,
+       ``pcu_rst_sync``
+     - 100
+
+Size
+====
+
+The table sums to 58,600 cells at eight units *(estimate)*. The projection
+holds 28,000 of them in its eight units, so the block outside the units is
+about 30,600 cells and the count before placement is
+
+   cells = 30,600 + 3,500 x MAC_COUNT
+
+Placement adds about 1,500 hold buffers in front of the SRAM inputs (see
+Timing), plus clock and repair buffers. Six units give 51,600 cells before
+placement and seven give 55,100 *(estimate)*, so the count that comes nearest
+50,000 cells as placed is expected to be six or seven.
+
+``MAC_COUNT`` is set by the first full synthesis, within 6 to 12. One
+multiply-add unit, the operand muxes and the reciprocal unit are synthesized
+alone first, at 1.25 ns at the slow corner, to check the per-unit figure. The
+Gaussian interval follows from the count:
+
+   GAUSS_INTERVAL = ceil(64 / MAC_COUNT)
+
+.. list-table:: Gaussian interval by unit count
+   :header-rows: 1
+
+   * - ``MAC_COUNT``
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - ``GAUSS_INTERVAL`` (cycles)
+     - 11
+     - 10
+     - 8
+     - 8
+     - 7
+     - 6
+     - 6
+   * - Slots (units x interval)
+     - 66
+     - 70
+     - 64
+     - 72
+     - 70
+     - 66
+     - 72
+
+Every count offers at least the 63 slots that the projection's operation table
+needs.
+
+Records and the chunk stream
+============================
+
+Bit ranges count from bit 0 of the record, and reserved bits are ignored on
+input.
+
+.. list-table:: Chunk header, 128 bits
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Format
+   * - [9:0]
+     - Node count
+     - Unsigned, legal 1 to 512
+   * - [25:16]
+     - Gaussian count
+     - Unsigned, legal 0 to 512
+   * - [38:32]
+     - Chunk tag
+     - Carried into every splat of the chunk
+
+.. list-table:: Node record, 128 bits
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Format
+   * - [21:0]
+     - Center x
+     - Signed Q14.8, two's complement
+   * - [43:22]
+     - Center y
+     - Signed Q14.8
+   * - [65:44]
+     - Center z
+     - Signed Q14.8
+   * - [81:66]
+     - Radius
+     - FP16
+   * - [97:82]
+     - Geometric error
+     - FP16
+   * - [106:98]
+     - First child
+     - Node index
+   * - [110:107]
+     - Child count
+     - 0 means a leaf
+   * - [119:111]
+     - First Gaussian
+     - Gaussian index
+   * - [126:120]
+     - Gaussian count
+     - 0 to 127
+
+.. list-table:: Gaussian record, 160 bits, all FP16
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15:0], [31:16], [47:32]
+     - Offset x, y, z from the node center
+   * - [63:48], [79:64], [95:80]
+     - Covariance xx, xy, xz
+   * - [111:96], [127:112], [143:128]
+     - Covariance yy, yz, zz
+   * - [159:144]
+     - Opacity
+
+Bits 127:0 of a Gaussian record go to the bank's 256x128 Gaussian macro and
+bits 159:128 to its 256x32 macro.
+
+.. list-table:: Splat record, 192 bits
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Bits
+     - Field
+     - Format
+   * - [8:0]
+     - Gaussian index
+     - Index within its chunk
+   * - [15:9]
+     - Chunk tag
+     - From the header
+   * - [23:16], [31:24]
+     - Tile x0, y0
+     - 16-pixel tiles, inclusive
+   * - [39:32], [47:40]
+     - Tile x1, y1
+     - Inclusive, and x0 > x1 marks an empty box
+   * - [71:48]
+     - Pixel x
+     - Signed Q16.8
+   * - [95:72]
+     - Pixel y
+     - Signed Q16.8, origin at the top left
+   * - [127:96]
+     - View depth
+     - FP32, the clip-space w
+   * - [143:128], [159:144], [175:160]
+     - Conic a, b, c
+     - FP16, scaled by 1024
+   * - [191:176]
+     - Opacity
+     - FP16, copied from the record
+
+A chunk is sent as its header beat, then one beat per node in index order
+(node i is beat 1 + i), then the Gaussian region. The region is the Gaussian
+records laid end to end, Gaussian g at region bits 160g to 160g + 159, and
+region beat k carries region bits 128k to 128k + 127. The region takes
+ceil(160G / 128) beats for G Gaussians, and the padding bits of its last beat
+are ignored. ``fill_last`` marks the final beat of the chunk. A full chunk is
+1 + 512 + 640 = 1,153 beats. Node 0 is the root.
+
+The fill counts beats from the header. A ``fill_last`` before the counted end,
+or a counted end without ``fill_last``, is a framing error. A header with a
+count out of range is handled the same way. The chunk is aborted at the fill:
+beats are accepted and dropped up to and including the next beat with
+``fill_last`` (nothing more when the header itself carries ``fill_last``), the
+chunk never starts traversal and sends no splat, and it counts as done with an
+error (see Aborts).
+
+Memories, halves and contexts
+=============================
+
+Bank b (0 to 3) holds node i where i mod 4 = b and Gaussian g where g mod 4 = b,
+at address {half, index[8:2]}. Each bank has one node macro
+(``fakeram_256x128``), a Gaussian low macro (``fakeram_256x128``) and a
+Gaussian high macro (``fakeram7_256x32``), each behind its wrapper. The macros
+are single-ported. A fill write always wins its macro's cycle, so the streaming
+engine never waits on traversal, and a read that loses waits in its bank queue.
+Node and Gaussian macros are separate, so a node write never blocks a Gaussian
+read and a Gaussian write never blocks a node read. A read granted in cycle t
+reaches the macro output in t + 1 and the bank's read data register in t + 2.
+The fakeram output is not held while ``ce_in`` is low, so the bank register
+holds it until the next grant. This register also splits the 512 node bits and
+640 Gaussian bits into one macro-to-flop cycle and one flop-to-consumer cycle.
+
+Chunk k, counting accepted headers from reset with aborted chunks included,
+goes into half k mod 2. Each half has a node part and a Gaussian part, released
+separately:
+
+* The node part is released when the chunk's traversal has finished, which
+  means its stack is empty and none of its nodes is in flight.
+* The Gaussian part is released when, in addition, the Gaussian fetch has
+  issued the chunk's last Gaussian read.
+
+The fill takes a header only when a chunk context is free and the half's node
+part is free, and takes the first Gaussian beat only when the half's Gaussian
+part is free. It holds ``fill_ready`` low while it waits. Both halves are free
+after reset. A write therefore never reaches data that is still to be read.
+
+There are four chunk contexts, so the next chunk can be filled while earlier
+chunks still drain their Gaussians. A chunk gets a free context with its
+header. The context holds the tag, the half, the node and Gaussian counts, the
+error flag and the count of Gaussians issued to the projection but not yet
+accepted at the splat port. The 2-bit context id travels with every stack
+entry, node read, reorder-buffer entry, Gaussian queue entry and projection
+slot. A chunk is done when its traversal and fetch have finished and every
+Gaussian it issued has been accepted at the splat port. Chunk done frees the
+context, counts the chunk in ``CHUNKS_DONE`` and raises the chunk-done event,
+with the chunk-error event when the error flag is set.
+
+Traversal
+=========
+
+The stack holds 32 entries of {context, first index, count, level}. Two stacks
+share the storage: chunks in half 0 grow from the bottom and chunks in half 1
+from the top. Each has its own pointer and top-of-stack register, which update
+for a push and a pop in one cycle. Because the halves alternate and a half's
+node part is released only when its traversal ends, at most two chunks are in
+traversal, one per stack.
+
+A chunk can start once all its beats are written, nodes and Gaussians, and
+the configuration rule allows it (see Configuration). Starting means pushing the root range
+{first 0, count 1, level 0}. A pop takes the next node of a top range and
+sends its read. A node's child range is ready to pop at most 11 cycles after
+the node was popped, without bank conflicts. At one node every 3 cycles about
+four nodes are in flight, and the reorder buffer holds eight.
+
+Pop rules:
+
+* At most one pop every 3 cycles.
+* The older live chunk is popped first. The newer chunk's top range is popped
+  only in a slot where the older chunk has no range to pop, so the next chunk's
+  root fills slots at the boundary and no slot is lost.
+* A pop reserves one stack entry for the push its node may need. A pop that
+  takes the last node of its range needs no new reservation, because it frees
+  that range's entry.
+* More than one node may be in flight only while more than 16 entries are free
+  and unreserved. Otherwise a pop waits until no node is in flight, and then
+  exactly one is in flight until it is decided.
+* A root push takes an entry like any other push, so it also waits until more
+  than 16 entries are free and unreserved.
+* A pop needs a free reorder-buffer entry and one Gaussian queue credit (free
+  queue entries minus nodes in flight must be above zero), so an emit never
+  finds the queue full.
+
+The root is level 0 and a child range carries its parent's level plus one. The
+maximum depth is 16 levels (0 to 15), and a node at level 15 that would descend
+aborts its chunk with a depth error. With these rules the stack use is bounded.
+While several nodes are in flight, entries used plus reserved stay at or below
+16. With one node in flight, a depth-first descent adds at most one entry per
+level below the top range, at most 15, so use never exceeds 31 entries plus
+one reservation. A legal chunk of at most 16 levels therefore never overflows
+and never deadlocks, and its splat set does not depend on timing.
+
+A legal node of a chunk with N nodes and G Gaussians, at index i, has:
+
+* first child > i and first child + child count <= N, when its child count is
+  above zero,
+* first Gaussian + Gaussian count <= G, when its Gaussian count is above zero.
+
+Every node is checked as it is read, before the test.
+
+Aborts
+------
+
+An illegal node or a depth error aborts its chunk. The rest of its traversal
+is dropped: its stack entries are removed and its nodes in flight are
+discarded without being counted. Gaussians already queued still go out. The
+chunk's error flag and ``STATUS.ABORTED`` are set, and at chunk done the
+chunk-error event fires with the chunk-done event. The splat set of an aborted
+chunk is a subset of the set the chunk would give if the nodes after the fault
+were culled, and its counter values are not exact. An abort at the fill
+(framing or header) behaves the same, with an empty splat set.
+
+Node test
+=========
+
+The node test is exact integer arithmetic on six fixed-point multiply-add
+lanes. The center (cx, cy, cz) is read as signed Q14.8, that is, integers in
+units of 2^-8.
+
+* The radius and the geometric error are converted from the FP16 magnitude
+  (sign ignored) to unsigned Q14.8 by truncation toward zero. A subnormal gives
+  0. Values of 16,384 and above, infinity and NaN saturate to 2^22 - 1.
+* Row k (0 to 4) has signed Q1.14 coefficients a, b, c and a signed Q16.8
+  offset d. Its distance is
+  dist_k = floor((a cx + b cy + c cz) / 2^14) + d, in units of 2^-8. Rows 0 to
+  3 are the four side planes and row 4 gives the view depth z = dist_4.
+* ``NEAR`` and ``FAR`` are converted to signed integers in units of 2^-8 by
+  truncation toward zero, saturated to [-2^31, 2^31 - 1], with NaN giving 0.
+  The conversion is done when the active copy is taken.
+
+A node is culled when any side plane has dist_k < -radius, or
+z + radius < near, or z - radius > far. Otherwise it is emitted when it is a
+leaf or when error x ``LOD_SCALE`` <= z x 2^12, which compares the projected
+error with the screen threshold without a divide. Any other node descends. All
+compares are exact and wide enough not to overflow. For example, a node with
+an error of 0.5 (128 in Q14.8) at a depth of 100 (25,600) under a
+``LOD_SCALE`` of 1,000 (4,096,000 in Q12.12) gives 524,288,000 against
+104,857,600, so it descends. An emitted node with Gaussians puts {context,
+first Gaussian, count, center} into the Gaussian queue.
+
+Projection
+==========
+
+The projection follows the vertex path of the Digital ASIC Fabrication design
+document, section 4.3.1.2.1 (Vertex Shading). The host composes one
+view-projection matrix that already holds the viewport map, with y flipped to a
+top-left origin. The mean is the node center plus the record's offset. The
+pipeline forms clip = M [mean, 1], takes one reciprocal of w for both x and y,
+builds the Jacobian of the pixel map at the mean, then the 2D covariance
+J Sigma J^T with 0.3 added on the diagonal as a low-pass term, the conic from a
+second reciprocal, and the radius from the larger eigenvalue.
+
+Number formats
+--------------
+
+The reference model implements the same operations bit for bit, so the
+testbench compares exact records.
+
+* ``fma(a, b, c)`` is FP32 a x b + c, exact, rounded once to nearest even.
+  Subnormal inputs read as zero of their sign. The result is rounded with an
+  unbounded exponent, then becomes zero of its sign when its magnitude is
+  below 2^-126 and infinity of its sign when it is 2^128 or above. An exact
+  zero result is -0 only when a x b and c are both zeros with negative signs
+  (the sign of a x b is the XOR of the signs of a and b), else +0. A NaN input,
+  infinity times zero and infinity minus infinity give the canonical NaN
+  0x7FC00000. An infinite a x b plus a finite c gives that infinity.
+* ``rcp(x)`` is 1/x rounded to nearest even. A subnormal input reads as zero.
+  rcp(+-0) = +-infinity, rcp(+-infinity) = +-0, and NaN gives 0x7FC00000. A
+  result below 2^-126 in magnitude becomes zero of its sign.
+* ``sqrt(x)`` is rounded to nearest even. +-0 gives +-0, a subnormal input
+  reads as zero of its sign, x < 0 and NaN give 0x7FC00000, and +infinity
+  gives +infinity.
+* FP16 to FP32 is exact. A subnormal FP16 reads as zero of its sign, infinity
+  stays infinity and NaN gives 0x7FC00000.
+* Q14.8 to FP32 is exact.
+* The conic goes to FP16 scaled: v x 1024 is rounded to nearest even into
+  FP16. A magnitude below 2^-14 after rounding becomes zero of its sign, a
+  magnitude of 65,520 or more before rounding becomes infinity of its sign, and
+  NaN gives 0x7E00.
+* Pixel x and y go to Q16.8 as v x 256 truncated toward zero, saturated to
+  [-2^23, 2^23 - 1], with NaN giving 0.
+* Negation (-px, -b, -bb below) flips the sign bit.
+
+The scale of 1024 is exact and keeps the conic a normal FP16 number from the
+smallest splat (about 3,400 after the low-pass term) up to a sigma of 4,096
+pixels. For example, an isotropic splat of sigma 200 pixels has a conic a of
+2.5e-5, below FP16's smallest normal, and is sent as 0.0256.
+
+Operation table
+---------------
+
+The projection runs 63 fused multiply-adds, two reciprocals and two square
+roots per Gaussian. M[i] is ``MATRIX`` i, cx to cz come from the node center,
+ox to szz from the record. The constants are exact FP32: 0.3 is 0x3E99999A and
+0.1 is 0x3DCCCCCD. In a chain, each step adds to the partial sum of the step
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - No.
+     - Result
+     - Operation
+   * - 1
+     - mx
+     - fma(ox, 1.0, cx)
+   * - 2
+     - my
+     - fma(oy, 1.0, cy)
+   * - 3
+     - mz
+     - fma(oz, 1.0, cz)
+   * - 4
+     - x0
+     - fma(M2, mz, M3)
+   * - 5
+     - x1
+     - fma(M1, my, x0)
+   * - 6
+     - xc
+     - fma(M0, mx, x1)
+   * - 7
+     - y0
+     - fma(M6, mz, M7)
+   * - 8
+     - y1
+     - fma(M5, my, y0)
+   * - 9
+     - yc
+     - fma(M4, mx, y1)
+   * - 10
+     - w0
+     - fma(M14, mz, M15)
+   * - 11
+     - w1
+     - fma(M13, my, w0)
+   * - 12
+     - w
+     - fma(M12, mx, w1)
+   * - R1
+     - rw
+     - rcp(w)
+   * - 13
+     - px
+     - fma(xc, rw, +0)
+   * - 14
+     - py
+     - fma(yc, rw, +0)
+   * - 15
+     - t00
+     - fma(-px, M12, M0)
+   * - 16
+     - t01
+     - fma(-px, M13, M1)
+   * - 17
+     - t02
+     - fma(-px, M14, M2)
+   * - 18
+     - t10
+     - fma(-py, M12, M4)
+   * - 19
+     - t11
+     - fma(-py, M13, M5)
+   * - 20
+     - t12
+     - fma(-py, M14, M6)
+   * - 21
+     - j00
+     - fma(t00, rw, +0)
+   * - 22
+     - j01
+     - fma(t01, rw, +0)
+   * - 23
+     - j02
+     - fma(t02, rw, +0)
+   * - 24
+     - j10
+     - fma(t10, rw, +0)
+   * - 25
+     - j11
+     - fma(t11, rw, +0)
+   * - 26
+     - j12
+     - fma(t12, rw, +0)
+   * - 27
+     - T00.0
+     - fma(j00, sxx, +0)
+   * - 28
+     - T00.1
+     - fma(j01, sxy, T00.0)
+   * - 29
+     - T00
+     - fma(j02, sxz, T00.1)
+   * - 30
+     - T01.0
+     - fma(j00, sxy, +0)
+   * - 31
+     - T01.1
+     - fma(j01, syy, T01.0)
+   * - 32
+     - T01
+     - fma(j02, syz, T01.1)
+   * - 33
+     - T02.0
+     - fma(j00, sxz, +0)
+   * - 34
+     - T02.1
+     - fma(j01, syz, T02.0)
+   * - 35
+     - T02
+     - fma(j02, szz, T02.1)
+   * - 36
+     - T10.0
+     - fma(j10, sxx, +0)
+   * - 37
+     - T10.1
+     - fma(j11, sxy, T10.0)
+   * - 38
+     - T10
+     - fma(j12, sxz, T10.1)
+   * - 39
+     - T11.0
+     - fma(j10, sxy, +0)
+   * - 40
+     - T11.1
+     - fma(j11, syy, T11.0)
+   * - 41
+     - T11
+     - fma(j12, syz, T11.1)
+   * - 42
+     - T12.0
+     - fma(j10, sxz, +0)
+   * - 43
+     - T12.1
+     - fma(j11, syz, T12.0)
+   * - 44
+     - T12
+     - fma(j12, szz, T12.1)
+   * - 45
+     - a.0
+     - fma(T00, j00, 0.3)
+   * - 46
+     - a.1
+     - fma(T01, j01, a.0)
+   * - 47
+     - a
+     - fma(T02, j02, a.1)
+   * - 48
+     - b.0
+     - fma(T00, j10, +0)
+   * - 49
+     - b.1
+     - fma(T01, j11, b.0)
+   * - 50
+     - b
+     - fma(T02, j12, b.1)
+   * - 51
+     - c.0
+     - fma(T10, j10, 0.3)
+   * - 52
+     - c.1
+     - fma(T11, j11, c.0)
+   * - 53
+     - c
+     - fma(T12, j12, c.1)
+   * - 54
+     - bb
+     - fma(b, b, +0)
+   * - 55
+     - det
+     - fma(a, c, -bb)
+   * - R2
+     - rd
+     - rcp(det)
+   * - 56
+     - ka
+     - fma(c, rd, +0)
+   * - 57
+     - kb
+     - fma(-b, rd, +0)
+   * - 58
+     - kc
+     - fma(a, rd, +0)
+   * - 59
+     - s
+     - fma(a, 1.0, c)
+   * - 60
+     - mid
+     - fma(s, 0.5, +0)
+   * - 61
+     - disc
+     - fma(mid, mid, -det)
+   * - S1
+     - q
+     - sqrt(dm), where dm = disc when disc >= 0.1, else 0.1 (also when disc
+       is NaN)
+   * - 62
+     - lam
+     - fma(q, 1.0, mid)
+   * - S2
+     - sl
+     - sqrt(lam)
+   * - 63
+     - rad
+     - fma(sl, 3.0, +0)
+
+The tile edges are formed in fixed point after the pixel conversion, which
+keeps the list within the 64 slots of eight units at an 8-cycle interval.
+
+Splat fields and special cases
+------------------------------
+
+* px_fx and py_fx are px and py converted to Q16.8.
+* The radius in whole pixels is rad_i = floor(rad) + 1, saturated to 32,767.
+* x_lo = px_fx - 256 rad_i and x_hi = px_fx + 256 rad_i, exact in 26 signed
+  bits. The tile edges are tx0 = x_lo >> 12 and tx1 = x_hi >> 12, arithmetic
+  shifts, which floor-divide by 16 pixels. The same holds for y with py_fx.
+* The splat is valid when w > 0 (neither zero nor NaN), det > 0 and finite,
+  rad finite, px and py finite, the box meets the viewport (tx1 >= 0,
+  ty1 >= 0, tx0 <= ``VIEWPORT[7:0]`` and ty0 <= ``VIEWPORT[15:8]``), and none
+  of the three scaled FP16 conic values is infinite.
+* A valid splat has x0 = max(tx0, 0), x1 = min(tx1, ``VIEWPORT[7:0]``), the
+  same for y with ``VIEWPORT[15:8]``, and the conic a, b, c from ka, kb, kc.
+* A splat that is not valid has x0 = y0 = 0xFF, x1 = y1 = 0x00 and a zero
+  conic (0x0000 in all three fields).
+* Pixel x and y, the depth (the raw FP32 bits of w) and the opacity are sent
+  as computed, valid or not.
+
+This covers the special cases. A Gaussian at or behind the camera plane
+(w <= 0) is sent with an empty box and a zero conic, whatever its
+pixel position. So is a Gaussian whose determinant comes out zero or negative,
+which FP16 rounding of a thin covariance can cause, and one wholly off the
+viewport. Infinities and NaNs from the arithmetic end in the same way, because
+they fail one of the finite tests. The base design never drops a Gaussian, so
+the splat count of a chunk equals the Gaussian count of its emitted nodes.
+
+For example, px = 100.5 and rad = 7.2 give rad_i = 8, x_lo = 23,680 and
+x_hi = 27,776, so tx0 = 5 and tx1 = 6.
+
+Schedule
+--------
+
+A constant function places every operation on a unit and a slot of the
+``GAUSS_INTERVAL``-cycle interval (a static modulo schedule) from
+``MAC_COUNT`` and the unit latencies. A new Gaussian enters every interval when
+the pipeline is not stalled, and several are in flight. Results live in
+pipeline registers named by the schedule, and each unit has its own operand
+mux. The reciprocal and square-root unit is pipelined and used four times per
+Gaussian. Elaboration fails when the 63 operations do not fit
+``MAC_COUNT`` x ``GAUSS_INTERVAL`` slots or cannot be placed. The whole
+pipeline stalls together when the splat output cannot take a result, and the
+stall is computed from registered state only.
+
+Configuration
+=============
+
+The host writes a shadow register set over AXI4-Lite and commits it with
+``CTRL.COMMIT``. While a commit is pending the shadow set is locked. The core
+takes a committed set into its active copy only when no chunk is live, where a
+chunk is live from its start (root push) until it is done. A chunk starts only
+when the active copy is valid and no commit is pending. When a commit is
+pending, ready chunks wait, the live ones finish, the core takes the set and
+the waiting chunks start under it. When nothing is live the core takes the set
+within a few cycles. A chunk is therefore tested and projected entirely under
+one setting, and chunks under one setting overlap freely. The active copy keeps
+``NEAR`` and ``FAR`` as FP32 as well as in fixed point, for the near-depth
+change. After a core reset the active copy is invalid until a set is
+committed. The register map and the handshake are in the interface document
+(section Registers).
+
+Throughput
+==========
+
+The sustained targets are one node every 3 cycles and one Gaussian every
+``GAUSS_INTERVAL`` cycles, across chunk boundaries. Both need the fill to keep
+ahead of traversal. A full chunk fills in 1,153 cycles and takes 1,536 cycles
+to traverse when all its 512 nodes are tested, so back-to-back full chunks keep
+it ahead. The node rate also needs the Gaussian queue never to be full, so it
+holds in stretches whose chunks carry fewer than 3 / ``GAUSS_INTERVAL``
+Gaussians per tested node. The Gaussian rate needs ``splat_ready`` high and a
+Gaussian always waiting in the fetch.
+
+The testbench's workload run (``+test=workload``) streams at least three
+back-to-back full chunks under one setting. It measures the node interval as
+core cycles per node test over at least 1,000 node tests, in a stretch where
+the Gaussian queue never fills, and the Gaussian interval as core cycles per
+accepted splat over at least 1,000 Gaussians with ``splat_ready`` held high.
+Both stretches cross chunk boundaries. The run prints:
+
+.. code-block:: text
+
+   FIGURE node_interval <cycles per node>
+   FIGURE gaussian_interval <cycles per Gaussian>
+   FIGURE mac_units <MAC_COUNT>
+
+The node interval must be at most 3.0 and the Gaussian interval at most
+``GAUSS_INTERVAL`` for the printed count.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1.25 ns
+     - Everything except the AXI slave, the shadow set and the interrupt
+   * - ``axi_clk``
+     - 2.5 ns
+     - Divided from the same source outside the block, rising edges on every
+       other ``core_clk`` rising edge
+   * - both, shift mode
+     - 10 ns
+     - Driven in phase by the tester
+
+The two functional clocks are timed together as synchronous clocks, with no
+synchronizer and no exception between them, and both trees are balanced to
+each other. A path between them gets 1.25 ns. An AXI-side pulse lasts two core
+cycles, and a one-cycle core pulse can fall between AXI edges, so every signal
+that crosses is a level or a pulse stretched to two core cycles. The crossings
+are listed in the interface document.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low, one per
+domain. Each goes through a two-flop synchronizer on its own clock
+(``pcu_rst_sync``), which asserts at once and releases on the second edge. The
+synchronized reset is synchronous everywhere else, so every other flop is a
+plain scan flop, which matters because ASAP7's scan flops have no asynchronous
+reset. Flops that hold only data have no reset and are never used before a
+valid bit that the reset clears. The clocks run during reset.
+
+Each domain sees the other's synchronized reset as a level through a flop in
+its own domain. The receiving and sending flops of every crossing clear under
+either reset, and a crossing is ignored while its sender is in reset, so a
+reset of one domain never raises a false event in the other. The one exception
+is the commit request, which only an AXI reset clears. A core reset leaves it
+set, so the core takes the locked set again when it leaves reset. Every ready and
+valid output is gated by its domain's synchronized reset, so it falls in the
+cycle in which the reset takes hold and no handshake completes while the logic
+behind it is in reset.
+
+A core reset alone clears the fill, traversal, node test, fetch, projection,
+splat output and all four contexts, frees both halves, invalidates the active
+copy and clears the counters. An AXI reset alone returns the shadow set,
+``IRQ_ENABLE`` and ``IRQ_STATUS`` to their reset values, cancels a pending
+commit, drops ``irq`` and any AXI transaction in progress, and leaves the
+core's active copy in use, so traversal goes on.
+
+Each reset must be held for at least 16 ``core_clk`` cycles (8 ``axi_clk``
+cycles), alone or together. The reset reaches every flop of its own domain at
+the first edge, at most two core cycles after the input falls, and the other
+domain samples it one core cycle later, where it masks crossing pulses of two
+core cycles. The longest of these chains is under six core cycles, so 16
+cycles leave a wide margin and cover both synchronizers. A port may be
+accessed from the first cycle after the synchronized reset releases, which is
+the second edge of its clock after the reset input rises.
+
+Modes and scan
+--------------
+
+The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
+clocks at 10 ns in phase, both reset inputs held high). The block has full
+scan in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched in the
+layout by location. No chain mixes ``core_clk`` and ``axi_clk`` flops, and the
+chains of each clock are about equal in length. No chain ends on a
+synchronizer's first stage. ASAP7's scan flop has only a QN output, so a chain
+inverts at every flop, and a bit shifted in appears at ``scan_out`` after L
+shift cycles, inverted when the chain length L is odd.
+
+Clock gates are ICG cells behind ``pcu_icg``, one per unit and per register
+group, with ``scan_en`` on their test enable, so every flop shifts in
+``shift`` mode.
+
+Timing budget
+=============
+
+All timing holds at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold
+is also checked at the fast corner. Clock uncertainty is 40 ps for setup and
+8 ps for hold. Port budgets are external delays, counted from the mean clock
+arrival at the port registers, with minimum input and output delays of zero.
+Every data input goes straight into a flop and every output comes straight
+from one, apart from the reset gate on ready and valid outputs. A ready input
+(``splat_ready``, ``s_axi_bready``, ``s_axi_rready``) acts in the cycle it is
+sampled, so it drives the load enable of its two-entry skid buffer, and its
+budget covers that enable's fan-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Path
+     - Clock
+     - External budget
+     - Left inside the block
+   * - Register to register
+     - ``core_clk``
+     - none
+     - about 1,050 ps of logic and wire *(estimate)*
+   * - Fill inputs
+     - ``core_clk``
+     - 680 ps
+     - about 500 ps to the first flop
+   * - ``fill_ready``
+     - ``core_clk``
+     - 680 ps
+     - 530 ps for the flop, reset gate and wire
+   * - Splat outputs
+     - ``core_clk``
+     - 500 ps
+     - 710 ps for the flop and wire
+   * - ``splat_ready``
+     - ``core_clk``
+     - 500 ps
+     - 710 ps for the wire and the load-enable fan-out
+   * - AXI4-Lite, both ways
+     - ``axi_clk``
+     - 1,250 ps
+     - 1,210 ps
+   * - ``irq``
+     - ``axi_clk``
+     - 1,250 ps
+     - 1,210 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - shift, 10 ns
+     - 4.0 ns
+     - 5.96 ns
+   * - SRAM read data to bank flop
+     - ``core_clk``
+     - none
+     - about 900 ps after a 240 ps clock-to-output *(estimate)*
+
+The register-to-register figure is 1,250 ps less 40 ps of uncertainty, about
+55 ps of OCV on a 1.1 ns path and about 100 ps of flop clock-to-output and
+setup. A port's figure is the period less its budget and the uncertainty, for
+example 1,250 - 680 - 40 = 530 ps for the fill inputs, of which a flop's setup
+takes about 30 ps.
+
+The fakeram clock-to-output is 218 ps in its only view, which is typical, so
+we derate it by 10% to about 240 ps and register read data at the bank
+*(estimate)*. Every fakeram input needs 50 ps of hold, against 33 to 54 ps of
+flop clock-to-output at the fast corner, so hold buffers go in front of most of
+the 1,272 SRAM input pins (138 on each 256x128 macro, 42 on each 256x32
+macro). About 1,500 hold buffers are in the cell budget *(estimate)*, and the
+flops that drive SRAM inputs sit in the macro channels.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, must come within about 5% of the period before routing starts.
+Long paths are fixed in the RTL first.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is sized so that standard cells and macros fill 46% of the core area
+outside the keep-out, with the scan-inserted netlist at the floorplan. The
+keep-out holds no cell, so it is not placement area. The sign-off utilization,
+taken over the whole core, reads lower for the same outline, and both figures
+are recorded.
+
+The macros take 8 x 16.72 x 84 + 4 x 8.36 x 42 = 12,640 um2. About 12,000
+flops at 0.36 um2 and the remaining cells near 0.1 um2 give about 8,200 um2 of
+cells *(estimate)*. The keep-out is a twelfth of the core, so
+
+   core area = (8,200 + 12,640) / 0.46 x 12 / 11 = 49,420 um2
+
+and a width of 1.6 times the height gives a core of about 281 by 176 um
+*(estimate)*. Outside the keep-out that core has 45,340 um2, filled to 46%.
+Over the whole core the same area reads 42%, which is the figure the sign-off
+reports. The first full synthesis fixes the outline.
+
+Keep-out
+--------
+
+The SoC's thermal and process monitor needs a keep-out at the northeast corner,
+a quarter of the core width by a third of its height, about 70 by 59 um
+*(estimate)*. It has no rows, no cells and no routing on M1 to M7.
+
+Macros
+------
+
+The core is too short to stack two 84 um macros above the logic, so the eight
+256x128 macros stand in one row along the north edge, west of the keep-out.
+They are placed as facing pairs, MY on the west beside R0 on the east, with
+their pin edges toward each other across a common 18 um channel, and the pairs
+abut back to back. An 18 um channel keeps 14 um of rows inside the platform's
+2 um row halo, enough for tapped rows. The row is
+
+   8 x 16.72 + 4 x 18 = 206 um
+
+long, flush with the core's west and north edges, and ends about 5 um short of
+the keep-out. Strips too narrow for tapped rows get hard placement blockages.
+The node macros take the two western pairs and the Gaussian 256x128 macros the
+two eastern pairs.
+
+The four 256x32 macros (8.36 by 42 um each) form two facing pairs with the same
+18 um channel, on the south edge, each pair under the Gaussian pair of the same
+banks, so each bank's Gaussian read data meets between its two macros. Macro
+obstructions cover M1 to M4 only, so wide buses cross the macros on M5 to M7.
+
+Logic and pins
+--------------
+
+Logic fills the band between the macro row and the south edge, about
+32,700 um2 with 8,200 um2 of cells, or 25% *(estimate)*. The fill stage sits at
+the west edge under the row, next to its pins. The reorder buffer, node test and
+traversal sit under the node macros, the Gaussian fetch and projection inputs
+between the two rows of Gaussian macros, the multiply-add units across the
+middle and east, and the splat output at the east edge below the keep-out. The
+register file sits at the south edge west of the 256x32 macros, next to its
+pins, with the clock pins beside it. The flops that drive SRAM inputs, and
+their hold buffers, sit in the channels, which get soft blockages against other
+logic. These positions are a start, to be checked against the first
+placement's congestion map.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - Fill
+     - West, below the macro row
+   * - Splat
+     - East, below the keep-out
+   * - AXI4-Lite, ``irq``, clocks, resets, scan
+     - South, west of the 256x32 macros
+
+Power grid
+==========
+
+The grid uses the M1 and M2 rails, straps on M5, M6 and M7, and the main straps
+on M8 and M9, with the block's supply pins on M9. Signals route on M1 to M7.
+The SRAM supply pins on M4 join the M5 straps over each macro. The static drop
+limit is 3% per rail, which is 18.9 mV at 0.63 V on each of VDD and VSS. The
+analysis takes 1.5 mW for each 256x128 macro and 0.6 mW for each 256x32 macro,
+14.4 mW in all, which is 2.4 mA and 0.95 mA per macro at 0.63 V. The logic's
+power comes from the workload run's activity. The strap pitch is set to meet
+the limit in that analysis.
+
+Later functional changes
+========================
+
+Two functional changes follow netlist freeze, each as a script on the routed
+base. Each adds at most 150 cells and moves at most 300, with macros, pins and
+the clock tree fixed, and new flops join existing clock leaves and scan chains.
+The base design already holds the registers and the reserved status bit that
+they use.
+
+* Stack-full fallback. When the stack is within two entries of full, a node
+  that would descend is emitted at its own level instead of stalling. This
+  changes the decide-and-push logic inside the traversal loop.
+* Near-depth cull. A Gaussian whose view depth w is below ``NEAR`` is dropped
+  at the splat output instead of being sent, and the sticky flag
+  ``STATUS[4]`` records the drop. The compare is signed, so a Gaussian behind
+  the camera (w at or below zero) is dropped too. This changes the splat count
+  that the binning unit budgets for.
+
+An FP32 magnitude compare takes about 200 ps at the slow corner *(estimate)*,
+so the base keeps at least 250 ps of setup slack from the splat's depth field
+register to the splat valid flop, and at least 125 ps on the decide-and-push
+path. Local placement density stays under 65% around ``pcu_trav`` and
+``pcu_out``, so that a patched cone fits without ripping up its neighbors.
+
+Verification
+============
+
+The Python reference model is bit exact for the node test and the projection,
+and gives the exact splat set, the peak stack use and the counter values of
+every chunk. The testbench is written from this specification and the
+interface document, not from the RTL. It compares the splat set of each
+chunk as a multiset per chunk tag, and the registers.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Back-to-back full chunks, throughput figures, activity for power
+   * - ``+test=trees``
+     - Hierarchy shapes, depth limits, illegal nodes and headers, framing
+       errors, aborts
+   * - ``+test=config``
+     - Shadow set, commit and lock, setting changes between chunks
+   * - ``+test=resets``
+     - Each reset alone and both, in mid-traffic and at every cycle offset of
+       a transfer, and an access in the first cycle after each reset
+   * - ``+test=arith``
+     - Special values of the arithmetic and the splat special cases
+   * - ``+test=stalls``
+     - Ready stalls on the splat, B and R channels
+   * - ``+test=conflicts``
+     - Requests meeting on one bank, register or cycle
+   * - ``+test=random``
+     - Random chunks, settings and stalls against the model
+
+No run has been made for this document, so no figure in it comes from a run.
