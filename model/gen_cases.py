@@ -251,6 +251,17 @@ def case_trees():
     past_gaussians.nodes[-1].gaussian_count = 2
     chunks.append(past_gaussians)
 
+    # nodes shared by two parents on every level: legal ranges, 63 tests of 11 nodes
+    shared = small_tree(camera, generator, 21, (2, 1), 1)
+    template = shared.nodes[0]
+    dag = []
+    for index in range(11):
+        children = (1, 2) if index == 0 else ((index + 1 + (index % 2), 2) if index < 9 else (0, 0))
+        dag.append(Node(center=template.center, radius=template.radius, error=fp16(float("inf")),
+                        first_child=children[0], child_count=children[1],
+                        first_gaussian=index - 9 if index >= 9 else 0, gaussian_count=1 if index >= 9 else 0))
+    chunks.append(Chunk(21, dag, shared.gaussians[:2]))
+
     for chunk in chunks:
         beats += chunk.beats()
 
@@ -356,6 +367,7 @@ def arith_gaussians():
     # conic then overflows to an FP16 infinity (0x1438) or stays just finite (0x1437)
     add("indefinite, conic overflows", (0, 0, 0), [g(0.001), 0x1438, 0, g(0.001), 0, 0])
     add("indefinite, conic finite", (0, 0, 0), [g(0.001), 0x1437, 0, g(0.001), 0, 0])
+    add("pixel position saturates, off screen", (400.0, 0, 0), covariance_fields([100.0, 100.0, 100.0]))
     add("elongated along z", (0.5, 0.2, 0), covariance_fields([0.01, 0.01, 3.0]))
     add("rotated ellipse", (-1.0, 1.0, 0), covariance_fields([1.0, 0.1, 0.3], random_rotation(random.Random(5))))
     return labels, fields
@@ -611,7 +623,8 @@ def check_expectations(name, case, results):
     if kind == "trees":
         flags = [(result.tag, result.abort, result.fill_abort) for result in results]
         expect(flags == [(10, False, False), (11, True, False), (12, False, False), (13, False, False),
-                         (14, True, False), (15, True, False), (16, True, False), (17, True, True),
+                         (14, True, False), (15, True, False), (16, True, False), (21, True, False),
+                         (17, True, True),
                          (18, True, True), (19, True, True), (20, False, False)], "abort flags %s" % flags)
         expect(results[0].tested == 31 and results[2].tested == 233 and results[3].tested == 265,
                "tree sizes")

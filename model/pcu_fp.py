@@ -234,6 +234,17 @@ def fp32_to_q16_8(bits):
     return value & 0xFFFFFF
 
 
+def fp32_q16_8_saturates(bits):
+    kind, sign, mantissa, exponent = decode32(bits)
+    if kind == NAN or kind == ZERO:
+        return False
+    if kind == INFINITE:
+        return True
+    shift = exponent + 8
+    magnitude = mantissa << shift if shift >= 0 else mantissa >> -shift
+    return magnitude > ((1 << 23) if sign else (1 << 23) - 1)
+
+
 def fp16_to_q14_8_magnitude(h):
     kind, sign, mantissa, exponent = decode16(h)
     if kind == NAN or kind == INFINITE:

@@ -414,7 +414,9 @@ def splat_fields(config, center, fields):
     py_fx = to_signed(pcu_fp.fp32_to_q16_8(r["py"]), 24)
     valid = (_positive(r["w"]) and _positive(r["det"]) and pcu_fp.is_finite32(r["det"])
              and pcu_fp.is_finite32(r["rad"]) and pcu_fp.is_finite32(r["px"])
-             and pcu_fp.is_finite32(r["py"]))
+             and pcu_fp.is_finite32(r["py"])
+             and not pcu_fp.fp32_q16_8_saturates(r["px"])
+             and not pcu_fp.fp32_q16_8_saturates(r["py"]))
     box = None
     if valid:
         radius = min(_floor_fp32(r["rad"]) + 1, 32767) * 256
@@ -474,8 +476,9 @@ class ChunkResult:
 
 
 def run_chunk(filled, config):
-    # An illegal node or a descend at the last level marks the chunk aborted and counts as a
-    # cull, so an aborted chunk yields its legal completion, an upper bound for the hardware.
+    # An illegal node, a descend at the last level, or more tests than the chunk has nodes marks
+    # the chunk aborted. Aborted chunks give their legal completion, an upper bound for the
+    # hardware, with every count capped at the node count where visits overran it.
     result = ChunkResult(filled.tag)
     if filled.fill_abort:
         result.abort = True
@@ -483,41 +486,68 @@ def run_chunk(filled, config):
         return result
 
     nodes = [Node.decode(word) for word in filled.node_words]
-    stack = [(0, 1, 0)]
-    result.peak_stack = 1
+    node_count = filled.node_count
+
+    # visits per node and level, in index order, since every child lies after its parent
+    visits = {(0, 0): 1}
     emitted_ranges = []
+    for index, node in enumerate(nodes):
+        for level in range(MAX_LEVEL + 1):
+            count = visits.get((index, level), 0)
+            if count == 0:
+                continue
+            result.tested += count
+            if not legal_node(node, index, node_count, filled.gaussian_count):
+                result.abort = True
+                result.culled += count
+                continue
+            decision = node_decision(node, config)
+            if decision == DESCEND and level == MAX_LEVEL:
+                result.abort = True
+                result.culled += count
+            elif decision == CULL:
+                result.culled += count
+            elif decision == EMIT:
+                result.emitted += count
+                if node.gaussian_count:
+                    emitted_ranges.append((node.center, node.first_gaussian, node.gaussian_count, count))
+            else:
+                for child in range(node.first_child, node.first_child + node.child_count):
+                    visits[(child, level + 1)] = visits.get((child, level + 1), 0) + count
+
+    # node visit bound
+    if result.tested > node_count:
+        result.abort = True
+        result.tested = min(result.tested, node_count)
+        result.culled = min(result.culled, node_count)
+        result.emitted = min(result.emitted, node_count)
+    else:
+        result.peak_stack = peak_stack_use(nodes, node_count, filled.gaussian_count, config)
+
+    for center, first, count, times in emitted_ranges:
+        for g in range(first, first + count):
+            fields = decode_gaussian(filled.gaussian_words[g])
+            splat = project(config, filled.tag, g, center, fields)
+            result.splats.extend([splat] * min(times, node_count))
+    result.splats.sort(key=lambda word: (word & 0x1FF, word))
+    return result
+
+
+def peak_stack_use(nodes, node_count, gaussian_count, config):
+    # strict depth-first order, for information only
+    stack = [(0, 1, 0)]
+    peak = 1
     while stack:
         first, count, level = stack.pop()
         if count > 1:
             stack.append((first + 1, count - 1, level))
-        index = first
-        node = nodes[index]
-        result.tested += 1
-        if not legal_node(node, index, filled.node_count, filled.gaussian_count):
-            result.abort = True
-            result.culled += 1
+        node = nodes[first]
+        if not legal_node(node, first, node_count, gaussian_count):
             continue
-        decision = node_decision(node, config)
-        if decision == DESCEND and level == MAX_LEVEL:
-            result.abort = True
-            result.culled += 1
-            continue
-        if decision == CULL:
-            result.culled += 1
-        elif decision == EMIT:
-            result.emitted += 1
-            if node.gaussian_count:
-                emitted_ranges.append((node.center, node.first_gaussian, node.gaussian_count))
-        else:
+        if node_decision(node, config) == DESCEND and level < MAX_LEVEL:
             stack.append((node.first_child, node.child_count, level + 1))
-            result.peak_stack = max(result.peak_stack, len(stack))
-
-    for center, first, count in emitted_ranges:
-        for g in range(first, first + count):
-            fields = decode_gaussian(filled.gaussian_words[g])
-            result.splats.append(project(config, filled.tag, g, center, fields))
-    result.splats.sort(key=lambda word: (word & 0x1FF, word))
-    return result
+            peak = max(peak, len(stack))
+    return peak
 
 
 def run_stream(beats, configs):
