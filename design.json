@@ -16,22 +16,47 @@
     "rtl/pcu_gfetch.sv",
     "rtl/pcu_fma.sv",
     "rtl/pcu_rcp_sqrt.sv",
+    "rtl/pcu_proj_splat.sv",
     "rtl/pcu_proj.sv",
     "rtl/pcu_out.sv",
     "rtl/pcu.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "axi_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pcu_tb",
-    "files": ["tb/pcu_tb_pkg.sv", "tb/pcu_tb_checker.sv", "tb/pcu_tb.sv"],
+    "files": [
+      "tb/pcu_tb_pkg.sv",
+      "tb/pcu_tb_checker.sv",
+      "tb/pcu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -47,9 +72,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pcu_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pcu_func.sdc"]},
-  "goal": {"figure": "bench_gaussian_interval", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Digital ASIC Fabrication design document, section 4.3.1.2.1"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pcu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gaussian_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Digital ASIC Fabrication design document, section 4.3.1.2.1"
+    ]
+  }
 }

@@ -269,3 +269,143 @@ table, so every status reads open until its test or run passes.
      - ``+test=stalls``: ``splat_ready`` held low while short chunks queue
        behind, so that three or four chunks are live, and ``+test=random``
      - open
+
+The specification was reviewed again after these changes by a reader who had
+only the requirements and the specification, and the faults found are listed
+below as rows V1 to V9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 7 28 28 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - V1
+     - The legality rules let a node be the child of several parents. A
+       226-node chunk in which the 15 nodes of every level all point at the 15
+       nodes of the next level, with infinite error and radius, passes every
+       check and needs about 4.7e17 node tests. The chunk never completes, its
+       half is never released and the fill stops.
+     - high
+     - The traversal counts the pops of each chunk, and the pop that would
+       exceed the header's node count is not made. The chunk aborts with a
+       node-visit error instead, since a tree tests each node at most once.
+     - ``+test=trees``: the shared-node chunk (tag 21), whose 11 nodes are
+       reached by 63 node tests, expected to abort
+     - open
+   * - V2
+     - A half's Gaussian part was released by whichever chunk in that half
+       issued its last Gaussian read. A chunk with no Gaussians, or one
+       aborted at the fill, passes through the half while an older chunk's
+       Gaussians are still being read and releases the part, so the next
+       chunk's Gaussians overwrite records that the older chunk still sends.
+     - high
+     - The Gaussian part is owned by the context that wrote its first
+       Gaussian beat, and only that context's last Gaussian read releases it.
+       A chunk with no Gaussians never owns or releases a Gaussian part.
+     - ``+test=conflicts``: chunks without Gaussians (tags 55 and 56) between
+       chunks with many, so that they pass through halves whose Gaussians are
+       still being read, then a chunk with Gaussians (tag 57)
+     - open
+   * - V3
+     - Under the near-depth change a dropped Gaussian is never accepted at
+       the splat port, so its context's count of Gaussians not yet accepted
+       never reaches zero. The chunk is never done, BUSY stays 1, and four such
+       chunks hold every context and stop the fill. How ``STATUS[4]`` is
+       cleared was not stated.
+     - high
+     - A dropped Gaussian is retired like an accepted one, without counting
+       in ``SPLATS_SENT``, so its chunk completes. ``STATUS[4]`` is W1C
+       through the same clear crossing as ABORTED.
+     - The near-depth change's own testbench run on its patched RTL: a chunk
+       whose only Gaussian is dropped, expected to count in ``CHUNKS_DONE``
+       with ``SPLATS_SENT`` unchanged, and a clear of ``STATUS[4]`` meeting a
+       drop
+     - open
+   * - V4
+     - The tile box was formed from the saturated Q16.8 pixel position. With
+       px = 40,000, rad = 30,000 and 256 tile columns, px saturates to about
+       32,768 pixels and the splat is sent valid over columns 172 to 255 with
+       a conic flushed to zero, although the Gaussian lies wholly off screen.
+     - medium
+     - A splat whose px or py saturates in the conversion to Q16.8 is not
+       valid, so tiles are only formed from exact positions.
+     - ``+test=arith``: the case "pixel position saturates, off screen",
+       expected not valid
+     - open
+   * - V5
+     - The node rate was said to hold wherever the Gaussian queue never
+       fills. A pop needs a queue credit, and with three nodes in flight at
+       full rate it waits once more than four entries are queued. Groups of a
+       dozen sibling leaves with one Gaussian each, at fewer than
+       3 / ``GAUSS_INTERVAL`` Gaussians per node, take more than 3 cycles per
+       node while the queue never fills.
+     - medium
+     - Full node rate is stated as no pop waiting for a Gaussian-queue
+       credit, and the workload run measures the node interval only over a
+       stretch in which no pop waits.
+     - ``+test=workload``: ``FIGURE node_interval`` at most 3 over a stretch
+       in which no pop waits for a credit
+     - open
+   * - V6
+     - COMMIT_TAKEN was described both as set from ``cfg_ack`` and as a
+       two-core-cycle pulse from the core. With the pulse, a commit pending
+       across a core reset is taken right after the reset while the AXI side
+       still ignores the core's crossings, so the event is lost. COMMIT_PENDING
+       clears but COMMIT_TAKEN never sets, and a host that waits for it hangs.
+     - medium
+     - COMMIT_TAKEN is set on the AXI side from the ``cfg_ack`` level, at the
+       edge that clears ``cfg_req``, and no pulse carries it.
+     - ``+test=config``: COMMIT_TAKEN and ``irq`` after every commit.
+       ``+test=resets``: a commit pending across a core reset, with the
+       reset released in each phase of ``axi_clk``
+     - open
+   * - V7
+     - The ABORTED clear reached the core for two core cycles and cleared the
+       bit in both. An abort in the first of them set the bit and the second
+       cleared it again, so the host could miss an abort that met its clear,
+       depending on phase.
+     - low
+     - The core acts on the clear once, on its rising edge, so an abort and a
+       clear in one AXI cycle leave ABORTED set.
+     - ``+test=conflicts``: a chunk abort in each core cycle of an ABORTED
+       clear, ABORTED expected set
+     - open
+   * - V8
+     - The reset synchronizers asserted at once, so a reset input falling
+       just before an edge pulled ``fill_ready`` or ``splat_valid`` down
+       within that cycle. The receiver could take a transfer that the PCU
+       counts as lost, or go metastable, and the PCU's own flops entered
+       reset at different edges. The asynchronous assertion also needed
+       flops with an asynchronous clear, which ASAP7's scan flops lack.
+     - low
+     - Plain two-flop synchronizers with synchronous assertion and no
+       asynchronous flops. The reset takes hold at the second edge after the
+       input falls, and ready and valid outputs are gated by the flopped
+       synchronized reset, so handshakes at the first two edges complete as
+       usual and none completes after.
+     - ``+test=resets``: each reset input falling at every cycle offset of
+       fill, splat and AXI traffic, and an access in the first cycle after
+       each reset
+     - open
+   * - V9
+     - The framing abort dropped beats up to the next beat with
+       ``fill_last``. After an early ``fill_last`` this can be read as
+       dropping the following chunk too, which would then be lost without an
+       event, and a testbench written from the text could expect either
+       outcome.
+     - low
+     - Beats are dropped up to and including the first beat that carries
+       ``fill_last``, counting the beat with the error. An early
+       ``fill_last`` ends the aborted chunk on that beat, and a missing one
+       drops beats up to and including the first beat carrying ``fill_last``
+       after the counted end.
+     - ``+test=trees``: ``fill_last`` on the last node beat but one (tag 19),
+       followed by a legal chunk (tag 20) that must complete, and a header
+       with a count out of range (tag 18). No case has a counted end without
+       ``fill_last`` yet.
+     - open

@@ -22,8 +22,8 @@ zero.
 
 The last two columns say what a reset of one domain alone does to the port.
 "Ignored" means that no transfer completes and the input has no effect. Outputs
-marked "low" fall in the cycle in which the reset takes hold and stay low until
-it has been released.
+marked "low" fall just after the edge at which the reset takes hold and stay
+low until it has been released.
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +263,18 @@ it has been released.
 
 ``scan_en`` is low in functional operation, and the scan ports are timed only
 in shift mode. The chains are stitched in the layout, so in the RTL
-``scan_out`` is driven low and ``scan_in`` is unused. A reset input is held low for at least the minimum length given
-in the specification, and the testbench changes it away from clock edges.
-From the first edge after a reset input falls, no handshake completes on that
-domain's ports. A port may be offered a transfer in the first cycle after its
-reset input rises, and the transfer completes when the ready output rises,
-which is no earlier than the second edge of its clock after the rise.
+``scan_out`` is driven low and ``scan_in`` is unused.
+
+A reset input is held low for at least the minimum length given in the
+specification, and the testbench changes it away from clock edges. The reset
+takes hold at the second edge of its clock after the input falls (the
+Cerulean-PCU specification, section Resets). Handshakes at the first and
+second edges complete as usual, and from the third edge on no handshake
+completes on that domain's ports, because every ready and valid output is
+gated by the flopped synchronized reset. A port may be offered a transfer in
+the first cycle after its reset input rises, and the transfer completes when
+the ready output rises, which is no earlier than the second edge of its clock
+after the rise.
 
 Fill port
 ---------
@@ -276,9 +282,11 @@ Fill port
 The fill port takes one 128-bit beat per cycle in the chunk format of the
 specification. After reset the first beat accepted is a header. ``fill_ready``
 is low while the fill waits for a free chunk context and a free node part of
-the chunk's half (at a header), or for a free Gaussian part (at the first
-Gaussian beat). A framing or header error never stalls the port, because the
-rest of the chunk is accepted and dropped.
+the chunk's half (at a header), or for the half's Gaussian part to have no
+owner (at the chunk's first Gaussian beat). A framing or header error never
+stalls the port, because the fill accepts and drops the chunk's beats up to
+and including the first beat that carries ``fill_last``, as the specification
+describes in section Records and the chunk stream.
 
 Splat port
 ----------
@@ -430,7 +438,8 @@ Interrupt
 
 * CHUNK_DONE, when a chunk is done,
 * CHUNK_ERROR, together with CHUNK_DONE, when the chunk had aborted,
-* COMMIT_TAKEN, when the core has taken a committed set.
+* COMMIT_TAKEN, when the AXI side sees the core's acknowledge of a commit
+  (see Commit).
 
 ``irq`` is a registered level, the OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, and
 follows a change of either register one ``axi_clk`` cycle later.
@@ -456,8 +465,11 @@ set has been committed. The fill still takes up to two chunks in the meantime.
 The commit is a level handshake between the domains. A write of 1 to
 ``CTRL.COMMIT`` raises the request ``cfg_req`` (an AXI flop), which is
 COMMIT_PENDING. The core copies the shadow set and raises the acknowledge
-``cfg_ack``. The AXI side clears ``cfg_req`` and sets COMMIT_TAKEN when it
-sees ``cfg_ack``, and the core drops ``cfg_ack`` once ``cfg_req`` is low. The
+``cfg_ack``. The AXI side clears ``cfg_req`` and sets COMMIT_TAKEN at the
+same ``axi_clk`` edge, the first at which it sees the ``cfg_ack`` level, and
+the core drops ``cfg_ack`` once ``cfg_req`` is low. Because COMMIT_TAKEN comes
+from the acknowledge level, it is recorded for every commit that the AXI side
+sees taken, also when the core takes the set right after its own reset. The
 shadow set stays static while ``cfg_req`` is high, so the core never copies a
 set that is being written.
 
@@ -490,7 +502,7 @@ under either reset, apart from ``cfg_req``, which only an AXI reset clears.
      - Cleared, the commit is cancelled
    * - ``cfg_ack``, commit acknowledge
      - core to AXI
-     - Level, acknowledge of the handshake
+     - Level, acknowledge of the handshake, which also sets COMMIT_TAKEN
      - Cleared, and ignored by the AXI side during the reset
      - Cleared
    * - Shadow set
@@ -499,14 +511,15 @@ under either reset, apart from ``cfg_req``, which only an AXI reset clears.
      - None
      - Back to reset values, never copied because ``cfg_req`` clears at the
        same edge
-   * - Chunk done, chunk error and commit taken events
+   * - Chunk done and chunk error events
      - core to AXI
      - Pulses of two core cycles into the sticky ``IRQ_STATUS`` bits
      - Cleared, and no event is raised
      - Lost while the AXI side is in reset
    * - ABORTED clear
      - AXI to core
-     - Pulse of one AXI cycle
+     - High for one AXI cycle, and the core acts on it once, on its rising
+       edge
      - Ignored, ABORTED is cleared by the reset anyway
      - A clear not yet seen by the core is dropped
    * - Counters, ACTIVE_VALID, BUSY, ABORTED
@@ -597,7 +610,9 @@ Where requests meet
        Gaussian read, and a Gaussian write never blocks a node read.
    * - A fill into a half that is still being read
      - Never happens. ``fill_ready`` stays low until the half's part is
-       released.
+       released. A chunk without Gaussians passes through a half whose
+       Gaussian part another chunk owns, and neither takes nor releases that
+       part.
    * - A header while all four contexts are in use
      - ``fill_ready`` stays low until a chunk is done.
    * - Splats within a chunk and across chunk boundaries
@@ -608,12 +623,19 @@ Where requests meet
      - The sticky bit is set once. ``CHUNKS_DONE`` counts every chunk.
    * - An event and a W1C clear of its ``IRQ_STATUS`` bit in one cycle
      - The bit stays set.
-   * - A chunk abort and a W1C clear of ABORTED in the same cycle
-     - ABORTED stays set.
+   * - A chunk abort and a W1C clear of ABORTED in the same AXI cycle
+     - ABORTED stays set. The core clears the bit only in the first core cycle
+       in which it sees the clear, and an abort in that cycle wins, so an
+       abort in either core cycle of the clear leaves the bit set.
    * - A counter read while chunks run
      - The value is taken in one cycle of the read. The testbench compares
        counters only when BUSY reads 0, or when ``CHUNKS_DONE`` covers the
        chunks it checks and no later chunk has been sent.
+   * - A transfer at the first or second edge after a reset input falls
+     - It completes as usual, because the ready and valid outputs fall only
+       after the second edge. A fill beat or an
+       AXI request taken then is lost with the rest of the domain's state, and
+       a splat or an AXI response taken then has reached its receiver.
    * - A core reset during a fill burst
      - The partial chunk is dropped. The first beat accepted after the reset
        is taken as a header.

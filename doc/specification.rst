@@ -251,11 +251,22 @@ are ignored. ``fill_last`` marks the final beat of the chunk. A full chunk is
 
 The fill counts beats from the header. A ``fill_last`` before the counted end,
 or a counted end without ``fill_last``, is a framing error. A header with a
-count out of range is handled the same way. The chunk is aborted at the fill:
-beats are accepted and dropped up to and including the next beat with
-``fill_last`` (nothing more when the header itself carries ``fill_last``), the
-chunk never starts traversal and sends no splat, and it counts as done with an
-error (see Aborts).
+count out of range is handled the same way. The chunk is aborted at the fill,
+and the fill accepts and drops its beats up to and including the first beat
+that carries ``fill_last``, counting the beat on which the error is found:
+
+* An early ``fill_last`` ends the aborted chunk on that beat, and the next beat
+  is taken as a header.
+* A missing ``fill_last`` drops the beats after the counted end up to and
+  including the first one that carries ``fill_last``.
+* A header with a count out of range drops the beats after it up to and
+  including the first one that carries ``fill_last``, or nothing more when the
+  header itself carries it.
+
+For example, a chunk with a node count of 5 that carries ``fill_last`` on node
+beat 2 ends there, and the following beat is the next chunk's header. An
+aborted chunk never starts traversal and sends no splat, and it counts as done
+with an error (see Aborts).
 
 Memories, halves and contexts
 =============================
@@ -274,18 +285,25 @@ holds it until the next grant. This register also splits the 512 node bits and
 640 Gaussian bits into one macro-to-flop cycle and one flop-to-consumer cycle.
 
 Chunk k, counting accepted headers from reset with aborted chunks included,
-goes into half k mod 2. Each half has a node part and a Gaussian part, released
-separately:
+goes into half k mod 2. Each half has a node part and a Gaussian part, held
+and released separately:
 
-* The node part is released when the chunk's traversal has finished, which
-  means its stack is empty and none of its nodes is in flight.
-* The Gaussian part is released when, in addition, the Gaussian fetch has
-  issued the chunk's last Gaussian read.
+* The node part is held by the chunk from its header and released when the
+  chunk's traversal has finished, which means its stack is empty and none of
+  its nodes is in flight.
+* The Gaussian part is owned by the context that wrote its first Gaussian beat
+  into it. Only that context releases it, when its traversal has finished and
+  the Gaussian fetch has issued its last Gaussian read.
 
-The fill takes a header only when a chunk context is free and the half's node
-part is free, and takes the first Gaussian beat only when the half's Gaussian
-part is free. It holds ``fill_ready`` low while it waits. Both halves are free
-after reset. A write therefore never reaches data that is still to be read.
+A chunk with no Gaussians never owns or releases a Gaussian part, and a chunk
+aborted at the fill never starts and releases what it holds when the error is
+found. The fill takes a header only when a chunk context is free and the half's
+node part is free, and takes the chunk's first Gaussian beat only when the
+half's Gaussian part has no owner. It holds ``fill_ready`` low while it waits.
+Both halves are free after reset. A write therefore never reaches data that is
+still to be read. For example, while chunk 0 in half 0 still has Gaussians to
+read, chunk 2 with no Gaussians can pass through half 0, but the first Gaussian
+beat of chunk 4 waits until chunk 0 has issued its last Gaussian read.
 
 There are four chunk contexts, so the next chunk can be filled while earlier
 chunks still drain their Gaussians. A chunk gets a free context with its
@@ -309,8 +327,10 @@ node part is released only when its traversal ends, at most two chunks are in
 traversal, one per stack.
 
 A chunk can start once all its beats are written, nodes and Gaussians, and
-the configuration rule allows it (see Configuration). Starting means pushing the root range
-{first 0, count 1, level 0}. A pop takes the next node of a top range and
+the configuration rule allows it (see Configuration). A framing error is
+therefore always found before the chunk could start, and a Gaussian read never
+overtakes its write. Starting means pushing the root range {first 0, count 1,
+level 0}. A pop takes the next node of a top range and
 sends its read. A node's child range is ready to pop at most 11 cycles after
 the node was popped, without bank conflicts. At one node every 3 cycles about
 four nodes are in flight, and the reorder buffer holds eight.
@@ -350,14 +370,23 @@ A legal node of a chunk with N nodes and G Gaussians, at index i, has:
 
 Every node is checked as it is read, before the test.
 
+These rules let a node be the child of several parents, so the hierarchy of a
+legal chunk can be a graph rather than a tree. Such a chunk is tested as often
+as its nodes are reached, and a node reached twice is tested twice and can be
+emitted twice. A tree tests each node at most once, so the traversal counts
+the pops of each chunk at pop time. The pop that would be pop N + 1 of a chunk
+with N nodes is not made, and the chunk aborts with a node-visit error
+instead. A chunk therefore never takes more than N node tests, whatever its
+shape.
+
 Aborts
 ------
 
-An illegal node or a depth error aborts its chunk. The rest of its traversal
-is dropped: its stack entries are removed and its nodes in flight are
-discarded without being counted. Gaussians already queued still go out. The
-chunk's error flag and ``STATUS.ABORTED`` are set, and at chunk done the
-chunk-error event fires with the chunk-done event. The splat set of an aborted
+An illegal node, a depth error or a node-visit error aborts its chunk. The
+rest of its traversal is dropped: its stack entries are removed and its nodes
+in flight are discarded without being counted. Gaussians already queued still
+go out. The chunk's error flag and ``STATUS.ABORTED`` are set, and at chunk
+done the chunk-error event fires with the chunk-done event. The splat set of an aborted
 chunk is a subset of the set the chunk would give if the nodes after the fault
 were culled, and its counter values are not exact. An abort at the fill
 (framing or header) behaves the same, with an empty splat set.
@@ -430,7 +459,9 @@ testbench compares exact records.
   magnitude of 65,520 or more before rounding becomes infinity of its sign, and
   NaN gives 0x7E00.
 * Pixel x and y go to Q16.8 as v x 256 truncated toward zero, saturated to
-  [-2^23, 2^23 - 1], with NaN giving 0.
+  [-2^23, 2^23 - 1], with NaN giving 0. A value saturates when v x 256
+  truncated toward zero falls outside that range, which makes the splat not
+  valid (see Splat fields and special cases).
 * Negation (-px, -b, -bb below) flips the sign bit.
 
 The scale of 1024 is exact and keeps the conic a normal FP16 number from the
@@ -668,10 +699,16 @@ Splat fields and special cases
 * x_lo = px_fx - 256 rad_i and x_hi = px_fx + 256 rad_i, exact in 26 signed
   bits. The tile edges are tx0 = x_lo >> 12 and tx1 = x_hi >> 12, arithmetic
   shifts, which floor-divide by 16 pixels. The same holds for y with py_fx.
-* The splat is valid when w > 0 (neither zero nor NaN), det > 0 and finite,
-  rad finite, px and py finite, the box meets the viewport (tx1 >= 0,
-  ty1 >= 0, tx0 <= ``VIEWPORT[7:0]`` and ty0 <= ``VIEWPORT[15:8]``), and none
-  of the three scaled FP16 conic values is infinite.
+* The splat is valid when all of these hold:
+
+  * w > 0 (neither zero nor NaN),
+  * det > 0 and finite,
+  * rad finite,
+  * px and py finite, and neither saturates in the conversion to Q16.8,
+  * the box meets the viewport (tx1 >= 0, ty1 >= 0, tx0 <= ``VIEWPORT[7:0]``
+    and ty0 <= ``VIEWPORT[15:8]``),
+  * none of the three scaled FP16 conic values is infinite.
+
 * A valid splat has x0 = max(tx0, 0), x1 = min(tx1, ``VIEWPORT[7:0]``), the
   same for y with ``VIEWPORT[15:8]``, and the conic a, b, c from ka, kb, kc.
 * A splat that is not valid has x0 = y0 = 0xFF, x1 = y1 = 0x00 and a zero
@@ -684,8 +721,13 @@ This covers the special cases. A Gaussian at or behind the camera plane
 pixel position. So is a Gaussian whose determinant comes out zero or negative,
 which FP16 rounding of a thin covariance can cause, and one wholly off the
 viewport. Infinities and NaNs from the arithmetic end in the same way, because
-they fail one of the finite tests. The base design never drops a Gaussian, so
-the splat count of a chunk equals the Gaussian count of its emitted nodes.
+they fail one of the finite tests. A pixel position that saturates is never
+used for a box, so tiles are only formed from exact positions. For example,
+px = 40,000 with rad = 30,000 saturates to about 32,768 pixels, and on a
+viewport of 256 tile columns its box would cover columns 172 to 255, which the
+Gaussian does not touch, so it is sent not valid. The base design never drops
+a Gaussian, so the splat count of a chunk equals the Gaussian count of its
+emitted nodes.
 
 For example, px = 100.5 and rad = 7.2 give rad_i = 8, x_lo = 23,680 and
 x_hi = 27,776, so tx0 = 5 and tx1 = 6.
@@ -728,17 +770,21 @@ The sustained targets are one node every 3 cycles and one Gaussian every
 ``GAUSS_INTERVAL`` cycles, across chunk boundaries. Both need the fill to keep
 ahead of traversal. A full chunk fills in 1,153 cycles and takes 1,536 cycles
 to traverse when all its 512 nodes are tested, so back-to-back full chunks keep
-it ahead. The node rate also needs the Gaussian queue never to be full, so it
-holds in stretches whose chunks carry fewer than 3 / ``GAUSS_INTERVAL``
-Gaussians per tested node. The Gaussian rate needs ``splat_ready`` high and a
-Gaussian always waiting in the fetch.
+it ahead. The node rate also holds only while no pop waits for a
+Gaussian-queue credit, and a queue that never fills is not enough for that. At
+full rate three nodes are in flight at each pop, so a pop waits as soon as
+more than four entries are queued. In practice this takes chunks with fewer
+than 3 / ``GAUSS_INTERVAL`` Gaussians per tested node and with their Gaussian
+leaves spread out rather than in groups of many siblings. The Gaussian rate
+needs ``splat_ready`` high and a Gaussian always waiting in the fetch.
 
 The testbench's workload run (``+test=workload``) streams at least three
 back-to-back full chunks under one setting. It measures the node interval as
-core cycles per node test over at least 1,000 node tests, in a stretch where
-the Gaussian queue never fills, and the Gaussian interval as core cycles per
-accepted splat over at least 1,000 Gaussians with ``splat_ready`` held high.
-Both stretches cross chunk boundaries. The run prints:
+core cycles per node test over at least 1,000 node tests, in a stretch in
+which no pop waits for a Gaussian-queue credit, and the Gaussian interval as
+core cycles per accepted splat over at least 1,000 Gaussians with
+``splat_ready`` held high. Both stretches cross chunk boundaries. The run
+prints:
 
 .. code-block:: text
 
@@ -780,23 +826,35 @@ are listed in the interface document.
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low, one per
-domain. Each goes through a two-flop synchronizer on its own clock
-(``pcu_rst_sync``), which asserts at once and releases on the second edge. The
-synchronized reset is synchronous everywhere else, so every other flop is a
-plain scan flop, which matters because ASAP7's scan flops have no asynchronous
-reset. Flops that hold only data have no reset and are never used before a
-valid bit that the reset clears. The clocks run during reset.
+``core_rst_n`` and ``axi_rst_n`` are active low, one per domain, and can
+change at any time against the clocks. Each goes through a plain two-flop
+synchronizer on its own clock (``pcu_rst_sync``), so the synchronized reset
+both asserts and releases on the second edge of the clock after the input
+changes. Every other flop of the domain takes it as a synchronous reset. No
+flop in the block has an asynchronous set or reset, so every flop is a scan
+flop, which matters because ASAP7's scan flops have no asynchronous reset.
+Flops that hold only data have no reset and are never used before a valid bit
+that the reset clears. The clocks run during reset. An input that changes
+within the setup window of an edge can be caught one edge later, so the
+testbench changes the reset inputs away from clock edges.
+
+Take a reset input that falls in the cycle before edge e1 of its clock. The
+synchronizer's first flop takes the low value at e1 and its second flop at e2,
+where the reset takes hold. In the two cycles up to e2 the domain runs
+normally, and handshakes at e1 and e2 complete as in any other cycle. A beat or
+request taken at e1 or e2 is then lost with the rest of the domain's state,
+which every flop with a reset clears at e3, and a record sent at e1 or e2 has
+reached its receiver.
 
 Each domain sees the other's synchronized reset as a level through a flop in
 its own domain. The receiving and sending flops of every crossing clear under
 either reset, and a crossing is ignored while its sender is in reset, so a
 reset of one domain never raises a false event in the other. The one exception
 is the commit request, which only an AXI reset clears. A core reset leaves it
-set, so the core takes the locked set again when it leaves reset. Every ready and
-valid output is gated by its domain's synchronized reset, so it falls in the
-cycle in which the reset takes hold and no handshake completes while the logic
-behind it is in reset.
+set, so the core takes the locked set again when it leaves reset. Every ready
+and valid output is gated by its domain's flopped synchronized reset, the
+output of the synchronizer's second flop, so it falls just after e2 and no
+handshake completes once the reset has taken hold.
 
 A core reset alone clears the fill, traversal, node test, fetch, projection,
 splat output and all four contexts, frees both halves, invalidates the active
@@ -806,13 +864,17 @@ commit, drops ``irq`` and any AXI transaction in progress, and leaves the
 core's active copy in use, so traversal goes on.
 
 Each reset must be held for at least 16 ``core_clk`` cycles (8 ``axi_clk``
-cycles), alone or together. The reset reaches every flop of its own domain at
-the first edge, at most two core cycles after the input falls, and the other
-domain samples it one core cycle later, where it masks crossing pulses of two
-core cycles. The longest of these chains is under six core cycles, so 16
-cycles leave a wide margin and cover both synchronizers. A port may be
-accessed from the first cycle after the synchronized reset releases, which is
-the second edge of its clock after the reset input rises.
+cycles), alone or together. The core reset takes hold at most two core cycles
+after its input falls and clears the core's flops one core cycle later. The
+AXI reset takes hold at most two AXI cycles (four core cycles) after its input
+falls and clears the AXI side one AXI cycle later, six core cycles after the
+fall. The other domain samples a synchronized reset at its own next edge, at
+most one AXI cycle after it takes hold, and ignores the crossings from the
+domain in reset from then on. The longest chain, from the AXI reset input
+falling to the whole AXI side cleared, is six core cycles, so 16 cycles leave
+a wide margin. A port may be accessed from the first cycle after the
+synchronized reset releases, which is the second edge of its clock after the
+reset input rises.
 
 Modes and scan
 --------------
@@ -1013,7 +1075,12 @@ they use.
   at the splat output instead of being sent, and the sticky flag
   ``STATUS[4]`` records the drop. The compare is signed, so a Gaussian behind
   the camera (w at or below zero) is dropped too. This changes the splat count
-  that the binning unit budgets for.
+  that the binning unit budgets for. A dropped Gaussian is retired like an
+  accepted one: it leaves its context's count of Gaussians not yet accepted,
+  so its chunk still completes, is counted in ``CHUNKS_DONE`` and raises its
+  events, but the drop is not counted in ``SPLATS_SENT``. ``STATUS[4]`` is
+  W1C and is cleared through the same clear crossing as ABORTED, so a drop and
+  a clear that meet behave as an abort and a clear of ABORTED do.
 
 An FP32 magnitude compare takes about 200 ps at the slow corner *(estimate)*,
 so the base keeps at least 250 ps of setup slack from the splat's depth field
@@ -1039,8 +1106,8 @@ chunk as a multiset per chunk tag, and the registers.
    * - ``+test=workload``
      - Back-to-back full chunks, throughput figures, activity for power
    * - ``+test=trees``
-     - Hierarchy shapes, depth limits, illegal nodes and headers, framing
-       errors, aborts
+     - Hierarchy shapes, depth limits, nodes shared by several parents,
+       illegal nodes and headers, framing errors, aborts
    * - ``+test=config``
      - Shadow set, commit and lock, setting changes between chunks
    * - ``+test=resets``
@@ -1051,7 +1118,8 @@ chunk as a multiset per chunk tag, and the registers.
    * - ``+test=stalls``
      - Ready stalls on the splat, B and R channels
    * - ``+test=conflicts``
-     - Requests meeting on one bank, register or cycle
+     - Requests meeting on one bank, register or cycle, and chunks without
+       Gaussians passing through a half whose Gaussians are still being read
    * - ``+test=random``
      - Random chunks, settings and stalls against the model
 
