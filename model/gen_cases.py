@@ -280,6 +280,14 @@ def case_trees():
     framing_beats[-1] = (True, framing_beats[-1][1])
     beats += framing_beats
 
+    # framing error: no fill_last at the counted end, dropped up to the next fill_last
+    missing = small_tree(camera, generator, 22, (2, 2), 0)
+    missing_beats = missing.beats()
+    missing_beats[-1] = (False, missing_beats[-1][1])
+    beats += missing_beats
+    beats.append((False, missing_beats[1][1]))
+    beats.append((True, missing_beats[2][1]))
+
     # good chunk after the errors
     beats += small_tree(camera, generator, 20, (4, 4)).beats()
 
@@ -399,6 +407,9 @@ def case_conflicts():
                         radius=fp16(1.0))], []),
         Chunk(56, [Node(center=tuple(q14_8(v) for v in view_point(camera, generator)), radius=fp16(1.0))], []),
         medium_chunk(camera, generator, 57, 33, 66, 2),
+
+        # Gaussians into the half whose Gaussian part chunk 54 still owns
+        medium_chunk(camera, generator, 58, 20, 40, 2),
     ]
     return {"configs": [(0, camera.config())], "chunks": chunks, "expect": "conflicts"}
 
@@ -625,7 +636,7 @@ def check_expectations(name, case, results):
         expect(flags == [(10, False, False), (11, True, False), (12, False, False), (13, False, False),
                          (14, True, False), (15, True, False), (16, True, False), (21, True, False),
                          (17, True, True),
-                         (18, True, True), (19, True, True), (20, False, False)], "abort flags %s" % flags)
+                         (18, True, True), (19, True, True), (22, True, True), (20, False, False)], "abort flags %s" % flags)
         expect(results[0].tested == 31 and results[2].tested == 233 and results[3].tested == 265,
                "tree sizes")
     if kind == "arith":
