@@ -6,7 +6,7 @@
 // owns the port flop.
 
 module pcu #(
-    parameter int MAC_COUNT = 8
+    parameter int MAC_COUNT = 6
 ) (
     input  logic         core_clk,
     input  logic         axi_clk,
@@ -293,6 +293,7 @@ module pcu #(
         .chunk_ctx       (chunk_ctx),
         .chunk_half      (chunk_half),
         .ctx_live        (ctx_live),
+        .ctx_nodes       (ctx_nodes),
         .cfg_valid       (cfg_valid),
         .cfg_pending     (cfg_pending),
         .cfg_take        (cfg_take),

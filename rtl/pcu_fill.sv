@@ -629,29 +629,29 @@ module pcu_fill (
 
     // Context table checks
     for (genvar c = 0; c < 4; c++) begin : g_check
-        assert property (@(posedge clk) disable iff (rst)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0)
             (filling[c] || started[c] || trav_finished[c] || node_claim[c] || gauss_claim[c]) |-> live[c])
             else $error("context %0d has state but is not live", c);
 
-        assert property (@(posedge clk) disable iff (rst) started[c] |-> !filling[c])
+        assert property (@(posedge clk) disable iff (rst !== 1'b0) started[c] |-> !filling[c])
             else $error("context %0d started while filling", c);
 
-        assert property (@(posedge clk) disable iff (rst) !live[c] |-> outstanding[c] == 10'd0)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0) !live[c] |-> outstanding[c] == 10'd0)
             else $error("free context %0d has Gaussians outstanding", c);
 
-        assert property (@(posedge clk) disable iff (rst)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0)
             sent_in && sent_in_ctx == 2'(c) |-> outstanding[c] != 10'd0 || (issued_in && issued_in_ctx == 2'(c)))
             else $error("splat sent for context %0d with none outstanding", c);
     end
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         done_in |-> live[done_in_ctx] && started[done_in_ctx] && !trav_finished[done_in_ctx])
         else $error("traversal done for a context that is not in traversal");
 
-    assert property (@(posedge clk) disable iff (rst) issued_in |-> live[issued_in_ctx] && started[issued_in_ctx])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) issued_in |-> live[issued_in_ctx] && started[issued_in_ctx])
         else $error("Gaussian issued for a context that is not in traversal");
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(live[0] && live[1] && node_claim[0] && node_claim[1] && half[0] == half[1])
         && !(live[0] && live[2] && node_claim[0] && node_claim[2] && half[0] == half[2])
         && !(live[0] && live[3] && node_claim[0] && node_claim[3] && half[0] == half[3])
@@ -660,7 +660,7 @@ module pcu_fill (
         && !(live[2] && live[3] && node_claim[2] && node_claim[3] && half[2] == half[3]))
         else $error("node part of a half claimed twice");
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(gauss_claim[0] && gauss_claim[1] && half[0] == half[1])
         && !(gauss_claim[0] && gauss_claim[2] && half[0] == half[2])
         && !(gauss_claim[0] && gauss_claim[3] && half[0] == half[3])
@@ -669,19 +669,19 @@ module pcu_fill (
         && !(gauss_claim[2] && gauss_claim[3] && half[2] == half[3]))
         else $error("Gaussian part of a half claimed twice");
 
-    assert property (@(posedge clk) disable iff (rst) complete_pending |-> !(queue_valid[1] && !chunk_take))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) complete_pending |-> !(queue_valid[1] && !chunk_take))
         else $error("ready chunk queue overflow");
 
     // Writes only into a half that the filling context holds
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         node_we != 4'd0 |-> live[cur_ctx] && node_claim[cur_ctx] && half[cur_ctx] == node_waddr[7])
         else $error("node write to a half that is not held");
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         gauss_we != 4'd0 |-> live[cur_ctx] && gauss_claim[cur_ctx] && half[cur_ctx] == gauss_waddr[7])
         else $error("Gaussian write to a half that is not held");
 
-    assert property (@(posedge clk) disable iff (rst) count != 2'd3 || !beat)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) count != 2'd3 || !beat)
         else $error("beat buffer overflow");
 
 endmodule

@@ -94,17 +94,17 @@ module pcu_out (
 
     // Port and buffer checks
     property hold_until_taken;
-        @(posedge clk) disable iff (rst)
+        @(posedge clk) disable iff (rst !== 1'b0)
         splat_valid && !splat_ready |=> splat_valid && $stable(splat_data);
     endproperty
 
     assert property (hold_until_taken)
         else $error("splat dropped or changed before it was taken");
 
-    assert property (@(posedge clk) disable iff (rst) p_valid |-> !out_stall)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) p_valid |-> !out_stall)
         else $error("projection result offered while the output buffer stalls");
 
-    assert property (@(posedge clk) disable iff (rst) p_valid && skid_valid |-> taken)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) p_valid && skid_valid |-> taken)
         else $error("output buffer overflow");
 
 endmodule

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release on the second clock edge
+// Reset synchronizer: the pin is sampled on two flops, for assertion and release alike
 
 module pcu_rst_sync (
     input  logic clk,
@@ -9,17 +9,13 @@ module pcu_rst_sync (
     logic meta;
     logic sync;
 
-    // The only flops of the design with an asynchronous reset
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            meta <= 1'b1;
-            sync <= 1'b1;
-        end else begin
-            meta <= 1'b0;
-            sync <= meta;
-        end
+    // No asynchronous set, so the reset takes hold on the second edge after the pin
+    // falls. The minimum reset length of 16 cycles covers that.
+    always_ff @(posedge clk) begin
+        meta <= rst_n;
+        sync <= meta;
     end
 
-    assign rst = sync;
+    assign rst = ~sync;
 
 endmodule

@@ -4,7 +4,9 @@
 // pop of the same stack complete in one cycle. Every stack holds the ranges of the one
 // chunk traversing that half. A pop takes the next node of the older chunk's top range
 // and queues its read at the node's bank; the newer chunk pops only when the older
-// chunk's stack is empty.
+// chunk's stack is empty. A chunk pops at most as many nodes as its header counts: a
+// chunk with a range left after that many pops shares children between parents, and
+// it aborts instead of being traversed once per path.
 //
 // Traversal loop, counted from the pop cycle (no bank conflict):
 //   0  pop, read queued at its bank, reorder-buffer slot allocated
@@ -29,6 +31,7 @@ module pcu_trav (
     input  logic [1:0]  chunk_ctx,
     input  logic        chunk_half,
     input  logic [3:0]  ctx_live,
+    input  logic [39:0] ctx_nodes,
 
     input  logic        cfg_valid,
     input  logic        cfg_pending,
@@ -119,8 +122,15 @@ module pcu_trav (
         end
     end
 
+    // Pop bound per stack
+    logic [9:0]  pop_count   [2];
+    logic [9:0]  stack_nodes [2];
+    logic [1:0]  at_limit;
+    logic [1:0]  over_limit;
+
     // Pop choice
     logic [1:0]  has_range;
+    logic [1:0]  poppable;
     logic        pop_half;
     logic [8:0]  pop_index;
     logic [1:0]  pop_bank;
@@ -134,7 +144,8 @@ module pcu_trav (
 
     assign has_range[0] = depth[0] != 6'd0;
     assign has_range[1] = depth[1] != 6'd0;
-    assign pop_half     = has_range[older] ? older : ~older;
+    assign poppable     = has_range & ~at_limit;
+    assign pop_half     = poppable[older] ? older : ~older;
     assign pop_index    = top_first[pop_half];
     assign pop_bank     = pop_index[1:0];
     assign pop_last     = top_count[pop_half] == 4'd1;
@@ -147,7 +158,7 @@ module pcu_trav (
     assign credit_ok = gq_free > in_flight_total;
 
     assign pop = (pop_wait == 2'd0)
-               & (has_range != 2'b00)
+               & (poppable != 2'b00)
                & load_ok
                & rob_free
                & credit_ok
@@ -175,7 +186,7 @@ module pcu_trav (
         for (int h = 0; h < 2; h++) begin
             decided[h]     = dec_valid & (dec_half == h[0]);
             push_stack[h]  = decided[h] & ~dec_drop & (dec_kind == KIND_DESCEND);
-            abort_stack[h] = decided[h] & ~dec_drop & (dec_kind == KIND_ABORT);
+            abort_stack[h] = (decided[h] & ~dec_drop & (dec_kind == KIND_ABORT)) | over_limit[h];
         end
     end
 
@@ -198,6 +209,42 @@ module pcu_trav (
         end else begin
             cfg_take  <= cfg_pending & ~take_sent & ~cfg_take & others_idle;
             take_sent <= cfg_pending & (take_sent | cfg_take);
+        end
+    end
+
+    // Pop count. A range left on a stack that has made its chunk's node count of pops
+    // would be pop N+1, so the chunk aborts in its place and the slot stays free for the
+    // other stack. The compare is registered as the count moves, which keeps it off the
+    // pop path. A chunk that starts has at least one node, since the fill aborts a header
+    // out of range.
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            stack_nodes[h] = ctx_nodes[10*stack_ctx[h] +: 10];
+            over_limit[h]  = at_limit[h] & has_range[h];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            if (start_stack[h]) begin
+                pop_count[h] <= 10'd0;
+            end else if (pop_stack[h]) begin
+                pop_count[h] <= pop_count[h] + 10'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            at_limit <= 2'b00;
+        end else begin
+            for (int h = 0; h < 2; h++) begin
+                if (start_stack[h]) begin
+                    at_limit[h] <= 1'b0;
+                end else if (pop_stack[h]) begin
+                    at_limit[h] <= pop_count[h] + 10'd1 == stack_nodes[h];
+                end
+            end
         end
     end
 
@@ -428,6 +475,8 @@ module pcu_trav (
                 else $error("stack overflow");
             assert (!(pop & ~has_range[pop_half]))
                 else $error("stack underflow");
+            assert (!(pop & at_limit[pop_half]))
+                else $error("pop beyond the chunk's node count");
             assert (stack_used == depth[0] + depth[1])
                 else $error("stack count mismatch");
             assert (in_flight_total == in_flight[0] + in_flight[1])
