@@ -25,6 +25,8 @@ module pcu_proj_splat (
     logic        w_positive;
     logic        det_positive;
     logic        finite;
+    logic        px_saturates;
+    logic        py_saturates;
 
     assign px_fixed     = fp32_to_q16_8(px);
     assign py_fixed     = fp32_to_q16_8(py);
@@ -32,6 +34,8 @@ module pcu_proj_splat (
     assign w_positive   = !w[31] && (w[30:23] != 8'd0) && (w[30:0] <= 31'h7F80_0000);
     assign det_positive = !det[31] && (det[30:23] != 8'd0) && (det[30:23] != 8'hFF);
     assign finite       = (rad[30:23] != 8'hFF) && (px[30:23] != 8'hFF) && (py[30:23] != 8'hFF);
+    assign px_saturates = (px[30:23] > 8'd142) || ((px[30:23] == 8'd142) && !(px[31] && (px[22:0] == 23'd0)));
+    assign py_saturates = (py[30:23] > 8'd142) || ((py[30:23] == 8'd142) && !(py[31] && (py[22:0] == 23'd0)));
 
     // First register
     logic [23:0] px_q;
@@ -49,7 +53,7 @@ module pcu_proj_splat (
             px_q      <= px_fixed;
             py_q      <= py_fixed;
             radius_q  <= radius;
-            usable_q  <= w_positive && det_positive && finite;
+            usable_q  <= w_positive && det_positive && finite && !px_saturates && !py_saturates;
             w_q       <= w;
             conic_a_q <= fp32_to_fp16_scaled(ka);
             conic_b_q <= fp32_to_fp16_scaled(kb);
@@ -80,7 +84,11 @@ module pcu_proj_splat (
     assign tile_y0 = 14'((py_wide - reach) >>> 12);
     assign tile_y1 = 14'((py_wide + reach) >>> 12);
 
+    // A tile box from a clipped position or an infinite conic is not sent
     assign visible = usable_q
+                     && (conic_a_q[14:10] != 5'h1F)
+                     && (conic_b_q[14:10] != 5'h1F)
+                     && (conic_c_q[14:10] != 5'h1F)
                      && !tile_x1[13]
                      && !tile_y1[13]
                      && (tile_x0 <= $signed({6'd0, viewport[7:0]}))
