@@ -1,0 +1,564 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
+SUPPLY_LAYERS = {"M8", "M9"}
+CHAIN_COUNT = 8
+TOLERANCE = 0.05
+
+
+# Settings
+
+def read_settings(path):
+    """The exported variables of the flow's config.mk, as plain strings."""
+    settings = {}
+    text = Path(path).read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).split("#")[0].strip()
+    return settings
+
+
+# LEF
+
+def read_lef_masters(lef_dir, names):
+    """Size and pin directions of the masters that the DEF uses."""
+    masters = {}
+    for lef in sorted(Path(lef_dir).glob("*.lef")):
+        master = None
+        pin = None
+        for line in lef.read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = words[1] if words[1] in names else None
+                if master:
+                    masters[master] = {"size": (0.0, 0.0), "pins": {}}
+            elif master is None:
+                continue
+            elif words[0] == "SIZE":
+                masters[master]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                masters[master]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == master:
+                master = None
+    return masters
+
+
+# DEF
+
+def statements(section):
+    """The statements of a DEF section, one string each, joined over lines."""
+    buffer = []
+    for line in section:
+        buffer.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(buffer)
+            buffer = []
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "supply_layers": set(),
+              "signal_layers": set()}
+    sections = defaultdict(list)
+    current = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            design["dbu"] = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(word) for word in re.findall(r"-?\d+", line)]
+            design["die"] = numbers[:4]
+        elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and len(words) == 3:
+            current = words[0]
+        elif words[0] == "END" and len(words) > 1 and words[1] == current:
+            current = None
+        elif current:
+            sections[current].append(line)
+
+    dbu = design["dbu"]
+    design["die"] = [value / dbu for value in design["die"]]
+
+    for text in statements(sections["COMPONENTS"]):
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][unescape(name)] = {
+                "master": master, "status": status, "x": int(x) / dbu, "y": int(y) / dbu, "orient": orient}
+        else:
+            match = re.match(r"-\s+(\S+)\s+(\S+)", text)
+            design["components"][unescape(match.group(1))] = {"master": match.group(2), "status": "UNPLACED"}
+
+    for text in statements(sections["PINS"]):
+        name = unescape(text.split()[1])
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", text)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        use = re.search(r"\+\s+USE\s+(\S+)", text)
+        design["pins"][name] = {
+            "layers": set(layers),
+            "use": use.group(1) if use else "SIGNAL",
+            "x": int(place.group(1)) / dbu if place else None,
+            "y": int(place.group(2)) / dbu if place else None,
+            "net": unescape(re.search(r"\+\s+NET\s+(\S+)", text).group(1))}
+
+    for text in statements(sections["BLOCKAGES"]):
+        numbers = [int(value) / dbu for value in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text) for value in value]
+        layer = re.search(r"LAYER\s+(\S+)", text)
+        design["blockages"].append({
+            "kind": "routing" if layer else "placement",
+            "layer": layer.group(1) if layer else None,
+            "soft": "SOFT" in text.split(),
+            "rect": numbers[:4]})
+
+    for text in statements(sections["SPECIALNETS"]):
+        design["supply_layers"] |= set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", text))
+
+    for text in statements(sections["NETS"]):
+        name = unescape(text.split()[1])
+        head = text.split("+")[0]
+        connections = [(unescape(owner), pin) for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        design["nets"][name] = connections
+        design["signal_layers"] |= set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", text))
+    return design
+
+
+# Checks
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(("PASS  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+    def figure(self, text):
+        print("      " + text)
+
+
+def geometry(design, masters, settings):
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    margin = float(settings["CORE_MARGIN"])
+    core = (die_x0 + margin, die_y0 + margin, die_x1 - margin, die_y1 - margin)
+    share_x, share_y = (float(value) for value in settings["KEEPOUT_SHARE"].split())
+    keepout = (core[2] - (core[2] - core[0]) * share_x, core[3] - (core[3] - core[1]) * share_y, core[2], core[3])
+    return core, keepout
+
+
+def box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(first, second):
+    """Area shared by two boxes; edges that touch within a nanometre share none."""
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0.001 and height > 0.001 else 0.0
+
+
+def is_macro(component, masters):
+    return component["master"].startswith("fakeram")
+
+
+def is_physical(master):
+    return master.startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def check_utilization(report, design, masters, settings, core, keepout, label):
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design["components"].values():
+        width, height = masters[component["master"]]["size"]
+        if is_macro(component, masters):
+            macro_area += width * height
+        elif not is_physical(component["master"]):
+            cell_area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    free_area = core_area - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+    free = 100 * (cell_area + macro_area) / free_area
+    whole = 100 * (cell_area + macro_area) / core_area
+    target = float(settings["FREE_AREA_UTILIZATION"])
+    report.figure(f"{label}: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core "
+                  f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+    report.figure(f"{label}: utilization {free:.1f}% outside the keep-out, {whole:.1f}% over the whole core")
+    return free, target
+
+
+def check_keepout(report, design, masters, keepout):
+    inside = [name for name, component in design["components"].items()
+              if component["status"] != "UNPLACED" and overlap(box(component, masters), keepout) > 0]
+    report.check(not inside, f"no cell in the keep-out ({len(inside)} found{': ' + ', '.join(inside[:5]) if inside else ''})")
+
+    blocked = {blockage["layer"] for blockage in design["blockages"]
+               if blockage["kind"] == "routing" and overlap(blockage["rect"], keepout) >= 0.99 * area(keepout)}
+    report.check(SIGNAL_LAYERS <= blocked, f"routing blockage over the keep-out on M1 to M7 "
+                 f"(missing: {', '.join(sorted(SIGNAL_LAYERS - blocked)) or 'none'})")
+    hard = any(blockage["kind"] == "placement" and not blockage["soft"]
+               and overlap(blockage["rect"], keepout) >= 0.99 * area(keepout) for blockage in design["blockages"])
+    report.check(hard, "hard placement blockage over the keep-out")
+
+
+def area(rect):
+    return (rect[2] - rect[0]) * (rect[3] - rect[1])
+
+
+def check_pins(report, design, core, keepout, macro_row_bottom):
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+
+    def edge(pin):
+        if pin["x"] is None:
+            return "unplaced"
+        if abs(pin["x"] - die_x0) < 1:
+            return "west"
+        if abs(pin["x"] - die_x1) < 1:
+            return "east"
+        if abs(pin["y"] - die_y0) < 1:
+            return "south"
+        if abs(pin["y"] - die_y1) < 1:
+            return "north"
+        return "inside"
+
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        side = edge(pin)
+        if name.startswith("fill_"):
+            ok = side == "west" and pin["y"] < macro_row_bottom
+            where = "west, below the macro row"
+        elif name.startswith("splat_"):
+            ok = side == "east" and pin["y"] < keepout[1]
+            where = "east, below the keep-out"
+        else:
+            ok = side == "south"
+            where = "south"
+        if not ok:
+            wrong.append(f"{name} is {side} at ({pin['x']}, {pin['y']}), wanted {where}")
+    for line in wrong[:10]:
+        report.figure(line)
+    report.check(not wrong, f"signal pins on their edges ({len(wrong)} misplaced)")
+
+    layers = set()
+    for pin in design["pins"].values():
+        if pin["use"] not in ("POWER", "GROUND"):
+            layers |= pin["layers"]
+    report.check(layers <= SIGNAL_LAYERS, f"signal pins on M1 to M7 ({', '.join(sorted(layers))})")
+    supply = set()
+    for pin in design["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            supply |= pin["layers"]
+    report.check(supply == {"M9"}, f"supply pins on M9 ({', '.join(sorted(supply)) or 'none'})")
+
+
+def bank_macros(design, kind):
+    found = []
+    for name, component in design["components"].items():
+        match = re.match(r"u_bank\[(\d+)\]", name)
+        if match and re.search(rf"[./]{kind}/", name) and component["master"].startswith("fakeram"):
+            found.append((int(match.group(1)), name, component))
+    return sorted(found)
+
+
+def check_macros(report, design, masters, settings, core, keepout):
+    channel = float(settings["MACRO_CHANNEL"])
+    north = bank_macros(design, "u_node") + bank_macros(design, "u_gauss_lo")
+    south = bank_macros(design, "u_gauss_hi")
+    report.check(len(north) == 8 and len(south) == 4,
+                 f"twelve bank macros found ({len(north)} in the north row, {len(south)} in the south pairs)")
+    if len(north) != 8 or len(south) != 4:
+        return core[3]
+
+    problems = []
+    boxes = [box(component, masters) for _, _, component in north]
+    for (bank, name, component), rect in zip(north, boxes):
+        if abs(rect[3] - core[3]) > TOLERANCE:
+            problems.append(f"{name} is not flush with the north edge")
+        if component["status"] not in ("FIXED", "FIRM", "COVER"):
+            problems.append(f"{name} is {component['status']}")
+    order = [rect[0] for rect in boxes]
+    if order != sorted(order):
+        problems.append("the north row is not node macros west of Gaussian macros, by bank")
+    if abs(boxes[0][0] - core[0]) > TOLERANCE:
+        problems.append("the north row is not flush with the west edge")
+    for index, (_, name, component) in enumerate(north):
+        wanted = "FN" if index % 2 == 0 else "N"
+        if component["orient"] != wanted:
+            problems.append(f"{name} stands {component['orient']}, wanted {wanted}")
+        if index + 1 < len(north):
+            gap = boxes[index + 1][0] - boxes[index][2]
+            wanted_gap = channel if index % 2 == 0 else 0.0
+            if abs(gap - wanted_gap) > TOLERANCE:
+                problems.append(f"gap east of {name} is {gap:.3f} um, wanted {wanted_gap}")
+    if boxes[-1][2] > keepout[0] + TOLERANCE:
+        problems.append("the north row reaches into the keep-out")
+
+    gauss_boxes = boxes[4:]
+    for index, (_, name, component) in enumerate(south):
+        rect = box(component, masters)
+        wanted = "FN" if index % 2 == 0 else "N"
+        if component["orient"] != wanted:
+            problems.append(f"{name} stands {component['orient']}, wanted {wanted}")
+        if abs(rect[1] - core[1]) > TOLERANCE:
+            problems.append(f"{name} is not flush with the south edge")
+        above = gauss_boxes[index]
+        facing = abs(rect[2] - above[2]) if index % 2 == 0 else abs(rect[0] - above[0])
+        if facing > TOLERANCE:
+            problems.append(f"{name} does not face the channel of the Gaussian macros above it")
+    for line in problems:
+        report.figure(line)
+    report.check(not problems, "macro positions and orientations")
+    return min(rect[1] for rect in boxes)
+
+
+def driver_input(design, masters, net):
+    """The net behind the cell that drives this net, through buffers, inverters and clock gates."""
+    for owner, pin in design["nets"].get(net, []):
+        if owner == "PIN":
+            return None, pin
+        component = design["components"].get(owner)
+        if component is None:
+            continue
+        pins = masters[component["master"]]["pins"]
+        if pins.get(pin) != "OUTPUT":
+            continue
+        for candidate in ("CLK", "A"):
+            if candidate in pins and pins[candidate] == "INPUT":
+                return component_net(design, owner, candidate), None
+        return None, None
+    return None, None
+
+
+def driver_of(design, masters, net):
+    """The cell that drives a net, looking back through buffers and inverters."""
+    for _ in range(64):
+        driver = None
+        for owner, pin in design["nets"].get(net, []):
+            component = design["components"].get(owner)
+            if component and masters[component["master"]]["pins"].get(pin) == "OUTPUT":
+                driver = owner
+        if driver is None or not is_repeater(masters, design["components"][driver]["master"]):
+            return driver
+        net = component_net(design, driver, "A")
+    return None
+
+
+def component_net(design, owner, pin):
+    return design["pin_nets"].get((owner, pin))
+
+
+def clock_port(design, masters, net):
+    for _ in range(64):
+        if net is None:
+            return None
+        net, port = driver_input(design, masters, net)
+        if port:
+            return port
+    return None
+
+
+def is_repeater(masters, master):
+    pins = {pin for pin, direction in masters[master]["pins"].items() if direction in ("INPUT", "OUTPUT")}
+    return pins == {"A", "Y"}
+
+
+def reachable(design, masters, loads, pin_nets, net):
+    """SI pins and scan_out ports that a net reaches, through buffers, inverters and delay cells."""
+    found = []
+    nets = [net]
+    visited = set()
+    while nets:
+        net = nets.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        for owner, pin in loads.get(net, []):
+            if owner == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append((owner, pin))
+                continue
+            if pin == "SI":
+                found.append((owner, pin))
+            elif pin == "A" and is_repeater(masters, design["components"][owner]["master"]):
+                nets.append(pin_nets.get((owner, "Y")))
+    return found
+
+
+def check_chains(report, design, masters):
+    pin_nets = {}
+    loads = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            pin_nets[(owner, pin)] = net
+            loads[net].append((owner, pin))
+    design["pin_nets"] = pin_nets
+
+    scan_flops = [name for name, component in design["components"].items()
+                  if component["master"].startswith("SDF")]
+    if not any((name, "SI") in pin_nets for name in scan_flops):
+        report.figure(f"scan chains not stitched yet ({len(scan_flops)} scan flops)")
+        return
+
+    # First stages of the reset synchronizers: the flops of a synchronizer
+    # instance (its name holds rst_sync) whose data come from no flop of it
+    groups = defaultdict(set)
+    for name, component in design["components"].items():
+        if "rst_sync" in name and "QN" in masters[component["master"]]["pins"]:
+            groups[name.rsplit("/", 1)[0]].add(name)
+    first_stages = set()
+    for flops in groups.values():
+        for name in flops:
+            source = driver_of(design, masters, pin_nets.get((name, "D")))
+            if source not in flops:
+                first_stages.add(name)
+
+    chains = []
+    seen = set()
+    for index in range(CHAIN_COUNT):
+        net = design["pins"].get(f"scan_in[{index}]", {}).get("net")
+        chain = []
+        end = None
+        for _ in range(len(scan_flops) + 2):
+            reached = reachable(design, masters, loads, pin_nets, net)
+            if len(reached) != 1:
+                if len(reached) > 1:
+                    end = "a fork"
+                break
+            owner, pin = reached[0]
+            if owner == "PIN":
+                end = pin
+                break
+            if owner in seen:
+                break
+            seen.add(owner)
+            chain.append(owner)
+            net = pin_nets.get((owner, "QN"))
+        chains.append((index, chain, end))
+
+    problems = []
+    domains = {}
+    for index, chain, end in chains:
+        if end != f"scan_out[{index}]":
+            problems.append(f"chain {index} ends at {end or 'nothing'}, not scan_out[{index}]")
+        clocks = {clock_port(design, masters, pin_nets.get((flop, "CLK"))) for flop in chain}
+        if len(clocks) != 1:
+            problems.append(f"chain {index} mixes clocks {sorted(str(clock) for clock in clocks)}")
+        domains[index] = next(iter(clocks)) if len(clocks) == 1 else None
+        if chain and chain[-1] in first_stages:
+            problems.append(f"chain {index} ends on the synchronizer first stage {chain[-1]}")
+        report.figure(f"chain {index}: {len(chain)} flops on {domains[index]}, ends at {end}")
+    missing = set(scan_flops) - seen
+    if missing:
+        problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+
+    # Balance: even lengths inside each domain, and the best split of chains between domains
+    by_domain = defaultdict(list)
+    for index, chain, _ in chains:
+        by_domain[domains[index]].append(len(chain))
+    for domain, lengths in by_domain.items():
+        if max(lengths) - min(lengths) > 1:
+            problems.append(f"chains on {domain} differ by {max(lengths) - min(lengths)} flops")
+    sizes = [sum(lengths) for lengths in by_domain.values()]
+    if len(sizes) == 2:
+        best = min(max(math.ceil(sizes[0] / first), math.ceil(sizes[1] / (CHAIN_COUNT - first)))
+                   for first in range(1, CHAIN_COUNT))
+    else:
+        best = math.ceil(sum(sizes) / CHAIN_COUNT)
+    longest = max(len(chain) for _, chain, _ in chains)
+    if longest > best:
+        problems.append(f"the longest chain has {longest} flops, where {best} would do")
+    report.figure(f"longest chain {longest} flops, {sum(sizes)} scan flops, {len(first_stages)} synchronizer first stages")
+    for line in problems:
+        report.figure(line)
+    report.check(len(chains) == CHAIN_COUNT and not problems, "scan chains: count, balance, one clock each, ends")
+
+
+def peak_density(design, masters, core, bin_size=10.0):
+    bins = defaultdict(float)
+    for component in design["components"].values():
+        if component["status"] == "UNPLACED" or is_macro(component, masters) or is_physical(component["master"]):
+            continue
+        rect = box(component, masters)
+        column = int((rect[0] - core[0]) // bin_size)
+        row = int((rect[1] - core[1]) // bin_size)
+        bins[(column, row)] += area(rect)
+    return max(bins.values()) / (bin_size * bin_size) if bins else 0.0
+
+
+def check_layers(report, design, settings):
+    report.check(settings.get("MAX_ROUTING_LAYER") == "M7" and settings.get("MIN_ROUTING_LAYER") in ("M1", "M2"),
+                 f"signal routing layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
+    report.check(design["signal_layers"] <= SIGNAL_LAYERS,
+                 f"signal wires on M1 to M7 ({', '.join(sorted(design['signal_layers'])) or 'not routed yet'})")
+    report.check(SUPPLY_LAYERS <= design["supply_layers"],
+                 f"supply straps on M8 and M9 ({', '.join(sorted(design['supply_layers']))})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--lef-dir", required=True, help="folder of the platform's LEF files")
+    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.config)
+    report = Report()
+    for key, wanted in (("FREE_AREA_UTILIZATION", "46"), ("CORE_ASPECT_RATIO", "0.625"),
+                        ("KEEPOUT_SHARE", "0.25 0.3333")):
+        report.check(settings.get(key) == wanted, f"setting {key} = {settings.get(key)} (wanted {wanted})")
+
+    floorplan = read_def(arguments.floorplan)
+    placed = read_def(arguments.placed)
+    names = {component["master"] for design in (floorplan, placed) for component in design["components"].values()}
+    masters = read_lef_masters(arguments.lef_dir, names)
+    unknown = names - set(masters)
+    report.check(not unknown, f"every master found in the LEF files ({len(unknown)} missing)")
+    if unknown:
+        return 1
+
+    core, keepout = geometry(placed, masters, settings)
+    report.figure(f"die {placed['die'][2] - placed['die'][0]:.2f} x {placed['die'][3] - placed['die'][1]:.2f} um, "
+                  f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+                  f"ratio {(core[2] - core[0]) / (core[3] - core[1]):.3f}")
+    report.check(abs((core[2] - core[0]) / (core[3] - core[1]) - 1.6) < 0.05, "core of about 1.6:1")
+
+    free, target = check_utilization(report, floorplan, masters, settings, core, keepout, "floorplan")
+    report.check(abs(free - target) < 1.0, f"floorplan utilization outside the keep-out {free:.1f}% (target {target:.0f}%)")
+    free, _ = check_utilization(report, placed, masters, settings, core, keepout, "placed")
+    report.figure(f"placed: peak density {100 * peak_density(placed, masters, core):.0f}% in 10 um bins")
+
+    check_keepout(report, placed, masters, keepout)
+    macro_row_bottom = check_macros(report, placed, masters, settings, core, keepout)
+    check_pins(report, placed, core, keepout, macro_row_bottom)
+    check_chains(report, placed, masters)
+    check_layers(report, placed, settings)
+
+    print(f"{report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
