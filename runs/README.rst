@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is a run that decided something. The record beside it gives the
+paths or report lines, the diagnosis and the change that followed. Slack is
+at the slow corner with 5% OCV and 40 ps of setup uncertainty unless the row
+says otherwise; hold is at the fast corner. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 9 9 9 9 8 14
+
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `r01 <r01-unit-trials.rst>`_
+     - Unit synthesis
+     - e2e7ccb
+     - +3 to +6 (100 ps held back)
+     - 0
+     - \-
+     - \-
+     - \-
+     - proj 39,770 cells at 6 units
+   * - `r02 <r02-first-synthesis.rst>`_
+     - Whole-block synthesis
+     - 1ad314d
+     - -340 (ideal wires)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 79,036 cells at 8 units
+   * - `r03 <r03-first-placement.rst>`_
+     - Detailed placement
+     - a5d2d5e
+     - +13.1 (ideal clocks)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 76,385 cells, 11,532 um2
