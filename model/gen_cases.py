@@ -497,7 +497,10 @@ CASES = [
 # file formats
 
 def quiet_node_tests(nodes):
-    # nodes outside the root's last subtree are tested before it in any pop order
+    # Every Gaussian sits in the root's last subtree, in at most five ranges, which the fetch's
+    # range in service and four waiting entries hold without costing a pop its queue credit.
+    # The window, the count of tests outside that subtree, stops short of the chunk's last
+    # tests, where pops run out of work.
     root = nodes[0]
     if root.child_count == 0:
         return 0
