@@ -1,8 +1,10 @@
-// Gaussian fetch: a queue of emitted Gaussian ranges and the reads that feed the
-// projection. Each Gaussian of the head range takes one of two read slots, at most
-// one every GAUSS_INTERVAL cycles. The older slot is offered to the projection once
-// its data sits in the bank's read register, which holds it until that bank is read
-// again, so the younger slot never reads the older slot's bank.
+// Gaussian fetch: emitted Gaussian ranges and the reads that feed the projection.
+// The range being read sits in a service register of its own, and the eight queue
+// entries hold only ranges that wait, so a credit counts a waiting entry. Each
+// Gaussian of the range in service takes one of two read slots, at most one every
+// GAUSS_INTERVAL cycles. The older slot is offered to the projection once its data
+// sits in the bank's read register, which holds it until that bank is read again,
+// so the younger slot never reads the older slot's bank.
 
 module pcu_gfetch #(
     parameter int GAUSS_INTERVAL = 8
@@ -41,7 +43,16 @@ module pcu_gfetch #(
 
     localparam int PACE_WIDTH = $clog2(GAUSS_INTERVAL + 1);
 
-    // Range queue, entry 0 is the head
+    // Range in service
+    logic        service_valid;
+    logic [1:0]  service_ctx;
+    logic        service_half;
+    logic [8:0]  service_first;
+    logic [6:0]  service_count;
+    logic [65:0] service_center;
+    logic [6:0]  offset;
+
+    // Waiting ranges, entry 0 is the oldest
     logic [7:0]  queue_valid;
     logic [1:0]  queue_ctx    [8];
     logic        queue_half   [8];
@@ -49,7 +60,6 @@ module pcu_gfetch #(
     logic [6:0]  queue_count  [8];
     logic [65:0] queue_center [8];
     logic [3:0]  queue_used;
-    logic [6:0]  offset;
 
     // Read slots, 0 is the older
     logic [1:0]  slot_valid;
@@ -63,7 +73,7 @@ module pcu_gfetch #(
 
     logic [PACE_WIDTH-1:0] pace;
 
-    // Next Gaussian of the head range
+    // Next Gaussian of the range in service
     logic [8:0]  next_index;
     logic [1:0]  next_bank;
     logic        range_last;
@@ -71,11 +81,11 @@ module pcu_gfetch #(
     logic        accept;
     logic        fill_older;
 
-    assign next_index = queue_first[0] + 9'(offset);
+    assign next_index = service_first + 9'(offset);
     assign next_bank  = next_index[1:0];
-    assign range_last = (offset + 7'd1) == queue_count[0];
+    assign range_last = (offset + 7'd1) == service_count;
 
-    assign fill = queue_valid[0]
+    assign fill = service_valid
                 & (pace == '0)
                 & ~slot_valid[1]
                 & ~(slot_valid[0] & (slot_bank[0] == next_bank));
@@ -83,29 +93,43 @@ module pcu_gfetch #(
     assign accept     = g_valid & g_ready;
     assign fill_older = accept | ~slot_valid[0];
 
-    // Queue
-    logic       queue_pop;
+    // Service register loads in the cycle its range takes its last read, so the
+    // read pace carries on into the next range without a gap. An emit goes straight
+    // into service when nothing waits.
+    logic       service_open;
+    logic       take_waiting;
+    logic       take_emit;
+    logic       queue_push;
     logic [2:0] write_slot;
+    logic [3:0] queue_used_next;
 
-    assign queue_pop  = fill & range_last;
-    assign write_slot = 3'(queue_used - 4'(queue_pop));
+    assign service_open    = ~service_valid | (fill & range_last);
+    assign take_waiting    = service_open & queue_valid[0];
+    assign take_emit       = service_open & ~queue_valid[0] & emit_valid;
+    assign queue_push      = emit_valid & ~take_emit;
+    assign write_slot      = 3'(queue_used - 4'(take_waiting));
+    assign queue_used_next = queue_used + 4'(queue_push) - 4'(take_waiting);
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            queue_valid <= 8'd0;
-            queue_used  <= 4'd0;
-            gq_free     <= 4'd8;
-            offset      <= 7'd0;
+            service_valid <= 1'b0;
+            queue_valid   <= 8'd0;
+            queue_used    <= 4'd0;
+            gq_free       <= 4'd8;
+            offset        <= 7'd0;
         end else begin
-            if (queue_pop) begin
+            if (service_open) begin
+                service_valid <= take_waiting | take_emit;
+            end
+            if (take_waiting) begin
                 queue_valid <= {1'b0, queue_valid[7:1]};
             end
-            if (emit_valid) begin
+            if (queue_push) begin
                 queue_valid[write_slot] <= 1'b1;
             end
-            queue_used <= queue_used + 4'(emit_valid) - 4'(queue_pop);
-            gq_free    <= 4'd8 - (queue_used + 4'(emit_valid) - 4'(queue_pop));
-            if (queue_pop) begin
+            queue_used <= queue_used_next;
+            gq_free    <= 4'd8 - queue_used_next;
+            if (fill & range_last) begin
                 offset <= 7'd0;
             end else if (fill) begin
                 offset <= offset + 7'd1;
@@ -114,14 +138,30 @@ module pcu_gfetch #(
     end
 
     always_ff @(posedge clk) begin
+        if (take_waiting) begin
+            service_ctx    <= queue_ctx[0];
+            service_half   <= queue_half[0];
+            service_first  <= queue_first[0];
+            service_count  <= queue_count[0];
+            service_center <= queue_center[0];
+        end else if (take_emit) begin
+            service_ctx    <= emit_ctx;
+            service_half   <= emit_half;
+            service_first  <= emit_first;
+            service_count  <= emit_count;
+            service_center <= emit_center;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         for (int i = 0; i < 8; i++) begin
-            if (emit_valid & (write_slot == i[2:0])) begin
+            if (queue_push & (write_slot == i[2:0])) begin
                 queue_ctx[i]    <= emit_ctx;
                 queue_half[i]   <= emit_half;
                 queue_first[i]  <= emit_first;
                 queue_count[i]  <= emit_count;
                 queue_center[i] <= emit_center;
-            end else if (queue_pop & (i < 7)) begin
+            end else if (take_waiting & (i < 7)) begin
                 queue_ctx[i]    <= queue_ctx[(i + 1) % 8];
                 queue_half[i]   <= queue_half[(i + 1) % 8];
                 queue_first[i]  <= queue_first[(i + 1) % 8];
@@ -183,10 +223,10 @@ module pcu_gfetch #(
     always_ff @(posedge clk) begin
         if (fill & fill_older) begin
             slot_bank[0]   <= next_bank;
-            slot_addr[0]   <= {queue_half[0], next_index[8:2]};
-            slot_ctx[0]    <= queue_ctx[0];
+            slot_addr[0]   <= {service_half, next_index[8:2]};
+            slot_ctx[0]    <= service_ctx;
             slot_index[0]  <= next_index;
-            slot_center[0] <= queue_center[0];
+            slot_center[0] <= service_center;
         end else if (accept) begin
             slot_bank[0]   <= slot_bank[1];
             slot_addr[0]   <= slot_addr[1];
@@ -196,10 +236,10 @@ module pcu_gfetch #(
         end
         if (fill & ~fill_older) begin
             slot_bank[1]   <= next_bank;
-            slot_addr[1]   <= {queue_half[0], next_index[8:2]};
-            slot_ctx[1]    <= queue_ctx[0];
+            slot_addr[1]   <= {service_half, next_index[8:2]};
+            slot_ctx[1]    <= service_ctx;
             slot_index[1]  <= next_index;
-            slot_center[1] <= queue_center[0];
+            slot_center[1] <= service_center;
         end
     end
 
@@ -230,7 +270,8 @@ module pcu_gfetch #(
     always_comb begin
         for (int c = 0; c < 4; c++) begin
             gq_ctx_busy[c] = (slot_valid[0] & (slot_ctx[0] == c[1:0]))
-                           | (slot_valid[1] & (slot_ctx[1] == c[1:0]));
+                           | (slot_valid[1] & (slot_ctx[1] == c[1:0]))
+                           | (service_valid & (service_ctx == c[1:0]));
             for (int i = 0; i < 8; i++) begin
                 gq_ctx_busy[c] = gq_ctx_busy[c] | (queue_valid[i] & (queue_ctx[i] == c[1:0]));
             end
@@ -240,8 +281,10 @@ module pcu_gfetch #(
     // Checks
     always_ff @(posedge clk) begin
         if (!rst) begin
-            assert (!(emit_valid & ~queue_pop & (queue_used == 4'd8)))
+            assert (!(queue_push & ~take_waiting & (queue_used == 4'd8)))
                 else $error("Gaussian queue overflow");
+            assert (!(queue_valid[0] & ~service_valid))
+                else $error("range waiting with none in service");
             assert (!(slot_valid == 2'b11 && slot_bank[0] == slot_bank[1]))
                 else $error("read slots share a bank");
             assert (!(emit_valid & (emit_count == 7'd0)))
