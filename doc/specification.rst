@@ -417,7 +417,10 @@ compares are exact and wide enough not to overflow. For example, a node with
 an error of 0.5 (128 in Q14.8) at a depth of 100 (25,600) under a
 ``LOD_SCALE`` of 1,000 (4,096,000 in Q12.12) gives 524,288,000 against
 104,857,600, so it descends. An emitted node with Gaussians puts {context,
-first Gaussian, count, center} into the Gaussian queue.
+first Gaussian, count, center} into the Gaussian queue. The fetch holds the
+range it is reading in a register of its own, so the queue's eight entries
+hold only ranges that wait, and the next range moves into service in the
+cycle of the last read of the one before.
 
 Projection
 ==========
@@ -773,7 +776,7 @@ to traverse when all its 512 nodes are tested, so back-to-back full chunks keep
 it ahead. The node rate also holds only while no pop waits for a
 Gaussian-queue credit, and a queue that never fills is not enough for that. At
 full rate three nodes are in flight at each pop, so a pop waits as soon as
-more than four entries are queued. In practice this takes chunks with fewer
+more than four ranges wait behind the one in service. In practice this takes chunks with fewer
 than 3 / ``GAUSS_INTERVAL`` Gaussians per tested node and with their Gaussian
 leaves spread out rather than in groups of many siblings. The Gaussian rate
 needs ``splat_ready`` high and a Gaussian always waiting in the fetch.
