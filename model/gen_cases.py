@@ -381,13 +381,34 @@ def arith_gaussians():
     return labels, fields
 
 
+def large_gaussians(config, center):
+    generator = random.Random(41)
+    labels = []
+    fields = []
+
+    # large splats whose tile edges follow the low bits of both square roots
+    for k in range(100):
+        sigma = generator.uniform(0.5, 4.0)
+        offset = (generator.uniform(-3.0, 3.0), generator.uniform(-2.0, 2.0), generator.uniform(-2.0, 2.0))
+        labels.append("large splat %d" % k)
+        fields.append(gaussian(offset, covariance_fields([sigma, sigma * generator.uniform(0.5, 1.0),
+                                                          sigma], random_rotation(generator))))
+
+    return labels, fields
+
+
 def case_arith():
     camera = axis_camera()
+    config = camera.config()
+    center = (0, 0, q14_8(-10.0))
     labels, fields = arith_gaussians()
-    root = Node(center=(0, 0, q14_8(-10.0)), radius=fp16(40.0), error=fp16(0.0),
+    root = Node(center=center, radius=fp16(40.0), error=fp16(0.0),
                 first_gaussian=0, gaussian_count=len(fields))
-    chunk = Chunk(40, [root], fields)
-    return {"configs": [(0, camera.config())], "chunks": [chunk], "expect": "arith", "labels": labels}
+    large_labels, large_fields = large_gaussians(config, center)
+    large_root = Node(center=center, radius=fp16(40.0), error=fp16(0.0),
+                      first_gaussian=0, gaussian_count=len(large_fields))
+    chunks = [Chunk(40, [root], fields), Chunk(41, [large_root], large_fields)]
+    return {"configs": [(0, config)], "chunks": chunks, "expect": "arith", "labels": labels + large_labels}
 
 
 def case_conflicts():
