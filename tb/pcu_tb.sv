@@ -850,6 +850,9 @@ module pcu_tb;
     start = core_cycle;
     forever begin
       reg_read(REG_CHUNKS_DONE, done);
+      if (!$isunknown(done) && done > sb.finished_in_epoch())
+        fail($sformatf("%s: CHUNKS_DONE reads %0d, but only %0d chunks have sent all their splats", what, done,
+                       sb.finished_in_epoch()));
       if (done === 32'(count))
         break;
       if (done > count) begin
@@ -1146,20 +1149,23 @@ module pcu_tb;
   // One chunk alone: its splats, counter increments and events; an aborting chunk is
   // followed by the first chunk again, which must come out exact
   task automatic tree_chunk(input int chunk);
-    chunk_expect entry;
     string what;
     string kind;
-    int counts_before [5];
-    int counts_after [5];
-    read_counters(counts_before);
     kind = "";
     if (chunk_fill_aborts(chunk))
       kind = ", aborts at the fill";
     else if (chunk_aborts(chunk))
       kind = ", aborts";
     what = $sformatf("trees chunk %0d (tag %0d%s)", chunk, meta[4 + 5 * chunk][6:0], kind);
-    entry = expect_chunk(chunk);
-    send_chunk(chunk);
+    run_alone(expect_chunk(chunk), chunk_first_beat[chunk], chunk_beats[chunk], what);
+  endtask
+
+  task automatic run_alone(input chunk_expect entry, input int first, input int count, input string what);
+    int counts_before [5];
+    int counts_after [5];
+    bit interrupted;
+    read_counters(counts_before);
+    send_beats(first, count, 0, interrupted);
     wait_chunks_done(sb.live_in_epoch(), what);
     read_counters(counts_after);
     if (entry.aborts) begin
@@ -1187,6 +1193,359 @@ module pcu_tb;
     entry.closed = 1;
   endtask
 
+  // ---------------------------------------------------------------- bench-built chunks
+  // These chunks run under a setting of the testbench's own in which every outcome follows from
+  // the specification. The planes have no coefficients, so each distance is the row's offset:
+  // plane 0 culls a radius below OWN_THRESHOLD, the depth is 1.0 and no node is depth culled.
+  // The matrix is zero but for M3 and M15, so w = M15, and px = M3 and py = 0 when M15 is 1.0.
+  // With M15 = 0 every splat has w = +0 and NaN pixel positions.
+  localparam int OWN_BEATS = MAX_BEATS - 2048;
+  localparam int OWN_THRESHOLD = 257;
+  localparam logic [15:0] FP16_ONE = 16'h3C00;
+  localparam logic [15:0] FP16_TWO = 16'h4000;
+  localparam logic [15:0] FP16_ABOVE_ONE = 16'h3C04;
+  localparam logic [31:0] FP32_ONE = 32'h3F80_0000;
+  localparam logic [31:0] FP32_NAN = 32'h7FC0_0000;
+  localparam logic [31:0] FP32_HUGE = 32'h501502F9;
+  localparam logic [31:0] FP32_MINUS_HUGE = 32'hD01502F9;
+  localparam logic [31:0] FP32_MINUS_THOUSAND = 32'hC47A_0000;
+
+  typedef struct {
+    logic [15:0] radius;
+    logic [15:0] error;
+    int          first_child;
+    int          child_count;
+    int          first_gauss;
+    int          gauss_count;
+  } own_node_t;
+
+  own_node_t   own_nodes [$];
+  int          own_gausses;
+  int          own_next_beat;
+  bit          own_cull_all;
+  logic [31:0] own_m3;
+  logic [31:0] own_m15;
+  logic [31:0] own_near;
+  logic [31:0] own_far;
+
+  // FP16 magnitude to unsigned Q14.8, truncated, saturated at 16,384
+  function automatic int fp16_fixed(logic [15:0] value);
+    int exponent;
+    int magnitude;
+    exponent = int'(value[14:10]);
+    magnitude = int'({1'b1, value[9:0]});
+    if (exponent == 0)
+      return 0;
+    if (exponent >= 29)
+      return (1 << 22) - 1;
+    if (exponent >= 17)
+      return magnitude << (exponent - 17);
+    return magnitude >> (17 - exponent);
+  endfunction
+
+  // FP32 to signed Q16.8, truncated, saturated, NaN to 0
+  function automatic logic [23:0] fp32_q16_8(logic [31:0] value);
+    int exponent;
+    logic [23:0] magnitude;
+    exponent = int'(value[30:23]);
+    if (exponent == 255 && value[22:0] != 0)
+      return 24'h00_0000;
+    if (exponent >= 142)
+      return value[31] ? 24'h80_0000 : 24'h7F_FFFF;
+    magnitude = (exponent == 0 || exponent < 119) ? 24'd0 : 24'({1'b1, value[22:0]} >> (142 - exponent));
+    return value[31] ? -magnitude : magnitude;
+  endfunction
+
+  function automatic void own_begin();
+    own_nodes.delete();
+    own_gausses = 0;
+  endfunction
+
+  function automatic void own_node(logic [15:0] radius, logic [15:0] error, int first_child, int child_count,
+                                   int gauss_count);
+    own_node_t node;
+    node.radius = radius;
+    node.error = error;
+    node.first_child = first_child;
+    node.child_count = child_count;
+    node.first_gauss = gauss_count > 0 ? own_gausses : 0;
+    node.gauss_count = gauss_count;
+    own_gausses += gauss_count;
+    own_nodes.push_back(node);
+  endfunction
+
+  function automatic logic [15:0] own_opacity(int gauss);
+    return 16'h3800 + 16'(gauss);
+  endfunction
+
+  function automatic logic [159:0] own_gauss_record(int gauss);
+    logic [159:0] record;
+    record = '0;
+    record[63:48] = FP16_ONE;
+    record[111:96] = FP16_ONE;
+    record[143:128] = FP16_ONE;
+    record[159:144] = own_opacity(gauss);
+    return record;
+  endfunction
+
+  // Every splat under this setting is not valid: w is zero, or px saturates or is NaN
+  function automatic splat_t own_splat(bit [6:0] tag, int gauss);
+    splat_t record;
+    logic [31:0] px;
+    logic [31:0] py;
+    px = own_m15 == 32'h0 ? FP32_NAN : own_m3;
+    py = own_m15 == 32'h0 ? FP32_NAN : 32'h0;
+    record = '0;
+    record[8:0] = 9'(gauss);
+    record[15:9] = tag;
+    record[23:16] = 8'hFF;
+    record[31:24] = 8'hFF;
+    record[71:48] = fp32_q16_8(px);
+    record[95:72] = fp32_q16_8(py);
+    record[127:96] = own_m15;
+    record[191:176] = own_opacity(gauss);
+    return record;
+  endfunction
+
+  // Lays the chunk out as beats; with extra beats the counted end has no fill_last
+  task automatic own_build(input bit [6:0] tag, input int extra_beats, output int first, output int count);
+    logic [127:0] data;
+    logic [159:0] record;
+    int region_beats;
+    first = own_next_beat;
+    data = '0;
+    data[9:0] = 10'(own_nodes.size());
+    data[25:16] = 10'(own_gausses);
+    data[38:32] = tag;
+    fill_beats[own_next_beat] = 136'(data);
+    own_next_beat++;
+    foreach (own_nodes[i]) begin
+      data = '0;
+      data[81:66] = own_nodes[i].radius;
+      data[97:82] = own_nodes[i].error;
+      data[106:98] = 9'(own_nodes[i].first_child);
+      data[110:107] = 4'(own_nodes[i].child_count);
+      data[119:111] = 9'(own_nodes[i].first_gauss);
+      data[126:120] = 7'(own_nodes[i].gauss_count);
+      fill_beats[own_next_beat] = 136'(data);
+      own_next_beat++;
+    end
+    region_beats = (160 * own_gausses + 127) / 128;
+    for (int k = 0; k < region_beats; k++) begin
+      for (int position = 128 * k; position < 128 * k + 128; position++) begin
+        record = own_gauss_record(position / 160);
+        data[position % 128] = position / 160 < own_gausses ? record[position % 160] : 1'b0;
+      end
+      fill_beats[own_next_beat] = 136'(data);
+      own_next_beat++;
+    end
+    for (int k = 0; k < extra_beats; k++)
+      fill_beats[own_next_beat + k] = 136'(k + 1);
+    own_next_beat += extra_beats;
+    fill_beats[own_next_beat - 1][128] = 1'b1;
+    count = own_next_beat - first;
+  endtask
+
+  // Expected outcome, counted as a legal completion in which a node at level 15 that would
+  // descend is tested and culled, and its children are not reached
+  function automatic chunk_expect own_expect(int index, bit [6:0] tag, bit fill_abort);
+    chunk_expect entry;
+    int work_index [$];
+    int work_level [$];
+    int emitted_nodes [$];
+    int tested;
+    int culled;
+    bit aborts;
+    tested = 0;
+    culled = 0;
+    aborts = fill_abort;
+    if (!fill_abort) begin
+      work_index.push_back(0);
+      work_level.push_back(0);
+    end
+    while (work_index.size() > 0) begin
+      int i;
+      int level;
+      i = work_index.pop_back();
+      level = work_level.pop_back();
+      tested++;
+      if (own_cull_all || fp16_fixed(own_nodes[i].radius) < OWN_THRESHOLD) begin
+        culled++;
+      end else if (own_nodes[i].child_count == 0 || fp16_fixed(own_nodes[i].error) == 0) begin
+        emitted_nodes.push_back(i);
+      end else if (level == 15) begin
+        aborts = 1;
+        culled++;
+      end else begin
+        for (int k = 0; k < own_nodes[i].child_count; k++) begin
+          work_index.push_back(own_nodes[i].first_child + k);
+          work_level.push_back(level + 1);
+        end
+      end
+    end
+    entry = new(index, tag, aborts, fill_abort, sb.epoch);
+    foreach (emitted_nodes[n])
+      for (int g = 0; g < own_nodes[emitted_nodes[n]].gauss_count; g++)
+        entry.expect_splat(0, own_splat(tag, own_nodes[emitted_nodes[n]].first_gauss + g));
+    entry.tested[0] = tested;
+    entry.culled[0] = culled;
+    entry.emitted[0] = emitted_nodes.size();
+    sb.add(entry);
+    return entry;
+  endfunction
+
+  task automatic own_run(input bit [6:0] tag, input string what, input int extra_beats = 0);
+    int first;
+    int count;
+    own_build(tag, extra_beats, first, count);
+    run_alone(own_expect(1000 + int'(tag), tag, extra_beats > 0), first, count,
+              $sformatf("%s (tag %0d)", what, tag));
+  endtask
+
+  task automatic own_setting(input string what);
+    reg_write(REG_VIEWPORT, 32'h0000_0F0F);
+    reg_write(REG_NEAR, own_near);
+    reg_write(REG_FAR, own_far);
+    reg_write(REG_LOD_SCALE, 32'h00FF_FFFF);
+    for (int k = 0; k < 16; k++)
+      reg_write(REG_MATRIX0 + 12'(4 * k), k == 3 ? own_m3 : (k == 15 ? own_m15 : 32'h0));
+    for (int row = 0; row < 5; row++) begin
+      reg_write(REG_ROW0_AB + 12'(12 * row), 32'h0);
+      reg_write(REG_ROW0_AB + 12'(12 * row + 4), 32'h0);
+      reg_write(REG_ROW0_AB + 12'(12 * row + 8), row == 0 ? 32'(-OWN_THRESHOLD) & 32'h00FF_FFFF
+                                                 : (row == 4 ? 32'd256 : 32'h007F_FFFF));
+    end
+    commit(what);
+    clear_events(what);
+  endtask
+
+  // One leaf with one Gaussian: the chunk is done only after that splat is taken
+  function automatic void own_single();
+    own_begin();
+    own_node(FP16_TWO, 16'h0, 0, 0, 1);
+  endfunction
+
+  // The one-Gaussian chunk again, streamed behind chunks of eight Gaussians that are still live
+  // when it ends, so that it runs in another context
+  task automatic own_single_behind(input int live);
+    chunk_expect entries [$];
+    string what;
+    int first;
+    int count;
+    int total;
+    int done_before;
+    int counts_before [5];
+    int counts_after [5];
+    int received;
+    bit interrupted;
+    what = $sformatf("own chunk, one Gaussian behind %0d live chunks", live);
+    done_before = sb.live_in_epoch();
+    read_counters(counts_before);
+    total = 0;
+    for (int k = 0; k <= live; k++) begin
+      bit [6:0] tag;
+      tag = 7'(110 + 4 * live + k);
+      own_begin();
+      if (k < live)
+        own_node(FP16_TWO, 16'h0, 0, 0, 8);
+      else
+        own_node(FP16_TWO, 16'h0, 0, 0, 1);
+      own_build(tag, 0, first, count);
+      entries.push_back(own_expect(1000 + int'(tag), tag, 0));
+      if (k == 0)
+        total = first;
+    end
+    send_beats(total, first + count - total, 0, interrupted);
+    wait_chunks_done(done_before + live + 1, what);
+    read_counters(counts_after);
+    received = 0;
+    foreach (entries[i]) begin
+      if (!entries[i].complete())
+        fail($sformatf("%s: chunk with tag %0d sent %0d of %0d splats", what, entries[i].tag, entries[i].received,
+                       entries[i].expected[0]));
+      received += entries[i].received;
+      entries[i].closed = 1;
+    end
+    if (counts_after[0] - counts_before[0] != live + 1 || counts_after[2] - counts_before[2] != live + 1
+        || counts_after[3] - counts_before[3] != received)
+      fail($sformatf("%s: tested, emitted and sent grew by %0d %0d %0d, expected %0d %0d %0d", what,
+                     counts_after[0] - counts_before[0], counts_after[2] - counts_before[2],
+                     counts_after[3] - counts_before[3], live + 1, live + 1, received));
+    check_events(1, 0, 0, 0, what);
+    clear_events(what);
+  endtask
+
+  task automatic test_own_chunks();
+    own_next_beat = OWN_BEATS;
+    own_cull_all = 0;
+    own_m3 = 32'h0;
+    own_m15 = 32'h0;
+    own_near = FP32_MINUS_THOUSAND;
+    own_far = FP32_HUGE;
+    own_setting("own setting");
+
+    // radius against plane 0, in every bank: 1.0039 passes and 1.0 is culled
+    own_begin();
+    own_node(FP16_TWO, FP16_ONE, 1, 15, 0);
+    for (int i = 1; i < 16; i++)
+      own_node(i % 4 == 2 ? FP16_ONE : (i % 4 == 0 ? FP16_TWO : FP16_ABOVE_ONE), 16'h0, 0, 0, 1);
+    own_run(7'd100, "own chunk, radius at the plane");
+
+    // Depth limit under a deep stack: ranges at levels 8 and 9 wait below others and the
+    // spine under them reaches level 15 and would descend, so the chunk aborts
+    own_begin();
+    for (int i = 0; i < 7; i++)
+      own_node(FP16_TWO, FP16_ONE, i + 1, 1, 0);
+    own_node(FP16_TWO, FP16_ONE, 8, 2, 0);
+    own_node(FP16_TWO, FP16_ONE, 10, 3, 0);
+    own_node(FP16_TWO, FP16_ONE, 20, 2, 0);
+    own_node(FP16_TWO, 16'h0, 0, 0, 1);
+    own_node(FP16_TWO, 16'h0, 0, 0, 1);
+    for (int i = 12; i < 19; i++)
+      own_node(FP16_TWO, FP16_ONE, i + 1, 1, 0);
+    own_node(FP16_TWO, 16'h0, 0, 0, 1);
+    own_node(FP16_TWO, 16'h0, 0, 0, 1);
+    own_node(FP16_TWO, 16'h0, 0, 0, 1);
+    own_run(7'd101, "own chunk, depth limit below waiting ranges");
+
+    own_single();
+    own_run(7'd102, "own chunk, one Gaussian");
+    for (int live = 1; live < 4; live++)
+      own_single_behind(live);
+
+    // Gaussian region without fill_last at its counted end
+    own_begin();
+    own_node(FP16_TWO, 16'h0, 0, 0, 2);
+    own_run(7'd103, "own chunk, fill_last missing after the Gaussian beats", 2);
+
+    // px = M3: above the Q16.8 range, below it, and NaN
+    own_m15 = FP32_ONE;
+    own_m3 = 32'h7F00_0001;
+    own_setting("own setting, M3 near the largest finite value");
+    own_single();
+    own_run(7'd104, "own chunk, px saturates high");
+    own_m3 = 32'hF149_F2CA;
+    own_setting("own setting, M3 = -1e30");
+    own_single();
+    own_run(7'd105, "own chunk, px saturates low");
+    own_m3 = FP32_NAN;
+    own_setting("own setting, M3 NaN");
+    own_single();
+    own_run(7'd106, "own chunk, px NaN");
+
+    // NEAR and FAR saturated so that the root is culled
+    own_cull_all = 1;
+    own_near = FP32_HUGE;
+    own_setting("own setting, NEAR beyond every depth");
+    own_single();
+    own_run(7'd107, "own chunk, culled by NEAR");
+    own_near = FP32_MINUS_THOUSAND;
+    own_far = FP32_MINUS_HUGE;
+    own_setting("own setting, FAR below every depth");
+    own_single();
+    own_run(7'd108, "own chunk, culled by FAR");
+  endtask
+
   task automatic test_trees();
     int recovery;
     load_case("trees");
@@ -1212,6 +1571,8 @@ module pcu_tb;
     check_epoch("trees, back to back");
     check_events(1, any_abort_in_case(), 0, any_abort_in_case(), "trees, back to back");
     clear_events("trees, back to back");
+
+    test_own_chunks();
   endtask
 
   // ---------------------------------------------------------------- config
@@ -1994,6 +2355,9 @@ module pcu_tb;
     int seed;
     logic [31:0] status;
 
+    // From a random start state the RTL's assertions would judge flops that no reset has
+    // cleared yet, so they stay off until both resets have been held for their minimum length.
+    $assertoff;
     core_rst_n = 0;
     axi_rst_n = 0;
     fill_valid = 0;
@@ -2051,6 +2415,7 @@ module pcu_tb;
     fork
       begin
         core_wait(RESET_CYCLES);
+        $asserton;
         monitors_armed = 1;
         core_rst_n = 1;
         axi_rst_n = 1;

@@ -164,6 +164,13 @@ package pcu_tb_pkg;
       return choice < 0 ? 0 : choice;
     endfunction
 
+    // All splats in under some setting; an aborted chunk may be done with any subset
+    function bit finished();
+      if (aborts || closed || received == expected[setting()])
+        return 1;
+      return choice < 0 && settings > 1 && received == expected[1];
+    endfunction
+
     function bit complete();
       return !aborts && received == expected[setting()];
     endfunction
@@ -291,6 +298,15 @@ package pcu_tb_pkg;
         problems.push_back($sformatf("%s: CHUNKS_DONE reads %0d, expected %0d", what, counters[4], done_count));
       summary = $sformatf("%s: %0d chunks, %0d splats, counters %0d %0d %0d %0d %0d", what, done_count, accepted,
                           counters[0], counters[1], counters[2], counters[3], counters[4]);
+    endfunction
+
+    function int finished_in_epoch();
+      int count;
+      count = 0;
+      foreach (chunks[i])
+        if (!chunks[i].interrupted && chunks[i].epoch == epoch && chunks[i].finished())
+          count++;
+      return count;
     endfunction
 
     function int live_in_epoch();
