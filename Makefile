@@ -31,6 +31,13 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs flow/config.mk flow/outline.tcl flo
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(BUILD)/floorplan.def.inputs flow/config.mk flow/scan_stitch.tcl flow/pins.tcl \
                    tools/scan_enable.tcl
+CTS_INPUTS       = $(BUILD)/placed.def.inputs flow/config.mk constraints/pcu_func.sdc tools/tools.mk \
+                   flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
+GRT_INPUTS       = $(BUILD)/cts.def.inputs flow/config.mk flow/global_route.tcl flow/global_route_report.tcl
+ROUTE_INPUTS     = $(BUILD)/grt.def.inputs flow/config.mk tools/routed_repair.tcl
+FINAL_INPUTS     = $(BUILD)/route.def.inputs flow/config.mk flow/final_report.tcl flow/final_timing.tcl
+GDS_INPUTS       = $(BUILD)/final.def.inputs
+VIEW_INPUTS      = $(BUILD)/final.def.inputs flow/views.tcl constraints/pcu_func.sdc constraints/pcu_shift.sdc
 
 # $(call stage,RESULT,INPUTS,COMMANDS): runs COMMANDS unless RESULT exists and
 # the hash of INPUTS (names and contents) equals the one stored beside it.
@@ -48,10 +55,10 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place check-placed check-placed-bad early equiv check-floorplan \
+.PHONY: all synth floorplan place cts grt route final gds views signoff check-placed check-placed-bad early equiv check-floorplan \
     check-floorplan-bad image ci-flow clean-flow
 
-all: place
+all: views
 
 # Synthesis, then the flow's database of the netlist
 # Synthesis reads a copy of the RTL, which the equivalence check reads too, so
@@ -85,6 +92,105 @@ place: floorplan
 	$(call stage,$(BUILD)/placed.def,$(PLACE_INPUTS), \
 	    $(ORFS) do-place && \
 	    $(call WRITE_DEF,$(RESULTS)/3_place.odb,$(BUILD)/placed.def))
+
+# Clock trees, with the constraints read again and timing repaired
+# After the tree each stage reads the committed constraints with the tree
+# marked as built, so that port budgets count from the registers' mean clock
+# arrival and the derates and case analysis stay in force.
+TREE_SDC = { echo 'set ::clock_tree_built 1'; cat constraints/pcu_func.sdc; }
+LOGS     = $(BUILD)/logs/asap7/pcu/base
+REPORTS  = $(BUILD)/reports/asap7/pcu/base
+
+cts: place
+	$(call stage,$(BUILD)/cts.def,$(CTS_INPUTS), \
+	    $(ORFS) do-cts && \
+	    $(TREE_SDC) > $(RESULTS)/4_cts.sdc && \
+	    cp $(REPORTS)/4_clock_tree.rpt $(BUILD)/clock_tree.rpt && \
+	    $(call WRITE_DEF,$(RESULTS)/4_cts.odb,$(BUILD)/cts.def))
+
+# Global route, with design and timing repair on its parasitics
+# The stage fails unless the final congestion report shows no overflow and
+# the incremental routes after repair add none.
+grt: cts
+	$(call stage,$(BUILD)/grt.def,$(GRT_INPUTS), \
+	    rm -f $(REPORTS)/congestion*.rpt && \
+	    $(ORFS) do-grt && \
+	    $(TREE_SDC) > $(RESULTS)/5_1_grt.sdc && \
+	    awk '/Final congestion report/ {found = 1} found && /^Total/ {overflow = $$NF} \
+	        /exceed the adjusted capacity/ {late = 1} \
+	        END {print "Global route overflow: " overflow (late ? ", and more after repair" : ""); \
+	            exit !(found && overflow == 0 && !late)}' $(LOGS)/5_1_grt.log && \
+	    $(call WRITE_DEF,$(RESULTS)/5_1_grt.odb,$(BUILD)/grt.def))
+
+# Detailed route
+route: grt
+	$(call stage,$(BUILD)/route.def,$(ROUTE_INPUTS), \
+	    $(ORFS) do-5_2_route && \
+	    $(call WRITE_DEF,$(RESULTS)/5_2_route.odb,$(BUILD)/route.def))
+
+# Filler cells, the final database, netlist, parasitics and report, and the
+# timing of each corner on its own parasitics
+# The flow's own final DEF has lost the routing blockages over the keep-out,
+# so the final DEF is written from the database, which keeps them.
+final: route
+	$(call stage,$(BUILD)/final.def,$(FINAL_INPUTS), \
+	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(ORFS) do-finish && \
+	    cp $(RESULTS)/6_final.odb $(BUILD)/final.odb && \
+	    $(call WRITE_DEF,$(RESULTS)/6_final.odb,$(BUILD)/final.def) && \
+	    $(ORFS) run RUN_SCRIPT=flow/final_timing.tcl > $(BUILD)/final_timing.log 2>&1 && \
+	    cp $(REPORTS)/6_clock_tree.rpt $(BUILD)/final_clock_tree.rpt)
+
+# GDS, merged by KLayout from the final DEF and the cells' layouts
+gds: final
+	$(call stage,$(BUILD)/final.gds,$(GDS_INPUTS), \
+	    $(ORFS) do-gds > $(BUILD)/gds.log 2>&1 && \
+	    cp $(RESULTS)/6_final.gds $(BUILD)/final.gds)
+
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and
+# constraints. Each corner's Liberty is written in a session that has only
+# that corner loaded, from constraints without the driving cells, so that
+# the clock port's own driver is not counted into every arc.
+VIEWS = $(BUILD)/views
+
+views: gds
+	$(call stage,$(VIEWS)/pcu.lef,$(VIEW_INPUTS), \
+	    rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
+	    { echo 'set ::clock_tree_built 1'; grep -v '^set_driving_cell' constraints/pcu_func.sdc; } \
+	        > $(VIEWS)/pcu_model.sdc && \
+	    for corner in slow fast; do \
+	        VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/pcu_model.sdc \
+	            $(ORFS) CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	    done && \
+	    rm $(VIEWS)/pcu_model.sdc && \
+	    cp $(BUILD)/final.gds $(VIEWS)/pcu.gds && \
+	    cp $(RESULTS)/6_final.v $(VIEWS)/pcu.v && \
+	    cp constraints/pcu_func.sdc constraints/pcu_shift.sdc $(VIEWS)/ && \
+	    ls -l $(VIEWS))
+
+# Picture of the routed layout
+$(BUILD)/final.png: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=flow/save_image.tcl > $(BUILD)/final_image.log 2>&1
+
+# Sign-off: every stage from the checkout to the views, the project's own
+# checks on the final layout, and the sign-off command. Each part runs even
+# when one before it fails, and the target fails if any of them did.
+SIGNOFF_OUT  = build/signoff/pcu
+FINAL_CHECKS = xsim scan-sim vt-share
+
+signoff: views $(BUILD)/final.png
+	mkdir -p $(dir $(SIGNOFF_OUT)); failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/final.def || failed="$$failed $$check"; \
+	done; \
+	$(CHECK_FLOORPLAN) --placed $(BUILD)/final.def > $(BUILD)/check_floorplan_final.txt \
+	    || failed="$$failed check-floorplan"; \
+	tail -3 $(BUILD)/check_floorplan_final.txt; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_OUT).log 2>&1 \
+	    || failed="$$failed sign-off"; \
+	tail -5 $(SIGNOFF_OUT).log; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Constraints, macros and supply of the placed design, with its timing
 check-placed: place
@@ -147,3 +253,12 @@ ci-flow: check-placed
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include tools/checks.mk
+include tools/unit.mk
+
+# Unit benches in Verilator and the simulator, each run even after another fails
+.PHONY: unit
+
+unit:
+	$(MAKE) --no-print-directory -k $(UNIT_BENCHES)

@@ -48,3 +48,34 @@ export POST_RESIZE_TCL               = tools/scan_enable.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# Both trees are built from one buffer size, with the SRAM clock pins off the
+# net while they are built. The constraints are read again after the tree,
+# and timing is repaired at both corners by the POST_CTS_TCL hook. One
+# balance step is about the delay of one clock buffer at the slow corner.
+export CLOCK_BUFFER_CELL      = BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -buf_list $(CLOCK_BUFFER_CELL) -root_buf BUFx16f_ASAP7_75t_L \
+                                -repair_clock_nets $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL            = flow/cts_prepare.tcl
+export POST_CTS_TCL           = flow/cts_finish.tcl
+export CLOCK_REPORT_TCL       = flow/clock_report.tcl
+export FLOW_SDC_FILE          = constraints/pcu_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+export CLOCK_BALANCE_STEP     = 15
+export CLOCK_BALANCE_LEAD     = 15
+export SRAM_CLOCK_LEVELS      = 2
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_report.tcl
+
+# Detailed route, with a repair on extracted parasitics
+export POST_DETAIL_ROUTE_TCL = tools/routed_repair.tcl
+export ROUTED_SETUP_MARGIN   = 5
+export ROUTED_HOLD_MARGIN    = 5
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -66,5 +66,38 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through the two-flop synchronizer of its own clock"
 
+# Response and address bits that the AXI4-Lite slave fixes or ignores, as the
+# interface document states under "AXI4-Lite slave"
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "a write answers OKAY or SLVERR, whose low bit is 0 in both, and a read always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words and the slave ignores the low two address bits"
+
 [power]
 workload = "test=workload"
+# The SoC feeds each rail from bumps on a grid of about 45 um, one over each
+# of the rail's M9 straps every 48 um, so the drop analysis takes those points
+# as its sources rather than the whole length of every strap.
+sources.VDD = [
+    ["M9", 34.56, 24.0], ["M9", 34.56, 72.0], ["M9", 34.56, 120.0], ["M9", 34.56, 168.0],
+    ["M9", 77.76, 24.0], ["M9", 77.76, 72.0], ["M9", 77.76, 120.0], ["M9", 77.76, 168.0],
+    ["M9", 120.96, 24.0], ["M9", 120.96, 72.0], ["M9", 120.96, 120.0], ["M9", 120.96, 168.0],
+    ["M9", 164.16, 24.0], ["M9", 164.16, 72.0], ["M9", 164.16, 120.0], ["M9", 164.16, 168.0],
+    ["M9", 207.36, 24.0], ["M9", 207.36, 72.0], ["M9", 207.36, 120.0], ["M9", 207.36, 168.0],
+    ["M9", 250.56, 24.0], ["M9", 250.56, 72.0], ["M9", 250.56, 120.0], ["M9", 250.56, 168.0],
+    ["M9", 293.76, 24.0], ["M9", 293.76, 72.0], ["M9", 293.76, 120.0], ["M9", 293.76, 168.0],
+]
+sources.VSS = [
+    ["M9", 12.96, 24.0], ["M9", 12.96, 72.0], ["M9", 12.96, 120.0], ["M9", 12.96, 168.0],
+    ["M9", 56.16, 24.0], ["M9", 56.16, 72.0], ["M9", 56.16, 120.0], ["M9", 56.16, 168.0],
+    ["M9", 99.36, 24.0], ["M9", 99.36, 72.0], ["M9", 99.36, 120.0], ["M9", 99.36, 168.0],
+    ["M9", 142.56, 24.0], ["M9", 142.56, 72.0], ["M9", 142.56, 120.0], ["M9", 142.56, 168.0],
+    ["M9", 185.76, 24.0], ["M9", 185.76, 72.0], ["M9", 185.76, 120.0], ["M9", 185.76, 168.0],
+    ["M9", 228.96, 24.0], ["M9", 228.96, 72.0], ["M9", 228.96, 120.0], ["M9", 228.96, 168.0],
+    ["M9", 272.16, 24.0], ["M9", 272.16, 72.0], ["M9", 272.16, 120.0], ["M9", 272.16, 168.0],
+]
