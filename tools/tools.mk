@@ -12,7 +12,11 @@ SYNTH_CMD = $(ORFS) run-yosys YOSYS_EXE="$(GATESYN)" \
     RUN_YOSYS_ARGS="tools/synth.tcl $(SYNTH_DIR)/pcu.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports"
 
 # Place and route
-ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+# The router's tree builder trades skew for slack unless it is bounded, and
+# sign-off bounds how far the port registers may lie from the mean arrival.
+CTS_TOOL_ARGS = -max_skew 25
+
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # Equivalence of the placed netlist with the RTL that synthesis read
 # The check refuses paths through symbolic links, so it runs in the build
