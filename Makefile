@@ -12,6 +12,8 @@ RESULTS   := $(BUILD)/results/asap7/pcu/base
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 OPENROAD ?= openroad
 
 # Cells barred from the layout: the platform's list, and flops and latches
@@ -229,7 +231,7 @@ check-floorplan-bad: place $(BUILD)/bad_pin.def
 SIGNOFF_CONFIG ?= signoff/pcu.toml
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early -j 2 | tee $(BUILD)/early.log
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early -j 8 | tee $(BUILD)/early.log
 
 # Equivalence of the placed netlist with the RTL
 equiv: place
@@ -262,3 +264,18 @@ include tools/unit.mk
 
 unit:
 	$(MAKE) --no-print-directory -k $(UNIT_BENCHES)
+
+# Picture for the README, made from the routed layout's picture
+picture: $(BUILD)/final.png
+	convert $(BUILD)/final.png -resize 640x -strip -colors 64 doc/images/pcu_layout.png
+
+# Continuous integration: the README's test command
+SIGNOFF_CI = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
+
+.PHONY: ci picture
+
+ci:
+	$(SIGNOFF_CI)
+	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-placed-bad
+	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad
+	$(MAKE) --no-print-directory unit
