@@ -47,3 +47,9 @@ EQ_JOB = printf '%s\n' \
     "budget_wall_s: 1800"
 
 EQ_CMD = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+
+# The four tools must be on the path
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) poppy; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
