@@ -15,12 +15,17 @@ by construction, medium for a fault confined to special cases, resets or one
 stage of the flow, and low for a fault in how a figure is stated.
 
 The column "Test or run" names the testbench run (by its plusarg) or the flow
-run that must show the fault closed. None of these has been run for this
-table, so every status reads open until its test or run passes.
+run that must show the fault closed, and the status names the run that did.
+The eight testbench runs pass on the RTL at commit 3abbec0 in Verilator, in
+the bench check of the first whole sign-off run (s1) and since, and also in
+four-state simulation and from random start states. The flow runs r01 to r04
+and the sign-off run s1 are recorded in Runs. A row is closed only where its
+run covers the whole failing case, and open with the reason otherwise. The
+later functional changes are not built yet, so their rows stay open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 27 7 28 28 6
+   :widths: 4 25 7 25 25 14
 
    * - ID
      - Failing case
@@ -44,7 +49,7 @@ table, so every status reads open until its test or run passes.
      - ``+test=trees``: a one-spine chunk, octree-like chunks of depth 9, 10
        and 16, a backward range and a bad header, under a watchdog, each with
        its expected completion or abort
-     - open
+     - closed: run s1, trees
    * - R2
      - The configuration copy at a chunk start can land inside a 16-word
        matrix rewrite, and the last Gaussians of a chunk read the next chunk's
@@ -57,7 +62,7 @@ table, so every status reads open until its test or run passes.
      - ``+test=config``: a chunk start between the 8th and 9th ``MATRIX``
        write, a committed camera change between back-to-back chunks.
        ``+test=resets``: an AXI reset alone during streaming
-     - open
+     - closed: run s1, config and resets
    * - R3
      - The halves were swapped only after traversal and Gaussian fetch had
        both drained, which loses about 20 cycles of traversal and 40 of
@@ -73,7 +78,9 @@ table, so every status reads open until its test or run passes.
      - ``+test=workload``: ``FIGURE node_interval`` at most 3 and
        ``FIGURE gaussian_interval`` at most ``GAUSS_INTERVAL``, over at least
        three back-to-back full chunks
-     - open
+     - open: the node interval is measured only inside chunks that each
+       start on an empty Gaussian queue, so it crosses no boundary. The
+       Gaussian interval is measured back to back (11.000 in run s1)
    * - R4
      - A chunk-done toggle from core to AXI gives a false event after an odd
        number of chunks when either reset alone clears one side. An AXI pulse
@@ -87,7 +94,7 @@ table, so every status reads open until its test or run passes.
      - ``+test=resets``: each reset alone after an odd number of chunks, and
        the core reset released in each core cycle of an AXI pulse, checking
        ``irq``, ``IRQ_STATUS`` and the counters
-     - open
+     - closed: run s1, resets
    * - R5
      - ``fill_ready`` and the AXI ready outputs were plain flops behind a
        synchronous reset, so a beat is taken at the edge where the reset takes
@@ -98,7 +105,7 @@ table, so every status reads open until its test or run passes.
      - ``+test=resets``: each reset at every cycle offset of a fill burst and
        of AXI writes and reads, and an access in the first cycle after each
        reset
-     - open
+     - closed: run s1, resets
    * - R6
      - An isotropic splat of sigma 200 pixels has a conic a of 2.5e-5, below
        FP16's smallest normal, so it flushes to zero and the binning unit sees
@@ -107,7 +114,7 @@ table, so every status reads open until its test or run passes.
      - The conic is sent scaled by 1024, which is exact and keeps it normal up
        to a sigma of 4,096 pixels and below 65,504 for the smallest splat.
      - ``+test=arith``: sigma of 200 pixels, conic exact against the model
-     - open
+     - closed: run s1, arith
    * - R7
      - A thin Gaussian along (1, 3, 0) with unit variance rounds in FP16 to a
        covariance whose 2D determinant is negative (about -3,100 px^4 at 100
@@ -117,7 +124,7 @@ table, so every status reads open until its test or run passes.
        zero conic. No Gaussian is dropped, so the splat count equals the
        emitted count.
      - ``+test=arith``: that covariance, exact against the model
-     - open
+     - closed: run s1, arith
    * - R8
      - With the 256x32 macros in the southwest corner and the north row, only
        4 um of the west edge was free for the 131 fill pins, and the fill
@@ -127,7 +134,7 @@ table, so every status reads open until its test or run passes.
        which frees the west edge below the row for the fill pins and the fill
        stage.
      - Floorplan check: pin sides, macro positions and orientations
-     - open
+     - closed: floorplan check on the routed design (r04)
    * - R9
      - The projection's 27,000 cells could not hold eight FP32 fused
        multiply-add units (at least 2,800 cells each, about 4,000 timed at
@@ -141,7 +148,10 @@ table, so every status reads open until its test or run passes.
        synthesis sets ``MAC_COUNT`` and the outline.
      - Trial synthesis at 1.25 ns at the slow corner with cells per
        submodule, then the first full synthesis's cell count
-     - open
+     - closed: r01 to r03 (``MAC_COUNT`` 6, outline from synthesis). The
+       block is well over the plan, with 71,981 cells after synthesis
+       (run s1) and 81,870 placed and routed (r04) against 51,600 budgeted
+       at six units
    * - R10
      - With the platform's 2 um row halo, 16 um macro channels held 12 um
        rows, which get no taps, and the strips beside the row were too narrow
@@ -151,7 +161,7 @@ table, so every status reads open until its test or run passes.
        for tapped rows.
      - Floorplan check for rows without taps after tap insertion, and the
        early sign-off run's tap rule
-     - open
+     - closed: run s1, placement and drc (taps)
    * - R11
      - Every fakeram input needs 50 ps of hold at the fast corner against 33 to
        54 ps of flop clock-to-output, so 1,300 to 2,500 hold buffers go in
@@ -161,7 +171,9 @@ table, so every status reads open until its test or run passes.
        drive SRAM inputs sit in the macro channels.
      - Flow run: fast-corner minimum-delay report to the SRAM inputs after the
        clock tree, with the count of hold buffers inserted
-     - open
+     - closed: run s1, hold +6.0 ps at the fast corner. The routed design has
+       4,265 hold buffers (r04), well above the 1,500 estimate, and the
+       flops that drive SRAM inputs are placed outside the channels
    * - R12
      - The near-depth change's FP32 compare takes 180 to 235 ps at the slow
        corner against 125 ps reserved, and with ``NEAR`` held only in fixed
@@ -172,7 +184,7 @@ table, so every status reads open until its test or run passes.
        to the splat valid flop, and the active copy keeps ``NEAR`` as FP32.
      - Flow run: a trial of the near-depth change on the routed base, with
        cells added and moved and slow-corner setup on that path
-     - open
+     - open: the change is not built
    * - R13
      - Counting the projection's steps as multiply-adds gives 66, over the 64
        slots of eight units at an 8-cycle interval, so the interval would be
@@ -183,7 +195,9 @@ table, so every status reads open until its test or run passes.
        fails if the table exceeds ``MAC_COUNT`` x ``GAUSS_INTERVAL`` slots.
      - Elaboration at every count from 6 to 12 in trial synthesis, and
        ``+test=workload`` (``FIGURE gaussian_interval``)
-     - open
+     - closed: the unit benches elaborate ``MAC_COUNT`` 6 to 12, a too
+       small interval stops elaboration (shown once on a scratch copy), and
+       run s1 gives ``gaussian_interval`` 11.000 at six units
    * - R14
      - With ``splat_ready`` registered before use, a record taken at an edge
        is sent again in the next cycle, or a refused record is overwritten and
@@ -194,7 +208,7 @@ table, so every status reads open until its test or run passes.
      - ``+test=stalls``: ``splat_ready`` low in the cycle after each valid,
        random ``rready`` and ``bready`` stalls, with assertions for no loss,
        no duplicate and valid held until taken
-     - open
+     - closed: run s1, stalls
    * - R15
      - By the sign-off's whole-core utilization the outline reads about 42%,
        and a core sized to 46% by that figure (about 263 by 165 um) cannot
@@ -203,7 +217,9 @@ table, so every status reads open until its test or run passes.
      - The 46% is taken over the core area outside the keep-out, which holds
        no cell, and both figures are recorded.
      - Floorplan check in CI, reporting both utilization figures
-     - open
+     - closed: floorplan check (r03, r04), 46.0% outside the keep-out and
+       42.2% over the whole core. Sign-off's placement figure is 44.2% over
+       the core (run s1)
    * - S1
      - A Gaussian behind the camera has w below zero, so the divide mirrors it
        onto the screen and it is sent as a visible splat. A near-depth compare
@@ -212,7 +228,7 @@ table, so every status reads open until its test or run passes.
      - A w at or below zero gives an empty tile box and a zero conic, and the
        later near-depth change compares w with ``NEAR`` signed.
      - ``+test=arith``: w negative, +0 and -0, exact against the model
-     - open
+     - open: no case has w = -0. Negative w and +0 pass (run s1, arith)
    * - S2
      - Starting the next chunk's root early on a single stack puts its ranges
        on top of the old chunk's remaining ranges, so the old chunk's ranges
@@ -223,7 +239,7 @@ table, so every status reads open until its test or run passes.
        older chunk is popped first.
      - ``+test=trees``: back-to-back chunks whose boundary falls while the old
        chunk's stack is deep, and ``+test=workload``
-     - open
+     - closed: run s1, trees and workload
    * - S3
      - With several nodes in flight, stack growth depends on bank-conflict
        timing, so a legal chunk can be aborted on a full stack in one run and
@@ -234,7 +250,7 @@ table, so every status reads open until its test or run passes.
        on an illegal node or a depth error.
      - ``+test=trees``: wide chunks of 16 levels expected to complete exactly, and
        ``+test=conflicts`` and ``+test=random`` with fill traffic
-     - open
+     - closed: run s1, trees, conflicts and random
    * - S4
      - A host that writes the next setting right after ``CTRL.COMMIT`` changes
        the shadow set before the core has copied it, so a chunk runs under a
@@ -245,7 +261,7 @@ table, so every status reads open until its test or run passes.
        AXI reset cancels the pending commit.
      - ``+test=config``: shadow writes while a commit is pending, and an AXI
        reset with a commit pending
-     - open
+     - closed: run s1, config
    * - S5
      - With the commit carried as a toggle, a reset that clears only the
        receiving side leaves sender and receiver out of step, so the next
@@ -258,7 +274,7 @@ table, so every status reads open until its test or run passes.
        sticky bits.
      - ``+test=resets``: each reset alone with a commit pending and after an
        odd number of commits and chunks
-     - open
+     - closed: run s1, resets and config
    * - S6
      - With entries tagged only by half, a third chunk can be filled into a
        half whose earlier chunk still drains Gaussians, so two live chunks
@@ -268,7 +284,7 @@ table, so every status reads open until its test or run passes.
        reorder-buffer, queue and projection entry.
      - ``+test=stalls``: ``splat_ready`` held low while short chunks queue
        behind, so that three or four chunks are live, and ``+test=random``
-     - open
+     - closed: run s1, stalls and trees
 
 The specification was reviewed again after these changes by a reader who had
 only the requirements and the specification, and the faults found are listed
@@ -276,7 +292,7 @@ below as rows V1 to V9.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 27 7 28 28 6
+   :widths: 4 25 7 25 25 14
 
    * - ID
      - Failing case
@@ -296,7 +312,7 @@ below as rows V1 to V9.
        node-visit error instead, since a tree tests each node at most once.
      - ``+test=trees``: the shared-node chunk (tag 21), whose 11 nodes are
        reached by 63 node tests, expected to abort
-     - open
+     - closed: run s1, trees
    * - V2
      - A half's Gaussian part was released by whichever chunk in that half
        issued its last Gaussian read. A chunk with no Gaussians, or one
@@ -310,7 +326,7 @@ below as rows V1 to V9.
      - ``+test=conflicts``: chunks without Gaussians (tags 55 and 56) between
        chunks with many, so that they pass through halves whose Gaussians are
        still being read, then a chunk with Gaussians (tag 57)
-     - open
+     - closed: run s1, conflicts
    * - V3
      - Under the near-depth change a dropped Gaussian is never accepted at
        the splat port, so its context's count of Gaussians not yet accepted
@@ -325,7 +341,7 @@ below as rows V1 to V9.
        whose only Gaussian is dropped, expected to count in ``CHUNKS_DONE``
        with ``SPLATS_SENT`` unchanged, and a clear of ``STATUS[4]`` meeting a
        drop
-     - open
+     - open: the change is not built
    * - V4
      - The tile box was formed from the saturated Q16.8 pixel position. With
        px = 40,000, rad = 30,000 and 256 tile columns, px saturates to about
@@ -336,7 +352,7 @@ below as rows V1 to V9.
        valid, so tiles are only formed from exact positions.
      - ``+test=arith``: the case "pixel position saturates, off screen",
        expected not valid
-     - open
+     - closed: run s1, arith
    * - V5
      - The node rate was said to hold wherever the Gaussian queue never
        fills. A pop needs a queue credit, and with three nodes in flight at
@@ -350,7 +366,7 @@ below as rows V1 to V9.
        stretch in which no pop waits.
      - ``+test=workload``: ``FIGURE node_interval`` at most 3 over a stretch
        in which no pop waits for a credit
-     - open
+     - closed: run s1, workload (``node_interval`` 3.000)
    * - V6
      - COMMIT_TAKEN was described both as set from ``cfg_ack`` and as a
        two-core-cycle pulse from the core. With the pulse, a commit pending
@@ -363,7 +379,7 @@ below as rows V1 to V9.
      - ``+test=config``: COMMIT_TAKEN and ``irq`` after every commit.
        ``+test=resets``: a commit pending across a core reset, with the
        reset released in each phase of ``axi_clk``
-     - open
+     - closed: run s1, config and resets
    * - V7
      - The ABORTED clear reached the core for two core cycles and cleared the
        bit in both. An abort in the first of them set the bit and the second
@@ -374,7 +390,8 @@ below as rows V1 to V9.
        clear in one AXI cycle leave ABORTED set.
      - ``+test=conflicts``: a chunk abort in each core cycle of an ABORTED
        clear, ABORTED expected set
-     - open
+     - open: the conflicts run has no aborting chunk, so no abort meets a
+       clear
    * - V8
      - The reset synchronizers asserted at once, so a reset input falling
        just before an edge pulled ``fill_ready`` or ``splat_valid`` down
@@ -391,7 +408,8 @@ below as rows V1 to V9.
      - ``+test=resets``: each reset input falling at every cycle offset of
        fill, splat and AXI traffic, and an access in the first cycle after
        each reset
-     - open
+     - open: resets sweeps fill and AXI traffic, but no reset falls at each
+       offset of splat traffic
    * - V9
      - The framing abort dropped beats up to the next beat with
        ``fill_last``. After an early ``fill_last`` this can be read as
@@ -406,6 +424,6 @@ below as rows V1 to V9.
        after the counted end.
      - ``+test=trees``: ``fill_last`` on the last node beat but one (tag 19),
        followed by a legal chunk (tag 20) that must complete, and a header
-       with a count out of range (tag 18). No case has a counted end without
-       ``fill_last`` yet.
-     - open
+       with a count out of range (tag 18). Tags 22 and 103 have no
+       ``fill_last`` at their counted end.
+     - closed: run s1, trees

@@ -9,16 +9,18 @@ nodes and 512 Gaussians), walks it depth first with a level-of-detail test, and
 turns every Gaussian of each emitted node into a 192-bit splat record for the
 binning unit. The streaming engine writes the next chunk into the idle half of
 every memory bank while we traverse the other half, so fill and traversal
-overlap. The block is one flat level, ``pcu``, in ASAP7 at 800 MHz, with about
-50,000 cells and twelve SRAM macros.
+overlap. The block is one flat level, ``pcu``, in ASAP7 at 800 MHz, with twelve
+SRAM macros. It was planned at about 50,000 cells and has 81,870 as routed
+(see Size).
 
 The ports, the register map and every outcome at the ports are given in the
 Cerulean-PCU interface document. This document covers the function, the sizes, the
 floorplan, the clocking and the budgets.
 
-Figures marked *(estimate)* rest on the cell counts below, which no synthesis
-has made yet, or on the typical-only SRAM timing model. The first full
-synthesis and the first placement replace them.
+Figures marked *(estimate)* rest on the planned cell counts or on the fakeram
+models of the SRAMs, whose views are typical only. The first synthesis,
+placement and routing have since been run, and their figures stand next to the
+planned ones, each with the run that made it. The runs are recorded in Runs.
 
 Data flow
 =========
@@ -129,6 +131,57 @@ Gaussian interval follows from the count:
 
 Every count offers at least the 63 slots that the projection's operation table
 needs.
+
+The first synthesis of the whole block gave 79,036 cells at eight units (run
+r02), so ``MAC_COUNT`` is 6, the smallest count allowed, and ``GAUSS_INTERVAL``
+is 11. At six units the synthesized block has 72,279 cells (run r03) and
+71,981 in the first whole sign-off run (s1), against 51,600 by the formula
+above. Every unit but the fill and the output is over its budget, as the table
+below shows. A multiply-add unit with its operand mux takes about 4,200 cells
+instead of 3,500 (run r01), and ASAP7's flops have only an inverted output,
+which adds an inverter to most registers. The routed design has 81,870 cells
+(run r04). Of these, 4,265 are hold buffers instead of the 1,500 planned, and
+their count rests partly on the fakeram hold times *(estimate)*.
+
+.. list-table:: Cells by unit at six multiply-add units (synthesis of run r03, tabled in r02)
+   :header-rows: 1
+
+   * - Module
+     - Budget
+     - Synthesized
+   * - ``pcu_proj``
+     - 29,000
+     - 41,674
+   * - ``pcu_ntest``
+     - 5,500
+     - 7,351
+   * - ``pcu_regs``
+     - 5,000
+     - 5,629
+   * - ``pcu_rob``
+     - 3,000
+     - 4,543
+   * - ``pcu_gfetch``
+     - 1,500
+     - 3,310
+   * - ``pcu_trav``
+     - 3,000
+     - 3,307
+   * - ``pcu_fill``
+     - 3,500
+     - 3,136
+   * - ``pcu_bank`` (x4)
+     - in fill and fetch
+     - 1,307
+   * - ``pcu_out``
+     - 1,000
+     - 804
+   * - Wrappers and top-level logic
+     - 100
+     - 1,218
+   * - Total
+     - 51,600
+     - 72,279
 
 Records and the chunk stream
 ============================
@@ -826,6 +879,10 @@ cycles, and a one-cycle core pulse can fall between AXI edges, so every signal
 that crosses is a level or a pulse stretched to two core cycles. The crossings
 are listed in the interface document.
 
+In the routed design (run r04) the mean insertion delay at the slow corner is
+288 ps for ``core_clk``, with 43 ps of skew, and 295 ps for ``axi_clk``, with
+8 ps of skew. The ``axi_clk`` tree is delayed at its root to match.
+
 Resets
 ------
 
@@ -994,6 +1051,14 @@ and a width of 1.6 times the height gives a core of about 281 by 176 um
 Over the whole core the same area reads 42%, which is the figure the sign-off
 reports. The first full synthesis fixes the outline.
 
+The scan-inserted netlist has 11,240 um2 of cells at the floorplan (run r04),
+about 3,000 um2 more than the estimate, so the outline is larger. The die is
+305.37 by 192.24 um and the core 301.05 by 187.92 um (1.60:1), in the design of
+run r04 that run s1 checked. At the floorplan the cells and macros fill 46.0%
+of the core outside the keep-out and 42.2% of the whole core (runs r03 and
+r04). The routed design has 12,158 um2 of cells, and sign-off's placement check
+reads 44.2% over the whole core (run s1).
+
 Keep-out
 --------
 
@@ -1036,7 +1101,9 @@ register file sits at the south edge west of the 256x32 macros, next to its
 pins, with the clock pins beside it. The flops that drive SRAM inputs, and
 their hold buffers, sit in the channels, which get soft blockages against other
 logic. These positions are a start, to be checked against the first
-placement's congestion map.
+placement's congestion map. In the first placement (run r03) the soft
+blockages kept the flops that drive SRAM inputs out of the channels as well,
+and hold at the SRAM inputs is met with them outside (run s1) *(estimate)*.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -1126,4 +1193,4 @@ chunk as a multiset per chunk tag, and the registers.
    * - ``+test=random``
      - Random chunks, settings and stalls against the model
 
-No run has been made for this document, so no figure in it comes from a run.
+Every figure from a run names that run, and Runs keeps the record of each.

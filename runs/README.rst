@@ -47,3 +47,21 @@ produce the figure.
      - \-
      - \-
      - 76,385 cells, 11,532 um2
+   * - `r04 <r04-back-end.rst>`_
+     - Final design, routed and extracted
+     - fce738d
+     - +33.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 81,870 cells, 12,158 um2
+   * - `r05 <r05-signoff-s1.rst>`_
+     - Whole sign-off (s1), failed on IR drop, RTL registers, structure and record
+     - fce738d
+     - +44.1
+     - 0
+     - +6.0
+     - \-
+     - pass on 124 of 620 windows
+     - 12,158 um2 of cells in a 56,573 um2 core
