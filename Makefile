@@ -189,7 +189,7 @@ signoff: views $(BUILD)/final.png
 	$(CHECK_FLOORPLAN) --placed $(BUILD)/final.def > $(BUILD)/check_floorplan_final.txt \
 	    || failed="$$failed check-floorplan"; \
 	tail -3 $(BUILD)/check_floorplan_final.txt; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_OUT).log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 \
 	    || failed="$$failed sign-off"; \
 	tail -5 $(SIGNOFF_OUT).log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
