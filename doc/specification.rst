@@ -392,8 +392,10 @@ Pop rules:
 
 * At most one pop every 3 cycles.
 * The older live chunk is popped first. The newer chunk's top range is popped
-  only in a slot where the older chunk has no range to pop, so the next chunk's
-  root fills slots at the boundary and no slot is lost.
+  only in a slot where the older chunk has no range to pop. The newer chunk's
+  root is the exception and takes the first pop that the rules allow after the
+  chunk starts, so its children already wait when the older chunk runs dry and
+  no slot is lost at the boundary.
 * A pop reserves one stack entry for the push its node may need. A pop that
   takes the last node of its range needs no new reservation, because it frees
   that range's entry.

@@ -4,7 +4,8 @@
 // pop of the same stack complete in one cycle. Every stack holds the ranges of the one
 // chunk traversing that half. A pop takes the next node of the older chunk's top range
 // and queues its read at the node's bank; the newer chunk pops only when the older
-// chunk's stack is empty. A chunk pops at most as many nodes as its header counts: a
+// chunk's stack is empty, except for its root, which takes the first pop after it
+// starts. A chunk pops at most as many nodes as its header counts: a
 // chunk with a range left after that many pops shares children between parents, and
 // it aborts instead of being traversed once per path.
 //
@@ -81,6 +82,7 @@ module pcu_trav (
     logic [1:0]  stack_abort;
     logic [3:0]  in_flight   [2];
     logic        older;
+    logic        root_turn;
 
     // Totals over both stacks
     logic [5:0]  stack_used;
@@ -145,7 +147,7 @@ module pcu_trav (
     assign has_range[0] = depth[0] != 6'd0;
     assign has_range[1] = depth[1] != 6'd0;
     assign poppable     = has_range & ~at_limit;
-    assign pop_half     = poppable[older] ? older : ~older;
+    assign pop_half     = root_turn ? ~older : (poppable[older] ? older : ~older);
     assign pop_index    = top_first[pop_half];
     assign pop_bank     = pop_index[1:0];
     assign pop_last     = top_count[pop_half] == 4'd1;
@@ -367,6 +369,21 @@ module pcu_trav (
         end
     end
 
+    // Newer root first. A chunk that starts behind a live one has its root popped ahead
+    // of the older chunk's ranges, so that the root's children wait on the newer stack
+    // when the older chunk runs dry and no pop slot is lost at the boundary.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            root_turn <= 1'b0;
+        end else if (start_stack[0]) begin
+            root_turn <= stack_live[1];
+        end else if (start_stack[1]) begin
+            root_turn <= stack_live[0];
+        end else if (pop) begin
+            root_turn <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
             if (start_stack[h]) begin
@@ -477,6 +494,9 @@ module pcu_trav (
                 else $error("stack underflow");
             assert (!(pop & at_limit[pop_half]))
                 else $error("pop beyond the chunk's node count");
+            assert (!(pop & root_turn & (top_first[pop_half] != 9'd0 | top_count[pop_half] != 4'd1
+                                         | top_level[pop_half] != 4'd0 | depth[pop_half] != 6'd1)))
+                else $error("newer chunk's turn without its root on top");
             assert (stack_used == depth[0] + depth[1])
                 else $error("stack count mismatch");
             assert (in_flight_total == in_flight[0] + in_flight[1])

@@ -161,11 +161,14 @@ def model_check(config, chunk):
 
 
 class Chunk:
-    def __init__(self, nodes, gauss_count, tag, start_after=0):
+    def __init__(self, nodes, gauss_count, tag, start_after=0, seamless=False):
         self.nodes = nodes
         self.gauss_count = gauss_count
         self.tag = tag
         self.start_after = start_after
+        # Starts in time behind the chunk before, with enough children near the root that
+        # no pop slot may go unused at the boundary
+        self.seamless = seamless
         self.gausses = [random.getrandbits(160) for _ in range(gauss_count)]
 
     def expect(self, config):
@@ -208,7 +211,7 @@ class Chunk:
     def header(self):
         return (len(self.nodes) | self.gauss_count << 10 | self.tag << 20 | int(self.aborted) << 27
                 | int(self.bounded) << 28 | self.tested << 32 | self.culled << 48 | self.emitted << 64
-                | self.splats << 80 | self.start_after << 96)
+                | self.splats << 80 | self.start_after << 96 | int(self.seamless) << 112)
 
 
 def write_case(name, config, chunks):
@@ -480,7 +483,7 @@ def workload_case():
     chunks = []
     for c, tag in enumerate((0x79, 0x7A)):
         nodes, gausses = workload_nodes()
-        chunks.append(Chunk(nodes, gausses, tag, start_after=480 if c else 0))
+        chunks.append(Chunk(nodes, gausses, tag, start_after=480 if c else 0, seamless=c > 0))
     write_case("workload", open_config(), chunks)
 
 

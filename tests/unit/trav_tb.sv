@@ -169,6 +169,7 @@ module trav_tb;
     int          expect_emitted [MAX_CHUNKS];
     int          expect_splats  [MAX_CHUNKS];
     int          start_after    [MAX_CHUNKS];
+    bit          seamless       [MAX_CHUNKS];
     int          kind     [MAX_CHUNKS][512];
     int          level_of [MAX_CHUNKS][512];
     int          splats_left [MAX_CHUNKS][512];
@@ -186,6 +187,8 @@ module trav_tb;
     bit aborted   [MAX_CHUNKS];
     bit bounded   [MAX_CHUNKS];
     int pops      [MAX_CHUNKS];
+    longint start_cycle [MAX_CHUNKS];
+    bit stalled   [MAX_CHUNKS];
     int decisions [MAX_CHUNKS];
     int tested    [MAX_CHUNKS];
     int culled    [MAX_CHUNKS];
@@ -234,6 +237,7 @@ module trav_tb;
     longint second_pop;
     int     pop_total;
     int     lost_slots;
+    int     boundary_lost;
     int     loop_max;
     int     peak_used;
     int     idle_no_work;
@@ -283,7 +287,14 @@ module trav_tb;
     end
 
 
+    // The root of a chunk that started behind another goes first, every other range
+    // waits for the older chunk's stack to run dry
     function automatic int expected_pop_half();
+        for (int k = start_order.size() - 1; k > 0; k--) begin
+            if (pops[start_order[k]] == 0 && model_stack[start_order[k] % 2].size() != 0) begin
+                return start_order[k] % 2;
+            end
+        end
         foreach (start_order[k]) begin
             if (model_stack[start_order[k] % 2].size() != 0) begin
                 return start_order[k] % 2;
@@ -355,6 +366,23 @@ module trav_tb;
                 credit_waited = 1'b1;
             end
             else if (!rob_free) idle_rob++;
+        end
+        if (!rob_alloc && cycle - last_pop >= 3 && start_order.size() != 0
+            && !(rob_free && gq_free > flying && (used + flying <= 15 || flying == 0))) begin
+            foreach (start_order[k]) begin
+                stalled[start_order[k]] = 1'b1;
+            end
+        end
+
+        // Chunk boundary: once the newer chunk has been started for 14 cycles with every
+        // pop slot open, its root was popped at most 3 cycles after the start and its
+        // children are back. A chunk whose case marks it seamless has enough children
+        // near the root to fill every slot while the older chunk drains.
+        if (!rob_alloc && cycle - last_pop >= 3 && start_order.size() > 1 && expected_pop_half() < 0
+            && !stalled[start_order[$]] && cycle - start_cycle[start_order[$]] >= 14
+            && rob_free && gq_free > flying && (used + flying <= 15 || flying == 0)) begin
+            boundary_lost++;
+            if (strict != 0 && seamless[start_order[$]]) fail("pop slot lost at a chunk boundary");
         end
 
         // A pop must take every slot that the pop rules leave open
@@ -469,6 +497,8 @@ module trav_tb;
             if (model_stack[1 - offering % 2].size() != 0) overlapped_starts++;
             model_stack[offering % 2].push_back('{first: 0, count: 1, level: 0});
             start_order.push_back(offering);
+            start_cycle[offering] = cycle;
+            stalled[offering] = 1'b0;
             started[offering] = 1'b1;
             started_any = 1'b1;
         end
@@ -616,6 +646,7 @@ module trav_tb;
             expect_emitted[c] = int'(header[79:64]);
             expect_splats[c]  = int'(header[95:80]);
             start_after[c]    = int'(header[111:96]);
+            seamless[c]       = header[112];
             for (int i = 0; i < 512; i++) begin
                 splats_left[c][i] = 0;
             end
@@ -686,7 +717,8 @@ module trav_tb;
             end
         end
         if (commit != 0 && takes != 1) fail($sformatf("%0d configuration takes", takes));
-        $display("chunk starts while the older chunk had ranges left: %0d", overlapped_starts);
+        $display("chunk starts while the older chunk had ranges left: %0d, cycles without a pop at a boundary: %0d",
+                 overlapped_starts, boundary_lost);
         if (overlapped_starts < need_overlap) fail("no chunk started while the older one had ranges left");
         if (pop_total > 2) begin
             $display("pops %0d, cycles from the second pop to the last %0d, interval %0.3f, lost slots %0d, longest loop %0d, peak stack %0d",
