@@ -145,7 +145,7 @@ def random_camera(generator):
 
 # cases
 
-def workload_chunk(camera, tag, seed):
+def workload_chunk(camera, tag, seed, with_gaussians=True):
     generator = random.Random(seed)
     sizes = [103, 103, 102, 102, 102]
 
@@ -155,17 +155,21 @@ def workload_chunk(camera, tag, seed):
         leaves = [leaf(camera, generator) for _ in range(7 if k < 55 else 6)]
         level2.append(internal(camera, generator, leaves))
     last_leaves = level2[63].children + level2[62].children
-    for k, count in enumerate(sizes):
-        last_leaves[k].gaussians = random_gaussians(generator, count)
+    if with_gaussians:
+        for k, count in enumerate(sizes):
+            last_leaves[k].gaussians = random_gaussians(generator, count)
     level1 = [internal(camera, generator, level2[8 * k:8 * k + 8]) for k in range(8)]
     nodes, gaussians = flatten(internal(camera, generator, level1))
-    assert len(nodes) == 512 and len(gaussians) == 512
+    assert len(nodes) == 512 and len(gaussians) == (512 if with_gaussians else 0)
     return Chunk(tag, nodes, gaussians)
 
 
 def case_workload():
+    # Two full chunks without Gaussians lead, so the node window crosses chunk boundaries
+    # while the Gaussian queue stays empty
     camera = main_camera()
-    chunks = [workload_chunk(camera, tag, 100 + tag) for tag in (1, 2, 3, 4)]
+    chunks = [workload_chunk(camera, tag, 100 + tag, with_gaussians=False) for tag in (5, 6)]
+    chunks += [workload_chunk(camera, tag, 100 + tag) for tag in (1, 2, 3, 4)]
     return {"configs": [(0, camera.config())], "chunks": chunks, "expect": "workload", "window": True}
 
 
@@ -520,9 +524,11 @@ CASES = [
 def quiet_node_tests(nodes):
     # Every Gaussian sits in the root's last subtree, in at most five ranges, which the fetch's
     # range in service and four waiting entries hold without costing a pop its queue credit.
-    # The window, the count of tests outside that subtree, stops short of the chunk's last
-    # tests, where pops run out of work.
+    # The count of tests outside that subtree stops short of the chunk's last tests, where pops
+    # run out of work. A chunk without Gaussians never takes a credit, so all its tests count.
     root = nodes[0]
+    if not any(node.gaussian_count for node in nodes):
+        return len(nodes)
     if root.child_count == 0:
         return 0
     inside = set()
@@ -537,8 +543,19 @@ def quiet_node_tests(nodes):
 
 
 def node_window(beats):
-    filled = [chunk for chunk in pcu_model.split_stream(beats) if not chunk.fill_abort]
-    return min(quiet_node_tests([Node.decode(word) for word in chunk.node_words]) for chunk in filled)
+    # Node tests from the start of the stream, sent back to back, in which no pop can wait for
+    # a queue credit: the leading chunks without Gaussians and the quiet tests of the first
+    # chunk with Gaussians
+    window = 0
+    for chunk in pcu_model.split_stream(beats):
+        if chunk.fill_abort:
+            return window
+        nodes = [Node.decode(word) for word in chunk.node_words]
+        quiet = quiet_node_tests(nodes)
+        window += quiet
+        if quiet < len(nodes):
+            return window
+    return window
 
 
 def meta_lines(results, configs, cfg_count, beat_count, window):
@@ -647,14 +664,22 @@ def check_expectations(name, case, results):
 
     kind = case["expect"]
     if kind == "workload":
-        for result in results:
+        for chunk, result in zip(case["chunks"], results):
             expect(not result.abort and result.tested == 512 and result.culled == 0, "chunk %d tree" % result.tag)
-            expect(len(result.splats) == 512 and all(splat_valid(s) for s in result.splats),
+            expect(len(result.splats) == len(chunk.gaussians) and all(splat_valid(s) for s in result.splats),
                    "chunk %d: every Gaussian in view" % result.tag)
-        for chunk in case["chunks"]:
-            expect(len(chunk.beats()) == 1153, "full chunk of 1,153 beats")
+            expect(len(chunk.beats()) == (1153 if chunk.gaussians else 513), "full chunk of 1,153 or 513 beats")
             quiet = quiet_node_tests(chunk.nodes)
             expect(quiet >= 350, "chunk %d has only %d node tests before its Gaussians" % (chunk.tag, quiet))
+        heavy = [chunk for chunk in case["chunks"] if chunk.gaussians]
+        expect(len(heavy) >= 3 and all(len(chunk.gaussians) == 512 for chunk in heavy),
+               "at least three full chunks with Gaussians")
+        window = node_window([beat for chunk in case["chunks"] for beat in chunk.beats()])
+        expect(window >= 1016 and window > results[0].tested,
+               "node window %d: at least 1,000 tests past the first 16, across a chunk boundary" % window)
+        tags = [chunk.tag for chunk in case["chunks"]]
+        expect(all(len(set(tags[k:k + 5])) == len(tags[k:k + 5]) for k in range(len(tags))),
+               "tags of five consecutive chunks distinct")
     if kind == "trees":
         flags = [(result.tag, result.abort, result.fill_abort) for result in results]
         expect(flags == [(10, False, False), (11, True, False), (12, False, False), (13, False, False),
@@ -737,7 +762,8 @@ def main():
                 result.tag, result.tested, result.culled, result.emitted, len(result.splats), result.peak_stack,
                 " aborted at fill" if result.fill_abort else " aborted" if result.abort else ""))
         if name == "workload":
-            print("  node window %d (node tests ahead of the Gaussian-bearing subtree)" % node_window(beats))
+            print("  node window %d (node tests from the start of the stream with no pop waiting for a credit)"
+                  % node_window(beats))
         if name == "arith" and options.verbose:
             describe_arith(case, results)
         for path in glob.glob(os.path.join(options.dir, name + ".*.hex")):

@@ -25,6 +25,7 @@ module pcu_tb;
   localparam int READY_AFTER_TRANSFER = 2;
   localparam int READY_RANDOM = 3;
   localparam int READY_LONG_STALLS = 4;
+  localparam int READY_TOGGLE = 5;
 
   // ports
   logic         core_clk;
@@ -153,6 +154,7 @@ module pcu_tb;
   int              axi_ready_percent;
   bit              record_splats;
   longint unsigned splat_cycles [$];
+  bit [6:0]        splat_tags [$];
 
   bit              fill_fire;
   int              fill_position;
@@ -296,8 +298,10 @@ module pcu_tb;
     reason = sb.accept(record);
     if (reason != "")
       fail(reason);
-    if (record_splats)
+    if (record_splats) begin
       splat_cycles.push_back(core_cycle);
+      splat_tags.push_back(record[15:9]);
+    end
   endfunction
 
   always @(posedge axi_clk) begin
@@ -327,6 +331,8 @@ module pcu_tb;
         splat_ready = !splat_fire;
       READY_RANDOM:
         splat_ready = draw(0, 99) < ready_percent;
+      READY_TOGGLE:
+        splat_ready = !splat_ready;
       default: begin
         if (stall_left > 0) begin
           splat_ready = 0;
@@ -1013,126 +1019,118 @@ module pcu_tb;
     end
   endtask
 
-  task automatic wait_complete(input chunk_expect entry, input string what);
-    longint unsigned start;
-    start = core_cycle;
-    while (!entry.complete() && !entry.interrupted) begin
-      core_wait(1);
-      if (core_cycle - start > DONE_TIMEOUT) begin
-        hang($sformatf("%s: chunk %0d sent %0d of %0d splats in %0d cycles", what, entry.index, entry.received,
-                       entry.expected[0], DONE_TIMEOUT));
-        return;
-      end
-    end
-  endtask
-
-  // Sends a chunk but for its last beat, which waits until the chunk before it has sent every
-  // splat, so the chunk starts with an empty Gaussian queue while its fill still overlaps the
-  // traversal of the chunk before.
-  task automatic send_chunk_after(input int chunk, input chunk_expect previous);
-    bit interrupted;
-    send_beats(chunk_first_beat[chunk], chunk_beats[chunk] - 1, 0, interrupted);
-    wait_complete(previous, "workload");
-    send_beats(chunk_first_beat[chunk] + chunk_beats[chunk] - 1, 1, 0, interrupted);
-  endtask
-
   task automatic test_workload();
     longint unsigned sample_cycles [$];
     int sample_values [$];
-    chunk_expect workload [$];
-    int starts [$];
-    int base;
+    int chunk_ends [$];
+    int stretch_tags [int];
+    int total;
+    int low;
+    int high;
+    int a;
+    int b;
+    int crossed;
     int node_count;
     longint unsigned node_cycles;
     real node_interval;
     real gaussian_interval;
+    int leading;
     int first;
     int last;
     int limit;
-    int measured;
+    bit interrupted;
 
     load_case("workload");
     void'($value$plusargs("node_window=%d", node_window));
     if (node_window < 1)
       fail("workload: the case gives no node window");
-    if (chunk_count < 4)
-      fail($sformatf("workload: %0d chunks, at least four are needed", chunk_count));
+    leading = 0;
+    while (leading < chunk_count && meta[5 + 5 * leading] == 0)
+      leading++;
+    if (chunk_count - leading < 3)
+      fail($sformatf("workload: %0d chunks with Gaussians, at least three are needed", chunk_count - leading));
     configure(0);
     clear_events("workload, after the commit");
     reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CHUNK_DONE);
     ready_mode = READY_HIGH;
 
-    // First the node interval: chunks 0 to 2, each started on an empty Gaussian queue, so no
-    // pop of its node window waits for a queue credit. Then the Gaussian interval: the last
-    // chunk and chunks 0 to 2 again, back to back, measured after the first of them.
-    measured = chunk_count - 1;
-    base = 0;
-    for (int c = 0; c < measured; c++) begin
-      starts.push_back(base);
-      workload.push_back(expect_chunk(c));
-      base += meta[6 + 5 * c];
+    // The whole case back to back. NODES_TESTED is sampled throughout, and every splat's cycle
+    // and tag is kept for the Gaussian interval.
+    total = 0;
+    for (int c = 0; c < chunk_count; c++) begin
+      void'(expect_chunk(c));
+      total += meta[6 + 5 * c];
+      chunk_ends.push_back(total);
     end
-    fork
-      begin
-        send_chunk(0);
-        for (int c = 1; c < measured; c++)
-          send_chunk_after(c, workload[c - 1]);
-      end
-      poll_nodes(sample_cycles, sample_values, measured);
-    join
-
     splat_cycles.delete();
+    splat_tags.delete();
     record_splats = 1;
-    workload.push_back(expect_chunk(chunk_count - 1));
-    for (int c = 0; c < measured; c++)
-      workload.push_back(expect_chunk(c));
-    send_chunk_after(chunk_count - 1, workload[measured - 1]);
-    for (int c = 0; c < measured; c++)
-      send_chunk(c);
-    wait_chunks_done(2 * chunk_count - 1, "workload");
+    fork
+      send_beats(0, beat_count, 0, interrupted);
+      poll_nodes(sample_cycles, sample_values, chunk_count);
+    join
+    wait_chunks_done(chunk_count, "workload");
     record_splats = 0;
     check_epoch("workload");
 
-    // node interval over the node window of every chunk of the first part
+    // Node interval over the node window, counted from the stream's first test. It runs from
+    // the leading chunks without Gaussians into the first chunk with them, so no pop in it can
+    // wait for a queue credit, and it must cross at least one chunk boundary.
+    low = NODE_WINDOW_SKIP;
+    high = node_window;
+    a = -1;
+    b = -1;
+    // The stretch spans a whole number of 3-cycle periods, since a count taken over any
+    // other length is cut in the middle of a test and reads one test high or low.
+    foreach (sample_values[i])
+      if (sample_values[i] >= low && sample_values[i] <= high) begin
+        if (a < 0)
+          a = i;
+        if ((sample_cycles[i] - sample_cycles[a]) % 3 == 0)
+          b = i;
+      end
     node_count = 0;
     node_cycles = 0;
-    for (int c = 0; c < measured; c++) begin
-      int low;
-      int high;
-      int a;
-      int b;
-      low = starts[c] + NODE_WINDOW_SKIP;
-      high = starts[c] + (node_window < meta[6 + 5 * c] ? node_window : meta[6 + 5 * c]);
-      a = -1;
-      b = -1;
-      foreach (sample_values[i])
-        if (sample_values[i] >= low && sample_values[i] <= high) begin
-          if (a < 0)
-            a = i;
-          b = i;
+    crossed = 0;
+    if (a >= 0 && b > a) begin
+      node_count = sample_values[b] - sample_values[a];
+      node_cycles = sample_cycles[b] - sample_cycles[a];
+      for (int c = 0; c + 1 < chunk_count; c++)
+        if (sample_values[a] < chunk_ends[c] && chunk_ends[c] < sample_values[b])
+          crossed++;
+
+      // the same stretch cut into pieces of about 100 tests, to show where the time goes
+      for (int i = a, j = a; j <= b; j++)
+        if (j == b || sample_values[j] - sample_values[i] >= 100) begin
+          if (j > i)
+            note($sformatf("workload: node tests %0d to %0d, %0.3f cycles each", sample_values[i], sample_values[j],
+                           real'(sample_cycles[j] - sample_cycles[i]) / real'(sample_values[j] - sample_values[i])));
+          i = j;
         end
-      if (a >= 0 && b > a) begin
-        node_count += sample_values[b] - sample_values[a];
-        node_cycles += sample_cycles[b] - sample_cycles[a];
-        note($sformatf("workload chunk %0d: node tests %0d to %0d in cycles %0d to %0d, %0.3f cycles each", c,
-                       sample_values[a], sample_values[b], sample_cycles[a], sample_cycles[b],
-                       real'(sample_cycles[b] - sample_cycles[a]) / real'(sample_values[b] - sample_values[a])));
-      end
+      note($sformatf("workload: node tests %0d to %0d in cycles %0d to %0d, across %0d chunk boundaries",
+                     sample_values[a], sample_values[b], sample_cycles[a], sample_cycles[b], crossed));
     end
     if (node_count < 1000)
       fail($sformatf("workload: node interval measured over %0d node tests, at least 1000 needed", node_count));
+    if (crossed < 1)
+      fail("workload: the node interval stretch crosses no chunk boundary");
     node_interval = node_count > 0 ? real'(node_cycles) / real'(node_count) : 0.0;
 
-    // Gaussian interval over the back-to-back part, after its first chunk
-    first = meta[5 + 5 * (chunk_count - 1)];
+    // Gaussian interval over every splat after those of the first chunk with Gaussians
+    first = meta[5 + 5 * leading];
     last = splat_cycles.size() - 1;
     if (last - first < 1000)
       fail($sformatf("workload: Gaussian interval over %0d splats, at least 1000 needed", last - first));
+    for (int i = first; i <= last && i >= 0; i++)
+      stretch_tags[int'(splat_tags[i])] = 1;
+    if (stretch_tags.num() < 2)
+      fail($sformatf("workload: the Gaussian interval stretch holds splats of %0d chunk", stretch_tags.num()));
     gaussian_interval = last > first ? real'(splat_cycles[last] - splat_cycles[first]) / real'(last - first) : 0.0;
 
     limit = (64 + mac_units - 1) / mac_units;
-    note($sformatf("workload: %0d node tests in %0d cycles; splats %0d to %0d of the back-to-back part in %0d cycles",
-                   node_count, node_cycles, first, last, last > first ? splat_cycles[last] - splat_cycles[first] : 0));
+    note($sformatf("workload: %0d node tests in %0d cycles; splats %0d to %0d, of %0d chunks, in %0d cycles",
+                   node_count, node_cycles, first, last, stretch_tags.num(),
+                   last > first ? splat_cycles[last] - splat_cycles[first] : 0));
     $display("FIGURE node_interval %0.3f", node_interval);
     $display("FIGURE gaussian_interval %0.3f", gaussian_interval);
     $display("FIGURE mac_units %0d", mac_units);
@@ -1198,7 +1196,8 @@ module pcu_tb;
   // the specification. The planes have no coefficients, so each distance is the row's offset:
   // plane 0 culls a radius below OWN_THRESHOLD, the depth is 1.0 and no node is depth culled.
   // The matrix is zero but for M3 and M15, so w = M15, and px = M3 and py = 0 when M15 is 1.0.
-  // With M15 = 0 every splat has w = +0 and NaN pixel positions.
+  // With M15 = 0 every splat has w = +0 and NaN pixel positions. M12 to M14 may be -0 instead,
+  // which leaves w = M15 for the mean at OWN_OFFSET, so M15 = -0 gives w = -0.
   localparam int OWN_BEATS = MAX_BEATS - 2048;
   localparam int OWN_THRESHOLD = 257;
   localparam logic [15:0] FP16_ONE = 16'h3C00;
@@ -1209,6 +1208,7 @@ module pcu_tb;
   localparam logic [31:0] FP32_HUGE = 32'h501502F9;
   localparam logic [31:0] FP32_MINUS_HUGE = 32'hD01502F9;
   localparam logic [31:0] FP32_MINUS_THOUSAND = 32'hC47A_0000;
+  localparam logic [31:0] FP32_MINUS_ZERO = 32'h8000_0000;
 
   typedef struct {
     logic [15:0] radius;
@@ -1225,6 +1225,8 @@ module pcu_tb;
   bit          own_cull_all;
   logic [31:0] own_m3;
   logic [31:0] own_m15;
+  logic [31:0] own_m12_to_14;
+  logic [15:0] own_offset;
   logic [31:0] own_near;
   logic [31:0] own_far;
 
@@ -1281,6 +1283,9 @@ module pcu_tb;
   function automatic logic [159:0] own_gauss_record(int gauss);
     logic [159:0] record;
     record = '0;
+    record[15:0] = own_offset;
+    record[31:16] = own_offset;
+    record[47:32] = own_offset;
     record[63:48] = FP16_ONE;
     record[111:96] = FP16_ONE;
     record[143:128] = FP16_ONE;
@@ -1293,8 +1298,8 @@ module pcu_tb;
     splat_t record;
     logic [31:0] px;
     logic [31:0] py;
-    px = own_m15 == 32'h0 ? FP32_NAN : own_m3;
-    py = own_m15 == 32'h0 ? FP32_NAN : 32'h0;
+    px = own_m15[30:0] == 31'h0 ? FP32_NAN : own_m3;
+    py = own_m15[30:0] == 31'h0 ? FP32_NAN : 32'h0;
     record = '0;
     record[8:0] = 9'(gauss);
     record[15:9] = tag;
@@ -1408,7 +1413,7 @@ module pcu_tb;
     reg_write(REG_FAR, own_far);
     reg_write(REG_LOD_SCALE, 32'h00FF_FFFF);
     for (int k = 0; k < 16; k++)
-      reg_write(REG_MATRIX0 + 12'(4 * k), k == 3 ? own_m3 : (k == 15 ? own_m15 : 32'h0));
+      reg_write(REG_MATRIX0 + 12'(4 * k), k == 3 ? own_m3 : (k == 15 ? own_m15 : (k >= 12 ? own_m12_to_14 : 32'h0)));
     for (int row = 0; row < 5; row++) begin
       reg_write(REG_ROW0_AB + 12'(12 * row), 32'h0);
       reg_write(REG_ROW0_AB + 12'(12 * row + 4), 32'h0);
@@ -1476,10 +1481,13 @@ module pcu_tb;
   endtask
 
   task automatic test_own_chunks();
+    splat_t minus_zero;
     own_next_beat = OWN_BEATS;
     own_cull_all = 0;
     own_m3 = 32'h0;
     own_m15 = 32'h0;
+    own_m12_to_14 = 32'h0;
+    own_offset = 16'h0;
     own_near = FP32_MINUS_THOUSAND;
     own_far = FP32_HUGE;
     own_setting("own setting");
@@ -1532,6 +1540,22 @@ module pcu_tb;
     own_setting("own setting, M3 NaN");
     own_single();
     own_run(7'd106, "own chunk, px NaN");
+
+    // w = -0: M12 to M15 are -0 and the mean is (1, 1, 1), so each step of the w chain adds
+    // -0 x 1 to -0. The splat must carry depth 0x80000000 with the empty box and zero conic.
+    own_m3 = 32'h0;
+    own_m15 = FP32_MINUS_ZERO;
+    own_m12_to_14 = FP32_MINUS_ZERO;
+    own_offset = FP16_ONE;
+    own_setting("own setting, M12 to M15 = -0");
+    own_single();
+    minus_zero = own_splat(7'd109, 0);
+    if (minus_zero[127:96] !== FP32_MINUS_ZERO || minus_zero[47:16] !== 32'h0000_FFFF || minus_zero[175:128] !== '0)
+      fail("trees: the expected splat for w = -0 is not the empty splat with depth 0x80000000");
+    own_run(7'd109, "own chunk, w = -0");
+    own_m15 = FP32_ONE;
+    own_m12_to_14 = 32'h0;
+    own_offset = 16'h0;
 
     // NEAR and FAR saturated so that the root is culled
     own_cull_all = 1;
@@ -1905,6 +1929,8 @@ module pcu_tb;
     int burst;
     int base;
     int counters [5];
+    int busiest;
+    int recovery;
     chunk_expect entry;
 
     load_case("resets");
@@ -2153,6 +2179,53 @@ module pcu_tb;
     end
     check_epoch("resets, AXI resets around chunk-done events");
 
+    // Core reset falling in every cycle of two Gaussian intervals of splat traffic, with
+    // splat_ready toggling, so that it meets transfers, waiting records and idle cycles. The
+    // checker holds splat_valid low from the third edge, the scoreboard rejects a splat twice or
+    // after the reset, and a different chunk after the reset must come out exact.
+    busiest = 0;
+    for (int c = 1; c < chunk_count; c++)
+      if (meta[5 + 5 * c] > meta[5 + 5 * busiest])
+        busiest = c;
+    recovery = (busiest + 1) % chunk_count;
+    while (meta[5 + 5 * recovery] == 0)
+      recovery = (recovery + 1) % chunk_count;
+    write_setting(0);
+    for (int offset = 0; offset < 2 * ((64 + mac_units - 1) / mac_units) + 2; offset++) begin
+      string what;
+      int taken;
+      what = $sformatf("resets, core reset at offset %0d of splat traffic", offset);
+      entry = expect_chunk(busiest);
+      ready_mode = READY_TOGGLE;
+      fork
+        send_chunk(busiest);
+        begin
+          int waited;
+          waited = 0;
+          while (entry.received < 2 && waited < DONE_TIMEOUT) begin
+            core_wait(1);
+            waited++;
+          end
+          if (entry.received < 2)
+            hang($sformatf("%s: no splat in %0d cycles", what, DONE_TIMEOUT));
+          core_wait(offset);
+          core_reset_pulse();
+        end
+      join
+      taken = entry.received;
+      if (!entry.interrupted)
+        fail($sformatf("%s: the scoreboard did not see the reset", what));
+      if (taken >= entry.expected[0])
+        fail($sformatf("%s: all %0d splats went out before the reset", what, taken));
+      commit(what);
+      clear_events(what);
+      run_chunk(recovery, what);
+      check_epoch(what);
+      note($sformatf("%s: %0d of %0d splats taken before the reset", what, taken, entry.expected[0]));
+    end
+    ready_mode = READY_HIGH;
+    clear_events("resets, core resets in splat traffic");
+
     // both resets together in mid-traffic, at their minimum length, then a full recovery
     base = sb.accepted;
     fork
@@ -2244,6 +2317,94 @@ module pcu_tb;
     clear_events("stalls");
   endtask
 
+  // ---------------------------------------------------------------- conflicts
+  // A chunk aborted at the fill meets a W1C clear of STATUS.ABORTED. The chunk is a lone header
+  // with a node count of 0 and fill_last, so it aborts at a known fill handshake. Its offset
+  // from the write's AW handshake moves one core cycle per round, so the abort falls before the
+  // clear, in each core cycle of it and after it. The documents do not give the core cycles in
+  // which the abort sets the bit or the clear arrives, so the bench cannot place the step
+  // itself. It checks at every offset that the outcome follows one order: cleared while the
+  // abort comes before the clear, and set from the first offset that keeps it on.
+  localparam int MEET_ROUNDS = 20;
+  localparam int MEET_WRITE_DELAY = 8;
+
+  task automatic test_conflicts();
+    int offsets [$];
+    bit outcomes [$];
+    int step;
+    int header;
+    logic [127:0] data;
+
+    run_case("conflicts", 0);
+
+    header = OWN_BEATS;
+    for (int round = 0; round < MEET_ROUNDS; round++) begin
+      string what;
+      chunk_expect entry;
+      longint unsigned write_cycle;
+      longint unsigned fill_cycle;
+      logic [31:0] status;
+      int done_before;
+      bit [6:0] tag;
+      bit interrupted;
+      tag = 7'(30 + round % 4);
+      data = '0;
+      data[38:32] = tag;
+      fill_beats[header] = {8'h01, data};
+      done_before = sb.live_in_epoch();
+      entry = new(2000 + round, tag, 1, 1, sb.epoch);
+      sb.add(entry);
+      axi_tick();
+      fork
+        begin
+          core_wait(MEET_WRITE_DELAY);
+          reg_write(REG_STATUS, 32'h1 << STATUS_ABORTED);
+        end
+        begin
+          @(posedge axi_clk iff (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1));
+          write_cycle = core_cycle;
+        end
+        begin
+          core_wait(round);
+          send_beats(header, 1, 0, interrupted);
+        end
+        begin
+          @(posedge core_clk iff (fill_valid === 1'b1 && fill_ready === 1'b1));
+          fill_cycle = core_cycle;
+        end
+      join
+      what = $sformatf("conflicts, abort %0d core cycles after the ABORTED clear's AW handshake",
+                       longint'(fill_cycle) - longint'(write_cycle));
+      wait_chunks_done(done_before + 1, what);
+      reg_read(REG_STATUS, status);
+      offsets.push_back(int'(longint'(fill_cycle) - longint'(write_cycle)));
+      outcomes.push_back(status[STATUS_ABORTED]);
+      note($sformatf("%s: ABORTED reads %b", what, status[STATUS_ABORTED]));
+      check_events(1, 1, 0, -1, what);
+      clear_events(what);
+      entry.closed = 1;
+    end
+
+    // one order at every offset, with the step inside the sweep and two rounds set after it
+    step = -1;
+    foreach (outcomes[i]) begin
+      if (i > 0 && offsets[i] != offsets[i - 1] + 1)
+        fail($sformatf("conflicts: abort offsets %0d and %0d are not one core cycle apart", offsets[i - 1], offsets[i]));
+      if (outcomes[i] && step < 0)
+        step = i;
+      if (!outcomes[i] && step >= 0)
+        fail($sformatf("conflicts: ABORTED cleared with the abort %0d core cycles after the clear's AW handshake, but set with it at %0d",
+                       offsets[i], offsets[step]));
+    end
+    if (step < 1 || step > MEET_ROUNDS - 3)
+      fail($sformatf("conflicts: the abort and clear sweep does not cover the clear (first offset kept set: %0d)",
+                     step < 0 ? 999 : offsets[step]));
+    else
+      note($sformatf("conflicts: an abort at %0d core cycles or later after the clear's AW handshake leaves ABORTED set",
+                     offsets[step]));
+    check_epoch("conflicts, aborts meeting a clear");
+  endtask
+
   // ---------------------------------------------------------------- random
   task automatic test_random();
     bit streaming;
@@ -2330,7 +2491,7 @@ module pcu_tb;
   initial begin
     wait (test_go);
     if (test_name == "conflicts") begin
-      run_case("conflicts", 0);
+      test_conflicts();
       test_done = 1;
     end
   end
