@@ -68,6 +68,10 @@ export CLOCK_BALANCE_STEP     = 15
 export CLOCK_BALANCE_LEAD     = 15
 export SRAM_CLOCK_LEVELS      = 2
 
+# Percentage of the slew limit kept in hand on the scan enable tree, which
+# is repaired once after the clock tree, for its routed wires
+export SCAN_ENABLE_SLEW_MARGIN = 35
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_report.tcl

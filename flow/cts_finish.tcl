@@ -148,6 +148,42 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 set setup_hold_buffers [hold_buffer_count]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set hold_buffers [hold_buffer_count]
+
+# Scan enable tree
+# Both modes hold scan_en constant, so the timer gives its tree no slew, and
+# timing repair sizes and buffers that tree blind. Its limits are repaired
+# here with the case analysis lifted and a margin for the routed wires, and
+# the tree is then kept out of every later repair.
+proc scan_enable_tree {} {
+    set nets {}
+    set cells {}
+    set queue [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} continue
+            lappend cells $inst
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+    return [list $nets $cells]
+}
+
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+lassign [scan_enable_tree] scan_nets scan_cells
+foreach object [concat $scan_nets $scan_cells] {
+    $object setDoNotTouch 1
+}
+puts "Scan enable tree: [llength $scan_cells] buffers and inverters on [llength $scan_nets] nets, kept from later repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -41,3 +41,11 @@ clock_report $::env(REPORTS_DIR)/6_clock_tree.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Scan enable tree
+# Both modes hold scan_en constant, so its tree shows no slew until the case
+# analysis is lifted.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew
+set_case_analysis 0 [get_ports scan_en]
