@@ -78,9 +78,9 @@ later functional changes are not built yet, so their rows stay open.
      - ``+test=workload``: ``FIGURE node_interval`` at most 3 and
        ``FIGURE gaussian_interval`` at most ``GAUSS_INTERVAL``, over at least
        three back-to-back full chunks
-     - open: the node interval is measured only inside chunks that each
-       start on an empty Gaussian queue, so it crosses no boundary. The
-       Gaussian interval is measured back to back (11.000 in run s1)
+     - closed: run s3, ``+test=workload``: 3.000 cycles per node over 1,456
+       tests across two chunk boundaries, once the newer chunk's root takes
+       the next pop, and 11.000 cycles per Gaussian over three chunks
    * - R4
      - A chunk-done toggle from core to AXI gives a false event after an odd
        number of chunks when either reset alone clears one side. An AXI pulse
@@ -228,7 +228,8 @@ later functional changes are not built yet, so their rows stay open.
      - A w at or below zero gives an empty tile box and a zero conic, and the
        later near-depth change compares w with ``NEAR`` signed.
      - ``+test=arith``: w negative, +0 and -0, exact against the model
-     - open: no case has w = -0. Negative w and +0 pass (run s1, arith)
+     - closed: run s3, w negative and +0 in ``+test=arith``, w = -0 in a
+       chunk of ``+test=trees`` with its own setting (empty box, zero conic)
    * - S2
      - Starting the next chunk's root early on a single stack puts its ranges
        on top of the old chunk's remaining ranges, so the old chunk's ranges
@@ -390,8 +391,10 @@ below as rows V1 to V9.
        clear in one AXI cycle leave ABORTED set.
      - ``+test=conflicts``: a chunk abort in each core cycle of an ABORTED
        clear, ABORTED expected set
-     - open: the conflicts run has no aborting chunk, so no abort meets a
-       clear
+     - open: ``+test=conflicts`` sweeps an abort over every core cycle of a
+       clear and the bit stays set as specified, but a clear that acts in
+       both core cycles looks at the ports like one more cycle of clear
+       delay, which the interface document does not fix
    * - V8
      - The reset synchronizers asserted at once, so a reset input falling
        just before an edge pulled ``fill_ready`` or ``splat_valid`` down
@@ -408,8 +411,9 @@ below as rows V1 to V9.
      - ``+test=resets``: each reset input falling at every cycle offset of
        fill, splat and AXI traffic, and an access in the first cycle after
        each reset
-     - open: resets sweeps fill and AXI traffic, but no reset falls at each
-       offset of splat traffic
+     - closed: run s3, ``+test=resets`` also asserts the core reset in each
+       of 24 cycles of splat traffic; a copy of the design whose valid gate
+       acted one cycle late failed it
    * - V9
      - The framing abort dropped beats up to the next beat with
        ``fill_last``. After an early ``fill_last`` this can be read as
