@@ -65,3 +65,21 @@ produce the figure.
      - \-
      - pass on 124 of 620 windows
      - 12,158 um2 of cells in a 56,573 um2 core
+   * - `r06 <r06-grid-and-signoff-s2.rst>`_
+     - Whole sign-off (s2), failed on the scan enable tree's slew
+     - ea7062f
+     - +37.4
+     - 0
+     - +7.4
+     - 0
+     - pass on 124 of 620 windows
+     - 12,114 um2 of cells
+   * - `r07 <r07-signoff-s3.rst>`_
+     - Whole sign-off (s3), SIGNOFF PASS
+     - 89f1556
+     - +43.9
+     - 0
+     - +7.4
+     - 0
+     - pass on 124 of 620 windows
+     - 82,865 cells, 12,264 um2
