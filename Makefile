@@ -6,7 +6,7 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
-BUILD     := build/flow
+BUILD     ?= build/flow
 SYNTH_DIR := $(BUILD)/synth
 RESULTS   := $(BUILD)/results/asap7/pcu/base
 
@@ -258,6 +258,7 @@ clean-flow:
 
 include tools/checks.mk
 include tools/unit.mk
+include $(sort $(wildcard mk/*.mk))
 
 # Unit benches in Verilator and the simulator, each run even after another fails
 .PHONY: unit

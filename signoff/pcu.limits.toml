@@ -74,3 +74,11 @@ max = 3.0
 figure = "gaussian_interval_over_target"
 value = "bench_gaussian_interval - (17 - bench_mac_units - max(bench_mac_units - 7, 0) + 2 * max(bench_mac_units - 8, 0) - max(bench_mac_units - 9, 0) + max(bench_mac_units - 11, 0))"
 max = 0
+
+# Outline, fixed at RTL freeze: cells and macros of the frozen netlist fill 46%
+# of the core outside the keep-out in a 306.29 x 192.24 um die (1.6:1). The
+# band is about one point of utilization either way.
+[[goal]]
+figure = "die_area_um2"
+min = 57700
+max = 60100
