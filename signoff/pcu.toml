@@ -5,10 +5,14 @@ patience = 3
 # The two functional clocks come from one source and are timed together
 related_clocks = [["core_clk", "axi_clk"]]
 
+# Build folder of the layout, which trial runs may replace (-D flow=...)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/pcu.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/pcu.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
