@@ -132,56 +132,90 @@ Gaussian interval follows from the count:
 Every count offers at least the 63 slots that the projection's operation table
 needs.
 
-The first synthesis of the whole block gave 79,036 cells at eight units (run
-r02), so ``MAC_COUNT`` is 6, the smallest count allowed, and ``GAUSS_INTERVAL``
-is 11. At six units the synthesized block has 72,279 cells (run r03) and
-71,981 in the first whole sign-off run (s1), against 51,600 by the formula
-above. Every unit but the fill and the output is over its budget, as the table
-below shows. A multiply-add unit with its operand mux takes about 4,200 cells
-instead of 3,500 (run r01), and ASAP7's flops have only an inverted output,
-which adds an inverter to most registers. The routed design has 81,870 cells
-(run r04). Of these, 4,265 are hold buffers instead of the 1,500 planned, and
-their count rests partly on the fakeram hold times *(estimate)*.
+Corrected plan
+--------------
 
-.. list-table:: Cells by unit at six multiply-add units (synthesis of run r03, tabled in r02)
+The estimate above was 50,000 cells, and the first synthesis showed that it
+was low. The whole block gave 79,036 cells at eight units (run r02), so
+``MAC_COUNT`` is 6, the smallest count allowed, and ``GAUSS_INTERVAL`` is 11.
+At six units the synthesized block has 72,279 cells (run r03), against 51,600
+by the formula above. The estimate was wrong in three places. A multiply-add
+unit with its operand mux takes about 4,200 cells instead of 3,500 (run r01).
+ASAP7's flops have only an inverted output, which adds an inverter to most
+registers (about 2,350 in the register file alone, run r02). The control
+units (node test, reorder buffer, Gaussian fetch) hold more pipeline and side
+registers than their budgets allowed. We keep the first estimate beside the
+corrected plan below, so that the error stays visible.
+
+No function was cut to reach a size, and no logic was added to reach one.
+The corrected plan is
+
+   cells after synthesis = 47,100 + 4,200 x MAC_COUNT
+
+which gives 72,300 at six units. Placement adds hold buffers, the clock trees
+and repair buffers, about 9,000 cells in the routed base (run r04 and the
+netlist-freeze run below), so the routed block is planned at about 82,000
+cells. The specification's ceiling of 100,000 cells stands.
+
+.. list-table:: Cells by unit at six multiply-add units
    :header-rows: 1
 
    * - Module
-     - Budget
-     - Synthesized
+     - First estimate
+     - Synthesized (run r03)
+     - Corrected plan
    * - ``pcu_proj``
      - 29,000
      - 41,674
+     - 41,700
    * - ``pcu_ntest``
      - 5,500
      - 7,351
+     - 7,400
    * - ``pcu_regs``
      - 5,000
      - 5,629
+     - 5,700
    * - ``pcu_rob``
      - 3,000
      - 4,543
+     - 4,600
    * - ``pcu_gfetch``
      - 1,500
      - 3,310
+     - 3,300
    * - ``pcu_trav``
      - 3,000
      - 3,307
+     - 3,300
    * - ``pcu_fill``
      - 3,500
      - 3,136
+     - 3,100
    * - ``pcu_bank`` (x4)
      - in fill and fetch
      - 1,307
+     - 1,300
    * - ``pcu_out``
      - 1,000
      - 804
+     - 800
    * - Wrappers and top-level logic
      - 100
      - 1,218
-   * - Total
+     - 1,200
+   * - Total after synthesis
      - 51,600
      - 72,279
+     - 72,300
+   * - Hold, clock and repair buffers
+     - 1,500 hold buffers and a few clock buffers
+     - \-
+     - 9,000
+   * - Total as routed
+     - about 50,000
+     - \-
+     - 82,000
 
 Records and the chunk stream
 ============================
