@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs flow/config.mk flow/outline.tcl flo
 PLACE_INPUTS     = $(BUILD)/floorplan.def.inputs flow/config.mk flow/scan_stitch.tcl flow/pins.tcl \
                    tools/scan_enable.tcl
 CTS_INPUTS       = $(BUILD)/placed.def.inputs flow/config.mk constraints/pcu_func.sdc tools/tools.mk \
-                   flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
+                   flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/clock_report.tcl
 GRT_INPUTS       = $(BUILD)/cts.def.inputs flow/config.mk flow/global_route.tcl flow/global_route_report.tcl
 ROUTE_INPUTS     = $(BUILD)/grt.def.inputs flow/config.mk tools/routed_repair.tcl
 FINAL_INPUTS     = $(BUILD)/route.def.inputs flow/config.mk flow/final_report.tcl flow/final_timing.tcl
@@ -179,7 +179,7 @@ $(BUILD)/final.png: $(BUILD)/final.def
 # checks on the final layout, and the sign-off command. Each part runs even
 # when one before it fails, and the target fails if any of them did.
 SIGNOFF_OUT  = build/signoff/pcu
-FINAL_CHECKS = xsim scan-sim vt-share
+FINAL_CHECKS = xsim scan-sim vt-share readiness
 
 signoff: views $(BUILD)/final.png
 	mkdir -p $(dir $(SIGNOFF_OUT)); failed=""; \
@@ -277,6 +277,6 @@ SIGNOFF_CI = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mut
 
 ci:
 	$(SIGNOFF_CI)
-	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-placed-bad
+	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad
 	$(MAKE) --no-print-directory unit

@@ -23,12 +23,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline is sized in PRE_FLOORPLAN_TCL from the synthesized area, so
-# that cells and macros fill FREE_AREA_UTILIZATION percent of the core
-# outside the keep-out. The keep-out takes KEEPOUT_SHARE of the core's width
-# and height at its northeast corner.
-export CORE_ASPECT_RATIO     = 0.625
-export CORE_MARGIN           = 2.16
+# The outline is fixed from netlist freeze, at the die and core of the layout
+# signed off in run s3. Both sit on the placement grid (0.054 um sites,
+# 0.27 um rows, the core height a whole number of eight-row groups). The
+# keep-out takes KEEPOUT_SHARE of the core's width and height at its
+# northeast corner, rounded up to whole sites and rows. FREE_AREA_UTILIZATION
+# is the target that the outline was sized for, and the floorplan check holds
+# the netlist to it.
+export DIE_AREA              = 0 0 306.288 192.240
+export CORE_AREA             = 2.160 2.160 304.128 190.080
 export FREE_AREA_UTILIZATION = 46
 export KEEPOUT_SHARE         = 0.25 0.3333
 export MACRO_CHANNEL         = 18

@@ -12,6 +12,8 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 CHAIN_COUNT = 8
 TOLERANCE = 0.05
+# A pin's location is the centre of its shape, 42 nm inside the die edge.
+PIN_EDGE_TOLERANCE = 0.1
 
 
 # Settings
@@ -76,7 +78,7 @@ def unescape(name):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "supply_layers": set(),
-              "signal_layers": set()}
+              "signal_layers": set(), "rows": []}
     sections = defaultdict(list)
     current = None
     for line in Path(path).read_text().splitlines():
@@ -88,6 +90,9 @@ def read_def(path):
         elif words[0] == "DIEAREA":
             numbers = [float(word) for word in re.findall(r"-?\d+", line)]
             design["die"] = numbers[:4]
+        elif words[0] == "ROW":
+            # ROW name site x y orient DO columns BY lines STEP dx dy
+            design["rows"].append([int(words[index]) for index in (3, 4, 7, 11)])
         elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and len(words) == 3:
             current = words[0]
         elif words[0] == "END" and len(words) > 1 and words[1] == current:
@@ -97,6 +102,7 @@ def read_def(path):
 
     dbu = design["dbu"]
     design["die"] = [value / dbu for value in design["die"]]
+    design["rows"] = [(x / dbu, y / dbu, columns, step / dbu) for x, y, columns, step in design["rows"]]
 
     for text in statements(sections["COMPONENTS"]):
         match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
@@ -156,13 +162,59 @@ class Report:
         print("      " + text)
 
 
-def geometry(design, masters, settings):
-    die_x0, die_y0, die_x1, die_y1 = design["die"]
-    margin = float(settings["CORE_MARGIN"])
-    core = (die_x0 + margin, die_y0 + margin, die_x1 - margin, die_y1 - margin)
-    share_x, share_y = (float(value) for value in settings["KEEPOUT_SHARE"].split())
-    keepout = (core[2] - (core[2] - core[0]) * share_x, core[3] - (core[3] - core[1]) * share_y, core[2], core[3])
+def numbers(text):
+    return [float(value) for value in text.split()]
+
+
+def grid(design):
+    """Site width and row height of the DEF's rows."""
+    steps = {round(step, 4) for _, _, _, step in design["rows"]}
+    heights = sorted({round(y, 4) for _, y, _, _ in design["rows"]})
+    pitches = {round(upper - lower, 4) for lower, upper in zip(heights, heights[1:])}
+    return min(steps), min(pitches)
+
+
+def geometry(design, settings):
+    """Core and keep-out of the fixed outline. The keep-out is rounded up to
+    whole sites and rows, as the floorplan draws it."""
+    core = numbers(settings["CORE_AREA"])
+    share_x, share_y = numbers(settings["KEEPOUT_SHARE"])
+    site_width, row_height = grid(design)
+    width = math.ceil(round((core[2] - core[0]) * share_x / site_width, 6)) * site_width
+    height = math.ceil(round((core[3] - core[1]) * share_y / row_height, 6)) * row_height
+    keepout = (core[2] - width, core[3] - height, core[2], core[3])
     return core, keepout
+
+
+def rows_box(design):
+    if not design["rows"]:
+        return None
+    return (min(x for x, _, _, _ in design["rows"]),
+            min(y for _, y, _, _ in design["rows"]),
+            max(x + columns * step for x, _, columns, step in design["rows"]),
+            max(y for _, y, _, _ in design["rows"]) + grid(design)[1])
+
+
+def same_box(first, second):
+    return first is not None and all(abs(a - b) < 0.001 for a, b in zip(first, second))
+
+
+def text_box(rect):
+    return " ".join(f"{value:.3f}" for value in rect) if rect else "none"
+
+
+def check_outline(report, design, settings, core, keepout, label):
+    """Die, core and keep-out of a DEF against the fixed outline."""
+    die = numbers(settings["DIE_AREA"])
+    report.check(same_box(design["die"], die),
+                 f"{label}: die {text_box(design['die'])} um (fixed {text_box(die)})")
+    rows = rows_box(design)
+    report.check(same_box(rows, core), f"{label}: core of the rows {text_box(rows)} um (fixed {text_box(core)})")
+    obstructions = {blockage["layer"]: blockage["rect"] for blockage in design["blockages"]
+                    if blockage["kind"] == "routing"}
+    moved = sorted(layer for layer in SIGNAL_LAYERS if not same_box(obstructions.get(layer), keepout))
+    report.check(not moved, f"{label}: keep-out {text_box(keepout)} um on M1 to M7 "
+                 f"(elsewhere or missing: {', '.join(moved) or 'none'})")
 
 
 def box(component, masters):
@@ -225,21 +277,21 @@ def area(rect):
     return (rect[2] - rect[0]) * (rect[3] - rect[1])
 
 
-def check_pins(report, design, core, keepout, macro_row_bottom):
-    die_x0, die_y0, die_x1, die_y1 = design["die"]
+def check_pins(report, design, die, keepout, macro_row_bottom):
+    die_x0, die_y0, die_x1, die_y1 = die
 
     def edge(pin):
         if pin["x"] is None:
             return "unplaced"
-        if abs(pin["x"] - die_x0) < 1:
+        if abs(pin["x"] - die_x0) < PIN_EDGE_TOLERANCE:
             return "west"
-        if abs(pin["x"] - die_x1) < 1:
+        if abs(pin["x"] - die_x1) < PIN_EDGE_TOLERANCE:
             return "east"
-        if abs(pin["y"] - die_y0) < 1:
+        if abs(pin["y"] - die_y0) < PIN_EDGE_TOLERANCE:
             return "south"
-        if abs(pin["y"] - die_y1) < 1:
+        if abs(pin["y"] - die_y1) < PIN_EDGE_TOLERANCE:
             return "north"
-        return "inside"
+        return "off the edges"
 
     wrong = []
     for name, pin in design["pins"].items():
@@ -259,7 +311,7 @@ def check_pins(report, design, core, keepout, macro_row_bottom):
             wrong.append(f"{name} is {side} at ({pin['x']}, {pin['y']}), wanted {where}")
     for line in wrong[:10]:
         report.figure(line)
-    report.check(not wrong, f"signal pins on their edges ({len(wrong)} misplaced)")
+    report.check(not wrong, f"signal pins on their edges of the fixed die ({len(wrong)} misplaced)")
 
     layers = set()
     for pin in design["pins"].values():
@@ -526,9 +578,13 @@ def main():
 
     settings = read_settings(arguments.config)
     report = Report()
-    for key, wanted in (("FREE_AREA_UTILIZATION", "46"), ("CORE_ASPECT_RATIO", "0.625"),
-                        ("KEEPOUT_SHARE", "0.25 0.3333")):
+    for key, wanted in (("FREE_AREA_UTILIZATION", "46"), ("KEEPOUT_SHARE", "0.25 0.3333")):
         report.check(settings.get(key) == wanted, f"setting {key} = {settings.get(key)} (wanted {wanted})")
+    outline = all(len(numbers(settings.get(key, ""))) == 4 for key in ("DIE_AREA", "CORE_AREA"))
+    report.check(outline, f"fixed outline set (DIE_AREA {settings.get('DIE_AREA')}, CORE_AREA {settings.get('CORE_AREA')})")
+    if not outline:
+        print(f"{report.failures} failed")
+        return 1
 
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
@@ -539,11 +595,14 @@ def main():
     if unknown:
         return 1
 
-    core, keepout = geometry(placed, masters, settings)
-    report.figure(f"die {placed['die'][2] - placed['die'][0]:.2f} x {placed['die'][3] - placed['die'][1]:.2f} um, "
+    core, keepout = geometry(floorplan, settings)
+    die = numbers(settings["DIE_AREA"])
+    report.figure(f"fixed die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
                   f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
                   f"ratio {(core[2] - core[0]) / (core[3] - core[1]):.3f}")
     report.check(abs((core[2] - core[0]) / (core[3] - core[1]) - 1.6) < 0.05, "core of about 1.6:1")
+    check_outline(report, floorplan, settings, core, keepout, "floorplan")
+    check_outline(report, placed, settings, core, keepout, "placed")
 
     free, target = check_utilization(report, floorplan, masters, settings, core, keepout, "floorplan")
     report.check(abs(free - target) < 1.0, f"floorplan utilization outside the keep-out {free:.1f}% (target {target:.0f}%)")
@@ -552,7 +611,7 @@ def main():
 
     check_keepout(report, placed, masters, keepout)
     macro_row_bottom = check_macros(report, placed, masters, settings, core, keepout)
-    check_pins(report, placed, core, keepout, macro_row_bottom)
+    check_pins(report, placed, die, keepout, macro_row_bottom)
     check_chains(report, placed, masters)
     check_layers(report, placed, settings)
 

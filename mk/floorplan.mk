@@ -1,0 +1,12 @@
+# Fixed outline: the floorplan check must fail on a moved die
+
+.PHONY: check-outline-bad
+
+# Placed DEF with the die's east edge moved out by 40 sites
+$(BUILD)/bad_outline.def: $(BUILD)/placed.def
+	awk '/^DIEAREA/ && !done {$$7 += 2160; done = 1} {print}' $< > $@
+
+check-outline-bad: place $(BUILD)/bad_outline.def
+	if $(CHECK_FLOORPLAN) --placed $(BUILD)/bad_outline.def > $(BUILD)/check_outline_bad.txt; then \
+	    echo "check-floorplan passed a DEF whose die differs from the fixed outline"; exit 1; fi
+	grep "^FAIL  placed: die 0.000 0.000 308.448 " $(BUILD)/check_outline_bad.txt

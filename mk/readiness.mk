@@ -1,0 +1,27 @@
+# Readiness of the routed design for the later functional changes
+#
+# READINESS_FROM names the build folder whose final database is measured, so
+# that a trial folder can measure the base without writing into it.
+
+.PHONY: readiness readiness-bad
+
+READINESS_FROM ?= $(BUILD)
+READINESS_RUN   = READINESS_ODB=$(READINESS_FROM)/final.odb \
+    READINESS_SPEF=$(READINESS_FROM)/results/asap7/pcu/base/6_final.spef \
+    $(ORFS) RUN_LOG_NAME_STEM=readiness run RUN_SCRIPT=flow/readiness.tcl
+
+readiness:
+	test -f $(READINESS_FROM)/final.odb
+	$(READINESS_RUN) > $(BUILD)/readiness.log 2>&1 || { grep -E "^(PASS|FAIL)  " $(BUILD)/readiness.log; exit 1; }
+	grep -E "^(PASS|FAIL)  |^Readiness: all" $(BUILD)/readiness.log
+
+# Limits just above the figures must fail each measure.
+readiness-bad:
+	test -f $(READINESS_FROM)/final.odb
+	if READINESS_DEPTH_SLACK=1250 READINESS_PUSH_SLACK=1250 READINESS_DENSITY=1 \
+	    $(READINESS_RUN) > $(BUILD)/readiness_bad.log 2>&1; then \
+	    echo "readiness passed limits that no design meets"; exit 1; fi
+	grep "^FAIL  depth field to splat valid flop" $(BUILD)/readiness_bad.log
+	grep "^FAIL  decide and push" $(BUILD)/readiness_bad.log
+	grep "^FAIL  local density around u_trav" $(BUILD)/readiness_bad.log
+	grep "^FAIL  local density around u_out" $(BUILD)/readiness_bad.log
