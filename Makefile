@@ -60,7 +60,7 @@ endef
 .PHONY: all synth floorplan place cts grt route final gds views signoff check-placed check-placed-bad early equiv check-floorplan \
     check-floorplan-bad image ci-flow clean-flow
 
-all: views
+all: views handoff
 
 # Synthesis, then the flow's database of the netlist
 # Synthesis reads a copy of the RTL, which the equivalence check reads too, so
@@ -161,7 +161,7 @@ views: gds
 	    { echo 'set ::clock_tree_built 1'; grep -v '^set_driving_cell' constraints/pcu_func.sdc; } \
 	        > $(VIEWS)/pcu_model.sdc && \
 	    for corner in slow fast; do \
-	        VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/pcu_model.sdc \
+	        VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/pcu_model.sdc VIEW_KEEPOUT=open \
 	            $(ORFS) CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
 	    done && \
 	    rm $(VIEWS)/pcu_model.sdc && \

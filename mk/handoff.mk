@@ -1,0 +1,94 @@
+# Hand-off views of the routed revisions
+
+HANDOFF      ?= build/handoff
+HANDOFF_WORK ?= build/handoff-work
+
+# Revisions
+# Each revision names its database, DEF, GDS and netlist, and the rule that
+# builds them. The ECO revision carries both functional changes.
+HANDOFF_REVISIONS = base eco
+
+HANDOFF_base_ODB     ?= $(BUILD)/final.odb
+HANDOFF_base_DEF     ?= $(BUILD)/final.def
+HANDOFF_base_GDS     ?= $(BUILD)/final.gds
+HANDOFF_base_NETLIST ?= $(RESULTS)/6_final.v
+HANDOFF_base_DEPS    ?= gds
+
+HANDOFF_ECO_LAYOUT  ?= $(or $(ECO_BUILD),build/eco)/near_cull/layout
+HANDOFF_eco_ODB     ?= $(HANDOFF_ECO_LAYOUT)/final.odb
+HANDOFF_eco_DEF     ?= $(HANDOFF_ECO_LAYOUT)/final.def
+HANDOFF_eco_GDS     ?= $(HANDOFF_ECO_LAYOUT)/final.gds
+HANDOFF_eco_NETLIST ?= $(HANDOFF_ECO_LAYOUT)/results/asap7/pcu/base/6_final.v
+HANDOFF_eco_DEPS    ?= eco-b
+
+HANDOFF_SDC    = constraints/pcu_func.sdc constraints/pcu_shift.sdc
+HANDOFF_INPUTS = flow/views.tcl scripts/check_views.py $(HANDOFF_SDC)
+
+# Steps of one revision: $(call handoff_views,REVISION)
+# The views come as the base's views rule makes them, one session a corner,
+# with the keep-out opened in the abstract. The port margins of each mode
+# and corner follow, each in a session of its own with the mode's whole
+# constraints, and the check reads every view last. A revision other than
+# the base must keep the base's pins and outline.
+handoff_out  = $(HANDOFF)/$(1)
+handoff_work = $(HANDOFF_WORK)/$(1)
+handoff_orfs = VIEW_ODB=$(HANDOFF_$(1)_ODB) VIEW_DIR=$(handoff_out) \
+    $(ORFS) WORK_HOME=$(handoff_work)/orfs CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl
+
+define handoff_views
+	@for file in $(HANDOFF_$(1)_ODB) $(HANDOFF_$(1)_DEF) $(HANDOFF_$(1)_GDS) $(HANDOFF_$(1)_NETLIST); do \
+	    test -s $$file || { echo "handoff: revision $(1) has no $$file"; exit 1; }; \
+	done
+	$(call stage,$(handoff_work)/check_views.txt, \
+	    $(HANDOFF_INPUTS) $(HANDOFF_$(1)_ODB) $(HANDOFF_$(1)_DEF) $(HANDOFF_$(1)_GDS) $(HANDOFF_$(1)_NETLIST), \
+	    rm -rf $(handoff_out) $(handoff_work) && mkdir -p $(handoff_out) $(handoff_work) && \
+	    { echo 'set ::clock_tree_built 1'; grep -v '^set_driving_cell' constraints/pcu_func.sdc; } \
+	        > $(handoff_work)/pcu_model.sdc && \
+	    for corner in slow fast; do \
+	        VIEW_CORNER=$$corner VIEW_SDC=$(handoff_work)/pcu_model.sdc VIEW_KEEPOUT=open \
+	            $(handoff_orfs) > $(handoff_work)/$$corner.log 2>&1 || exit 1; \
+	    done && \
+	    for mode in func shift; do \
+	        { echo 'set ::clock_tree_built 1'; cat constraints/pcu_$$mode.sdc; } > $(handoff_work)/pcu_$$mode.sdc; \
+	        for corner in slow fast; do \
+	            VIEW_STEP=ports VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(handoff_work)/pcu_$$mode.sdc \
+	                VIEW_REPORT=$(handoff_work)/ports_$${mode}_$$corner.tsv \
+	                $(handoff_orfs) > $(handoff_work)/ports_$${mode}_$$corner.log 2>&1 || exit 1; \
+	        done; \
+	    done && \
+	    cat $(handoff_work)/ports_*.tsv > $(handoff_work)/ports.tsv && \
+	    cp $(HANDOFF_$(1)_GDS) $(handoff_out)/pcu.gds && \
+	    cp $(HANDOFF_$(1)_NETLIST) $(handoff_out)/pcu.v && \
+	    cp $(HANDOFF_SDC) $(handoff_out)/ && \
+	    python3 scripts/check_views.py --views $(handoff_out) --def $(HANDOFF_$(1)_DEF) --sdc $(HANDOFF_SDC) \
+	        $(if $(filter-out base,$(1)),--same-pins $(HANDOFF)/base/pcu.lef) | tee $(handoff_work)/check_views.txt && \
+	    ls -l $(handoff_out))
+endef
+
+.PHONY: handoff handoff-base handoff-eco handoff-bad
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+handoff-base: $(HANDOFF_base_DEPS)
+	$(call handoff_views,base)
+
+handoff-eco: handoff-base $(HANDOFF_eco_DEPS)
+	$(call handoff_views,eco)
+
+# The view check must fail on a fast view that carries the slow numbers and
+# on an abstract with fill_valid on the east edge.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+handoff-bad: handoff-base
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp $(HANDOFF)/base/pcu.* $(HANDOFF)/base/pcu_*.spef $(HANDOFF)/base/pcu_slow.lib $(HANDOFF_BAD)/
+	sed 's/library (pcu_slow)/library (pcu_fast)/' $(HANDOFF)/base/pcu_slow.lib > $(HANDOFF_BAD)/pcu_fast.lib
+	width=$$(awk '/^  SIZE/ {print $$2}' $(HANDOFF)/base/pcu.lef); \
+	sed -i "/^  PIN fill_valid$$/,/^  END fill_valid/ s/RECT  0 \([0-9.]*\) 0.084/RECT  $$width \1 $$width/" \
+	    $(HANDOFF_BAD)/pcu.lef
+	if python3 scripts/check_views.py --views $(HANDOFF_BAD) --def $(HANDOFF_base_DEF) --no-gds \
+	    > $(HANDOFF_BAD)/check_views.txt; then \
+	    echo "check_views passed a fast view with slow numbers and a pin on the wrong edge"; exit 1; fi
+	grep "^FAIL  liberty/corners" $(HANDOFF_BAD)/check_views.txt
+	grep "^FAIL  liberty/clock_to_output" $(HANDOFF_BAD)/check_views.txt
+	grep "^FAIL  lef/pin_edges.*fill_valid is east" $(HANDOFF_BAD)/check_views.txt
