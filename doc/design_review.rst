@@ -289,7 +289,8 @@ later functional changes are not built yet, so their rows stay open.
 
 The specification was reviewed again after these changes by a reader who had
 only the requirements and the specification, and the faults found are listed
-below as rows V1 to V9.
+below as rows V1 to V9. Row V10 was found later by reading the traversal
+against the specification.
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +392,12 @@ below as rows V1 to V9.
        clear in one AXI cycle leave ABORTED set.
      - ``+test=conflicts``: a chunk abort in each core cycle of an ABORTED
        clear, ABORTED expected set
-     - open: ``+test=conflicts`` sweeps an abort over every core cycle of a
-       clear and the bit stays set as specified, but a clear that acts in
-       both core cycles looks at the ports like one more cycle of clear
-       delay, which the interface document does not fix
+     - closed: run r10. The interface document now gives the clear's core
+       edges (reads 0 from edge 2, acts at edge 4 only), and
+       ``+test=conflicts`` expects the first kept abort exactly one core
+       cycle after the write, which a clear acting twice or one edge late
+       moves to two. The same run reads ``STATUS`` 0 to 6 core cycles after
+       the write
    * - V8
      - The reset synchronizers asserted at once, so a reset input falling
        just before an edge pulled ``fill_ready`` or ``splat_valid`` down
@@ -431,3 +434,22 @@ below as rows V1 to V9.
        with a count out of range (tag 18). Tags 22 and 103 have no
        ``fill_last`` at their counted end.
      - closed: run s1, trees
+   * - V10
+     - A chunk start pushes its root without waiting for more than 16 free
+       and unreserved entries, which the specification asked of every push.
+       By the specification's own bound an older chunk can hold 31 entries
+       with one more reserved at level 14, so the newer chunk's root arriving
+       then would make 33 of 32.
+     - low
+     - The specification now bounds both stacks together at
+       16 + 14 + 1 = 31 entries: 16 used or reserved while several nodes are
+       in flight, at most one entry per level from 2 to 15 on the serial
+       descent, and the newer chunk's root. The traversal is unchanged. The
+       old bound counted a serial entry at level 1, where only the root's
+       child range can be.
+     - ``+test=trees``: a chunk that holds 16 entries down to level 5 and
+       descends alone to level 15 (tag 23), with a small chunk (tag 24)
+       sent at each of 41 cycle offsets around its deepest point. The
+       traversal's stack-overflow assertion is on in every run.
+     - closed: run r10, trees (27 entries at the deepest point; a copy whose
+       pops ignored the 16-entry rule failed the assertion)

@@ -416,7 +416,35 @@ Status bits
 * BUSY is 1 while any chunk context is in use, from the header's acceptance to
   chunk done.
 * ABORTED is set when a chunk aborts, in traversal or at the fill, and stays set
-  until it is cleared by a write or a core reset.
+  until it is cleared by a write or a core reset. A header with a count out of
+  range, taken while the fill holds no other beat, sets it at the third core
+  edge after its fill handshake.
+
+The sticky bits of ``STATUS`` (ABORTED, and the near-depth flag once bit 4
+holds it) are cleared by writing 1, through one crossing to the core. We count
+``core_clk`` edges from the ``axi_clk`` edge at which the write is accepted
+(AW and W are accepted together), which is edge 0:
+
+.. list-table:: Clear of a sticky ``STATUS`` bit
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Core edge
+     - Effect
+   * - 0
+     - A read accepted at this edge returns the value from before the write.
+   * - 2
+     - A read accepted at this ``axi_clk`` edge or later returns 0 for the
+       cleared bit, until an event sets it again.
+   * - 4
+     - The core clears the bit. An event that sets the bit at this edge or
+       later leaves it set, and one that set it at edge 3 or earlier is
+       cleared.
+
+The clear acts at edge 4 and at no other edge. For example, a header with a
+count out of range whose fill handshake is at edge 1 sets ABORTED at edge 4
+and it stays set, while one at edge 0 sets it at edge 3 and the clear removes
+it. A clear that also acted at edge 5, or at edge 5 alone, would remove both.
 
 Counters
 --------
@@ -516,10 +544,10 @@ under either reset, apart from ``cfg_req``, which only an AXI reset clears.
      - Pulses of two core cycles into the sticky ``IRQ_STATUS`` bits
      - Cleared, and no event is raised
      - Lost while the AXI side is in reset
-   * - ABORTED clear
+   * - Clear of the sticky ``STATUS`` bits
      - AXI to core
-     - High for one AXI cycle, and the core acts on it once, on its rising
-       edge
+     - High for one AXI cycle, from core edge 2 after the write is accepted.
+       The core acts on it once, at edge 4 (see Status bits)
      - Ignored, ABORTED is cleared by the reset anyway
      - A clear not yet seen by the core is dropped
    * - Counters, ACTIVE_VALID, BUSY, ABORTED
@@ -623,10 +651,10 @@ Where requests meet
      - The sticky bit is set once. ``CHUNKS_DONE`` counts every chunk.
    * - An event and a W1C clear of its ``IRQ_STATUS`` bit in one cycle
      - The bit stays set.
-   * - A chunk abort and a W1C clear of ABORTED in the same AXI cycle
-     - ABORTED stays set. The core clears the bit only in the first core cycle
-       in which it sees the clear, and an abort in that cycle wins, so an
-       abort in either core cycle of the clear leaves the bit set.
+   * - A chunk abort and a W1C clear of ABORTED close together
+     - ABORTED stays set when the abort sets it at core edge 4 after the write
+       is accepted or later, and is cleared when the abort set it earlier (see
+       Status bits). The same holds for the near-depth flag.
    * - A counter read while chunks run
      - The value is taken in one cycle of the read. The testbench compares
        counters only when BUSY reads 0, or when ``CHUNKS_DONE`` covers the

@@ -436,20 +436,37 @@ Pop rules:
 * More than one node may be in flight only while more than 16 entries are free
   and unreserved. Otherwise a pop waits until no node is in flight, and then
   exactly one is in flight until it is decided.
-* A root push takes an entry like any other push, so it also waits until more
-  than 16 entries are free and unreserved.
+* A chunk start pushes the root range without that test, and it is the only
+  push that no reservation covers.
 * A pop needs a free reorder-buffer entry and one Gaussian queue credit (free
   queue entries minus nodes in flight must be above zero), so an emit never
   finds the queue full.
 
 The root is level 0 and a child range carries its parent's level plus one. The
 maximum depth is 16 levels (0 to 15), and a node at level 15 that would descend
-aborts its chunk with a depth error. With these rules the stack use is bounded.
-While several nodes are in flight, entries used plus reserved stay at or below
-16. With one node in flight, a depth-first descent adds at most one entry per
-level below the top range, at most 15, so use never exceeds 31 entries plus
-one reservation. A legal chunk of at most 16 levels therefore never overflows
-and never deadlocks, and its splat set does not depend on timing.
+aborts its chunk with a depth error. With these rules the entries used by both
+stacks together are bounded by three terms:
+
+* While several nodes are in flight, entries used plus reserved stay at or
+  below 16. A pop is made only at 15 or fewer, and a decision only turns its
+  reservation into an entry or frees it.
+* Beyond that, nodes are popped and decided one at a time. Each push then lands
+  on the range that its node came from, one level deeper, so the entries added
+  this way have distinct levels. Level 1 holds only the root's child range, so
+  they lie between levels 2 and 15, which is at most 14 entries.
+* A chunk start adds the newer chunk's root range, which the root's child range
+  replaces once the root is decided. The newer chunk pops nothing else while
+  the older chunk has a range left, and only one newer chunk can be live, so
+  this adds one entry.
+
+The stacks therefore never hold more than 16 + 14 + 1 = 31 of the 32 entries,
+and a push never finds them full, although a chunk start does not wait for
+free entries. A legal chunk of at most 16 levels never overflows and never
+deadlocks, and its splat set does not depend on timing. The deepest chunk of
+``+test=trees`` (tag 23) reaches 27 entries: 16 entries while four nodes per
+level are in flight down to level 5, one more per level on a serial descent
+from level 6 to level 15, and the root range of the chunk behind it (run r10).
+The bound of 31 holds for any timing of bank conflicts.
 
 A legal node of a chunk with N nodes and G Gaussians, at index i, has:
 
@@ -1070,30 +1087,61 @@ Floorplan
 Outline
 -------
 
-The core is sized so that standard cells and macros fill 46% of the core area
-outside the keep-out, with the scan-inserted netlist at the floorplan. The
-keep-out holds no cell, so it is not placement area. The sign-off utilization,
-taken over the whole core, reads lower for the same outline, and both figures
-are recorded.
+The outline is fixed at netlist freeze from the layout signed off in run s3.
+From then on the die and core are fixed numbers in the flow's settings, and a
+later synthesis changes the utilization, not the outline that the SoC has
+been given. The floorplan check fails when the die, the core, the keep-out or
+a pin edge of a layout differs from them.
 
-The macros take 8 x 16.72 x 84 + 4 x 8.36 x 42 = 12,640 um2. About 12,000
-flops at 0.36 um2 and the remaining cells near 0.1 um2 give about 8,200 um2 of
-cells *(estimate)*. The keep-out is a twelfth of the core, so
+.. list-table:: Fixed outline
+   :header-rows: 1
 
-   core area = (8,200 + 12,640) / 0.46 x 12 / 11 = 49,420 um2
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 306.288, 192.240
+     - 306.288 x 192.240 (58,881 um2)
+   * - Core
+     - 2.160, 2.160
+     - 304.128, 190.080
+     - 301.968 x 187.920 (1.61:1)
+   * - Keep-out
+     - 228.636, 127.440
+     - 304.128, 190.080
+     - 75.492 x 62.640
 
-and a width of 1.6 times the height gives a core of about 281 by 176 um
-*(estimate)*. Outside the keep-out that core has 45,340 um2, filled to 46%.
-Over the whole core the same area reads 42%, which is the figure the sign-off
-reports. The first full synthesis fixes the outline.
+The outline was sized so that standard cells and macros fill 46% of the core
+area outside the keep-out, with the scan-inserted netlist at the floorplan.
+The keep-out holds no cell, so it is not placement area. The sign-off
+utilization, taken over the whole core, reads lower for the same outline, and
+both figures are recorded.
 
-The scan-inserted netlist has 11,240 um2 of cells at the floorplan (run r04),
-about 3,000 um2 more than the estimate, so the outline is larger. The die is
-305.37 by 192.24 um and the core 301.05 by 187.92 um (1.60:1), in the design of
-run r04 that run s1 checked. At the floorplan the cells and macros fill 46.0%
-of the core outside the keep-out and 42.2% of the whole core (runs r03 and
-r04). The routed design has 12,158 um2 of cells, and sign-off's placement check
-reads 44.2% over the whole core (run s1).
+The first estimate took 8 x 16.72 x 84 + 4 x 8.36 x 42 = 12,640 um2 of macros
+and about 8,200 um2 of cells (12,000 flops at 0.36 um2 and the remaining cells
+near 0.1 um2) *(estimate)*. The keep-out is a twelfth of the core, so
+
+   core area = (cells + macros) / 0.46 x 12 / 11
+
+which gave 49,420 um2, a core of about 281 by 176 um *(estimate)*. The
+scan-inserted netlist of run r04 had 11,240 um2 of cells at the floorplan,
+about 3,000 um2 more, and its outline came out at 305.37 by 192.24 um, in the
+design of run r04 that run s1 checked.
+
+The netlist of run s3 has 11,389 um2 of cells at the floorplan, with every
+flop counted at the size of its scan twin, and 12,640 um2 of macros. The
+formula gives 56,985 um2, and a width of 1.6 times the height gives a core
+width of 301.95 um, rounded up to 5,592 sites of 0.054 um. The height,
+188.73 um, is rounded to a whole number of eight-row groups (87 x 2.16 um),
+which puts the north macro row, flush with the core's top edge, on the M4
+tracks. A 2.16 um margin on every side makes the die. The keep-out is a
+quarter of the core width and a third of its height, rounded up to whole sites
+and rows. At the floorplan the cells and macros fill 46.2% of the core outside
+the keep-out and 42.3% of the whole core (run s3). The routed design has
+12,264 um2 of cells, which the floorplan check reads as 47.9% outside the
+keep-out and 43.9% over the whole core (run s3).
 
 Keep-out
 --------
@@ -1193,6 +1241,45 @@ so the base keeps at least 250 ps of setup slack from the splat's depth field
 register to the splat valid flop, and at least 125 ps on the decide-and-push
 path. Local placement density stays under 65% around ``pcu_trav`` and
 ``pcu_out``, so that a patched cone fits without ripping up its neighbors.
+``make readiness`` measures the three on the routed design at the slow
+corner, with extracted parasitics:
+
+* Depth cull. The base has no path from the depth field (splat bits 127:96
+  in the projection's splat register) to the valid flop of the output's head
+  entry, so the figure is the time left for one. It is the valid flop's
+  required time at its data pin less the latest arrival at the depth field's
+  outputs, with uncertainty and derates and without reconvergence credit.
+* Decide and push. The worst slack of the paths that leave the node test
+  and end at a traversal register.
+* Local density. The core is cut into 10 by 10 um bins from its lower left
+  corner. A bin's density is the area of its placed cells, fillers and decaps
+  left out, over the area of its rows. The figure is the worst bin that holds
+  the centre of a cell of the unit, among bins with at least half their area
+  in rows. A narrower strip beside a macro cannot take a patch whatever its
+  fill, so it is reported but not held to the limit.
+
+.. list-table:: Readiness of the base (run s3, measured in run r08)
+   :header-rows: 1
+
+   * - Measure
+     - Limit
+     - Figure
+   * - Time left from the depth field to the splat valid flop
+     - 250 ps
+     - 1,023.5 ps
+   * - Decide and push (``node_ctx`` to ``top_first``)
+     - 125 ps
+     - 276.7 ps
+   * - Density around ``pcu_trav``
+     - under 65%
+     - 64.7%
+   * - Density around ``pcu_out``
+     - under 65%
+     - 62.9% (a 5.8 um2 strip beside the 256x32 macros reads 82.5%)
+
+The traversal's densest bin is within a point of the limit. The figures are
+from the slow corner's worst paths of one routed database, so a rebuild of
+the base can move them.
 
 Verification
 ============

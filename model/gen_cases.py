@@ -214,6 +214,24 @@ def octree_chunk(camera, tag, depth, seed):
     return Chunk(tag, nodes, gaussians)
 
 
+def deep_chunk(camera, tag, seed):
+    generator = random.Random(seed)
+
+    # Every inner node has five children and only its first one descends. Four columns under
+    # the root keep four nodes in flight per level until 16 entries are used or reserved, then
+    # the third column goes on alone to level 14, whose five leaves at level 15 end the chunk.
+    def column(level, bottom):
+        if level == bottom:
+            gaussians = (lambda: random_gaussians(generator, 2)) if bottom == 14 else (lambda: None)
+            return internal(camera, generator, [leaf(camera, generator, gaussians()) for _ in range(5)])
+        return internal(camera, generator, [column(level + 1, bottom)] + [leaf(camera, generator) for _ in range(4)])
+
+    root = internal(camera, generator, [column(1, 4), column(1, 4), column(1, 14), column(1, 3),
+                                        leaf(camera, generator)])
+    nodes, gaussians = flatten(root)
+    return Chunk(tag, nodes, gaussians)
+
+
 def small_tree(camera, generator, tag, fanout=(4, 3), gaussians_per_leaf=2):
     level1 = []
     for _ in range(fanout[0]):
@@ -265,6 +283,15 @@ def case_trees():
                         first_child=children[0], child_count=children[1],
                         first_gaussian=index - 9 if index >= 9 else 0, gaussian_count=1 if index >= 9 else 0))
     chunks.append(Chunk(21, dag, shared.gaussians[:2]))
+
+    # deepest stack of a legal chunk, and a small chunk whose root is pushed on top of it
+    chunks.append(deep_chunk(camera, 23, 205))
+    newer_generator = random.Random(206)
+    newer = small_tree(camera, newer_generator, 24, (4, 3), 0)
+    newer.nodes[-1].first_gaussian = 0
+    newer.nodes[-1].gaussian_count = 2
+    newer.gaussians = random_gaussians(newer_generator, 2)
+    chunks.append(newer)
 
     for chunk in chunks:
         beats += chunk.beats()
@@ -684,10 +711,12 @@ def check_expectations(name, case, results):
         flags = [(result.tag, result.abort, result.fill_abort) for result in results]
         expect(flags == [(10, False, False), (11, True, False), (12, False, False), (13, False, False),
                          (14, True, False), (15, True, False), (16, True, False), (21, True, False),
-                         (17, True, True),
+                         (23, False, False), (24, False, False), (17, True, True),
                          (18, True, True), (19, True, True), (22, True, True), (20, False, False)], "abort flags %s" % flags)
         expect(results[0].tested == 31 and results[2].tested == 233 and results[3].tested == 265,
                "tree sizes")
+        expect(results[8].tested == 131 and len(results[8].splats) == 10 and results[9].tested == 17
+               and len(results[9].splats) == 2, "deep chunk and the chunk behind it")
     if kind == "arith":
         registers = arith_registers(case)
         needle = registers[1]

@@ -1570,6 +1570,65 @@ module pcu_tb;
     own_run(7'd108, "own chunk, culled by FAR");
   endtask
 
+  // The deep chunk's stack stays at 16 entries used or reserved while four nodes are in flight,
+  // then its descent runs on alone to level 15. The newer chunk's header is sent at every core
+  // cycle of an offset window after the deep chunk's last beat, so that its node writes meet
+  // the deep chunk's reads in each order, and its root is pushed before, during and after
+  // each of the last four serial steps, the deepest point included.
+  localparam int ROOT_PUSH_FIRST = 150;
+  localparam int ROOT_PUSH_LAST = 190;
+
+  function automatic int chunk_with_tag(int tag);
+    for (int c = 0; c < chunk_count; c++)
+      if (meta[4 + 5 * c][6:0] == 7'(tag))
+        return c;
+    return -1;
+  endfunction
+
+  task automatic root_push_sweep(input int deep_tag, input int newer_tag);
+    int deep;
+    int newer;
+    deep = chunk_with_tag(deep_tag);
+    newer = chunk_with_tag(newer_tag);
+    if (deep < 0 || newer < 0 || chunk_aborts(deep) || chunk_aborts(newer)) begin
+      fail($sformatf("trees: no legal chunks with tags %0d and %0d for the root-push sweep", deep_tag, newer_tag));
+      return;
+    end
+    for (int offset = ROOT_PUSH_FIRST; offset <= ROOT_PUSH_LAST; offset++) begin
+      chunk_expect entries [2];
+      int counts_before [5];
+      int counts_after [5];
+      int done_before;
+      string what;
+      what = $sformatf("trees, root of tag %0d pushed %0d cycles after tag %0d", newer_tag, offset, deep_tag);
+      done_before = sb.live_in_epoch();
+      read_counters(counts_before);
+      entries[0] = expect_chunk(deep);
+      entries[1] = expect_chunk(newer);
+      send_chunk(deep);
+      core_wait(offset);
+      send_chunk(newer);
+      wait_chunks_done(done_before + 2, what);
+      read_counters(counts_after);
+      foreach (entries[i])
+        if (!entries[i].complete())
+          fail($sformatf("%s: tag %0d sent %0d of %0d splats%s", what, entries[i].tag, entries[i].received,
+                         entries[i].expected[0], entries[i].missing_text(4)));
+      if (counts_after[0] - counts_before[0] != entries[0].tested[0] + entries[1].tested[0]
+          || counts_after[1] - counts_before[1] != entries[0].culled[0] + entries[1].culled[0]
+          || counts_after[2] - counts_before[2] != entries[0].emitted[0] + entries[1].emitted[0])
+        fail($sformatf("%s: tested, culled, emitted grew by %0d %0d %0d, expected %0d %0d %0d", what,
+                       counts_after[0] - counts_before[0], counts_after[1] - counts_before[1],
+                       counts_after[2] - counts_before[2], entries[0].tested[0] + entries[1].tested[0],
+                       entries[0].culled[0] + entries[1].culled[0], entries[0].emitted[0] + entries[1].emitted[0]));
+      check_events(1, 0, 0, 0, what);
+      clear_events(what);
+      foreach (entries[i])
+        entries[i].closed = 1;
+    end
+    check_epoch("trees, root pushes on the deep chunk");
+  endtask
+
   task automatic test_trees();
     int recovery;
     load_case("trees");
@@ -1596,6 +1655,7 @@ module pcu_tb;
     check_events(1, any_abort_in_case(), 0, any_abort_in_case(), "trees, back to back");
     clear_events("trees, back to back");
 
+    root_push_sweep(23, 24);
     test_own_chunks();
   endtask
 
@@ -2321,12 +2381,78 @@ module pcu_tb;
   // A chunk aborted at the fill meets a W1C clear of STATUS.ABORTED. The chunk is a lone header
   // with a node count of 0 and fill_last, so it aborts at a known fill handshake. Its offset
   // from the write's AW handshake moves one core cycle per round, so the abort falls before the
-  // clear, in each core cycle of it and after it. The documents do not give the core cycles in
-  // which the abort sets the bit or the clear arrives, so the bench cannot place the step
-  // itself. It checks at every offset that the outcome follows one order: cleared while the
-  // abort comes before the clear, and set from the first offset that keeps it on.
+  // clear, in each core cycle of it and after it. The abort sets the bit at the third core edge
+  // after its fill handshake and the clear acts once, at the fourth core edge after the write's
+  // handshake, so the bit stays set exactly from a fill handshake one core cycle after the
+  // write's. A clear that also acted at the fifth edge, or acted one edge late, moves that
+  // step to two.
   localparam int MEET_ROUNDS = 20;
   localparam int MEET_WRITE_DELAY = 8;
+  localparam int CLEAR_ACTS = 4;
+  localparam int FILL_ABORT_SETS = 3;
+  localparam int CLEAR_READS_ZERO = 2;
+
+  // ABORTED set by a lone header with a node count of 0, as in the sweep below
+  task automatic abort_at_fill(input int index, input string what);
+    chunk_expect entry;
+    int done_before;
+    bit interrupted;
+    logic [127:0] data;
+    data = '0;
+    data[38:32] = 7'(30 + index % 4);
+    fill_beats[OWN_BEATS] = {8'h01, data};
+    done_before = sb.live_in_epoch();
+    entry = new(3000 + index, data[38:32], 1, 1, sb.epoch);
+    sb.add(entry);
+    send_beats(OWN_BEATS, 1, 0, interrupted);
+    wait_chunks_done(done_before + 1, what);
+    check_events(1, 1, 0, 1, what);
+    entry.closed = 1;
+  endtask
+
+  // A read of STATUS accepted 0 to 3 axi_clk cycles after a W1C write of ABORTED is accepted.
+  // With the write it returns the old 1, from two core cycles after it 0.
+  task automatic clear_read_timing();
+    for (int delay = 0; delay < 4; delay++) begin
+      string what;
+      longint unsigned write_cycle;
+      longint unsigned read_cycle;
+      logic [31:0] status;
+      logic [1:0] resp;
+      bit ok;
+      int distance;
+      what = $sformatf("conflicts, STATUS read %0d axi_clk cycles after an ABORTED clear", delay);
+      abort_at_fill(delay, what);
+      axi_tick();
+      fork
+        reg_write(REG_STATUS, 32'h1 << STATUS_ABORTED);
+        begin
+          repeat (delay)
+            axi_tick();
+          axi_read_now(REG_STATUS, status, resp, ok);
+        end
+        begin
+          @(posedge axi_clk iff (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1));
+          write_cycle = core_cycle;
+        end
+        begin
+          @(posedge axi_clk iff (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1));
+          read_cycle = core_cycle;
+        end
+      join
+      distance = int'(longint'(read_cycle) - longint'(write_cycle));
+      if (!ok)
+        fail($sformatf("%s: no read response", what));
+      else if (status[STATUS_ABORTED] !== (distance < CLEAR_READS_ZERO))
+        fail($sformatf("%s: read accepted %0d core cycles after the write reads ABORTED %b", what, distance,
+                       status[STATUS_ABORTED]));
+      else
+        note($sformatf("%s: read accepted %0d core cycles after the write reads ABORTED %b", what, distance,
+                       status[STATUS_ABORTED]));
+      reg_expect(REG_STATUS, 0, 32'h1 << STATUS_ABORTED, {what, ", afterwards"});
+      clear_events(what);
+    end
+  endtask
 
   task automatic test_conflicts();
     int offsets [$];
@@ -2399,9 +2525,13 @@ module pcu_tb;
     if (step < 1 || step > MEET_ROUNDS - 3)
       fail($sformatf("conflicts: the abort and clear sweep does not cover the clear (first offset kept set: %0d)",
                      step < 0 ? 999 : offsets[step]));
+    else if (offsets[step] != CLEAR_ACTS - FILL_ABORT_SETS)
+      fail($sformatf("conflicts: an abort at %0d core cycles after the clear's AW handshake is the first kept, expected %0d",
+                     offsets[step], CLEAR_ACTS - FILL_ABORT_SETS));
     else
       note($sformatf("conflicts: an abort at %0d core cycles or later after the clear's AW handshake leaves ABORTED set",
                      offsets[step]));
+    clear_read_timing();
     check_epoch("conflicts, aborts meeting a clear");
   endtask
 
