@@ -275,8 +275,16 @@ SIGNOFF_CI = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mut
 
 .PHONY: ci picture
 
+# Each functional change's patched copy runs its own bench in CI; its layout
+# runs in make signoff.
+ECO_CONFIGS = signoff/pcu_eco_a.toml signoff/pcu_eco_b.toml
+
 ci:
 	$(SIGNOFF_CI)
+	$(MAKE) --no-print-directory eco-source
+	for config in $(ECO_CONFIGS); do \
+	    signoff run $$config --only lock,design,bench --out build/signoff-ci-$$(basename $$config .toml) -j 8 || exit 1; \
+	done
 	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad
 	$(MAKE) --no-print-directory unit

@@ -83,3 +83,21 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 82,865 cells, 12,264 um2
+   * - `r08 <r08-fixed-outline-and-readiness.rst>`_
+     - Fixed outline, readiness measures on the routed base of s3
+     - dcc39bb
+     - +29.9 (flow's final report)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - floorplan DEF identical to s3's
+   * - `r10 <r10-root-push-and-clear-delay.rst>`_
+     - Testbench: root-push sweep, clear delay of sticky bits
+     - 05b2470
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - RTL unchanged
