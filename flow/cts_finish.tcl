@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Scan chains in clock tree order
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Clock port at the root of a net, through buffers only; empty behind a clock
 # gate or any other cell
 proc ungated_root {net} {
