@@ -4,7 +4,7 @@
 # name no simulator: they get its command line from here, with {top} and
 # {files} filled in by them.
 
-CHECKS       := build/checks
+CHECKS       ?= build/checks
 CHECK_DEF    ?= build/flow/placed.def
 XSIM_DESIGN  ?= design.json
 OPENROAD     ?= openroad
