@@ -43,11 +43,7 @@ export TAPCELL_TCL         = flow/tapcell.tcl
 export PDN_TCL             = flow/pdn.tcl
 
 # Placement
-# The target density is set below the 65% that the specification keeps
-# around the traversal and the output for the later functional changes: at
-# 0.60 those units' bins ended near 64% once the tree and hold buffers were
-# in (run r08).
-export PLACE_DENSITY                 = 0.55
+export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/pins.tcl
 export POST_RESIZE_TCL               = tools/scan_enable.tcl

@@ -106,7 +106,53 @@ proc trace_chain {index} {
     if {$end eq ""} {
         error "Scan restitch: chain $index does not reach scan_out\[$index\]"
     }
-    return [list $head $flops $passed $end]
+    return [list $head $flops $passed [scan_only_input $end $index]]
+}
+
+# Input of the first cell on the way from the last flop to scan_out[k] from
+# which the way carries nothing else
+# Timing repair can hang the scan output on an inverter that also drives
+# functional loads. Rewiring that inverter's input would change those loads,
+# so the chain is cut further on, where only scan_out[k] is left.
+proc scan_only_input {iterm index} {
+    set path {}
+    set inst [$iterm getInst]
+    while {1} {
+        lappend path $inst
+        set output [[$inst findITerm Y] getNet]
+        if {[lsearch -exact [lmap bterm [$output getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} {
+            break
+        }
+        set next ""
+        foreach load [$output getITerms] {
+            if {[$load isOutputSignal]} continue
+            set cell [$load getInst]
+            if {[is_buffer $cell] && [leads_to_port [[$cell findITerm Y] getNet] $index 8]} {
+                set next $cell
+                break
+            }
+        }
+        if {$next eq ""} {
+            error "Scan restitch: lost the way from chain $index to its port"
+        }
+        set inst $next
+    }
+    set input ""
+    foreach inst [lreverse $path] {
+        set output [[$inst findITerm Y] getNet]
+        set loads [llength [$output getBTerms]]
+        foreach load [$output getITerms] {
+            if {![$load isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1} break
+        set input [$inst findITerm A]
+    }
+    if {$input eq ""} {
+        error "Scan restitch: scan_out\[$index\] shares its net with functional loads"
+    }
+    return $input
 }
 
 # First stages of the reset synchronizers, as at stitching
