@@ -290,7 +290,8 @@ later functional changes are not built yet, so their rows stay open.
 The specification was reviewed again after these changes by a reader who had
 only the requirements and the specification, and the faults found are listed
 below as rows V1 to V9. Row V10 was found later by reading the traversal
-against the specification.
+against the specification, and row V11 while building the stack-full
+fallback.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +454,21 @@ against the specification.
        traversal's stack-overflow assertion is on in every run.
      - closed: run r10, trees (27 entries at the deepest point; a copy whose
        pops ignored the 16-entry rule failed the assertion)
+   * - V11
+     - The stack-full fallback turns a descend into an emit when 30 or more
+       of the 32 entries are in use. By the bound of row V10 a descend
+       decision sees at most 28 entries in use, or 29 with the newer
+       chunk's root (an argument by hand, given in the change's note, not
+       a proof). The deepest legal chunk built reaches 27. The fallback therefore never acts on a legal chunk, the
+       base never stalls on a full stack, and no chunk can show the change
+       at the ports.
+     - medium
+     - None in the design. The threshold is the customer's rule, and the
+       change is built as specified. Whether it should count from a lower
+       threshold, or against the 16-entry pop rule, is left to the
+       image-quality approval.
+     - The node-test unit bench forces the flag and expects each descend to
+       become an emit with its Gaussians. ``+test=fallback`` on the patched
+       copy sends bushy chunks near the threshold, whose splat sets equal
+       the base's.
+     - open: the change has no effect at the ports

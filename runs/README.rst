@@ -101,3 +101,30 @@ produce the figure.
      - \-
      - \-
      - RTL unchanged
+   * - `r09 <r09-hold-buffers.rst>`_
+     - Scan chains in clock tree order, to GDS (trial)
+     - a298da9
+     - +54.6 (sign-off)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 81,713 cells, 2,073 hold buffers
+   * - `r11 <r11-netlist-freeze.rst>`_
+     - Whole sign-off s4a, failed on equivalence and scan enable slew
+     - 68b5341
+     - \-
+     - \-
+     - \-
+     - 0
+     - pass on 124 of 620 windows
+     - \-
+   * - `r11 <r11-netlist-freeze.rst>`_
+     - Whole sign-off s4 at netlist freeze, SIGNOFF PASS
+     - e36c787
+     - +59.1
+     - 0
+     - +9.1
+     - 0
+     - pass on 124 of 620 windows
+     - 81,507 cells, 12,174 um2
