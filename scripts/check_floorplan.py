@@ -568,12 +568,40 @@ def check_layers(report, design, settings):
                  f"supply straps on M8 and M9 ({', '.join(sorted(design['supply_layers']))})")
 
 
+def check_same_as_base(report, placed, base, masters):
+    """Macros, pins and outline of a later revision against the base layout."""
+    report.check(same_box(placed["die"], base["die"]),
+                 f"revision: die {text_box(placed['die'])} um as the base's ({text_box(base['die'])})")
+    moved = []
+    for name, component in base["components"].items():
+        if not is_macro(component, masters):
+            continue
+        other = placed["components"].get(name)
+        keys = ("master", "status", "x", "y", "orient")
+        if other is None or any(other.get(key) != component.get(key) for key in keys):
+            moved.append(name)
+    extra = [name for name, component in placed["components"].items()
+             if is_macro(component, masters) and name not in base["components"]]
+    for name in (moved + extra)[:5]:
+        report.figure(f"revision: macro {name} differs from the base")
+    report.check(not moved and not extra, f"revision: every macro where the base has it "
+                 f"({len(moved)} moved or missing, {len(extra)} added)")
+    changed = sorted(name for name in set(base["pins"]) | set(placed["pins"])
+                     if base["pins"].get(name, {}).get("x") is None
+                     or any(base["pins"][name].get(key) != placed["pins"].get(name, {}).get(key)
+                            for key in ("x", "y", "layers")))
+    for name in changed[:5]:
+        report.figure(f"revision: pin {name} differs from the base")
+    report.check(not changed, f"revision: every pin as the base has it ({len(changed)} differ)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef-dir", required=True, help="folder of the platform's LEF files")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--base", help="final DEF of the base, which a later revision must keep")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -588,7 +616,9 @@ def main():
 
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
-    names = {component["master"] for design in (floorplan, placed) for component in design["components"].values()}
+    base = read_def(arguments.base) if arguments.base else None
+    names = {component["master"] for design in (floorplan, placed, base) if design
+             for component in design["components"].values()}
     masters = read_lef_masters(arguments.lef_dir, names)
     unknown = names - set(masters)
     report.check(not unknown, f"every master found in the LEF files ({len(unknown)} missing)")
@@ -614,6 +644,8 @@ def main():
     check_pins(report, placed, die, keepout, macro_row_bottom)
     check_chains(report, placed, masters)
     check_layers(report, placed, settings)
+    if base:
+        check_same_as_base(report, placed, base, masters)
 
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
