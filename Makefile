@@ -175,23 +175,32 @@ $(BUILD)/final.png: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=flow/save_image.tcl > $(BUILD)/final_image.log 2>&1
 
-# Sign-off: every stage from the checkout to the views, the project's own
-# checks on the final layout, and the sign-off command. Each part runs even
-# when one before it fails, and the target fails if any of them did.
-SIGNOFF_OUT  = build/signoff/pcu
-FINAL_CHECKS = xsim scan-sim vt-share readiness
+# Sign-off: every stage from the checkout to the views of the base and of
+# both functional changes, the project's own checks on each final layout,
+# and the sign-off command on each revision's configuration. Each part runs
+# even when one before it fails, and the target fails if any of them did.
+SIGNOFF_REVISIONS    = pcu pcu_eco_a pcu_eco_b
+SIGNOFF_pcu_LAYOUT       = $(BUILD)
+SIGNOFF_pcu_eco_a_LAYOUT = build/eco/stack_fallback/layout
+SIGNOFF_pcu_eco_b_LAYOUT = build/eco/near_cull/layout
+FINAL_CHECKS = xsim scan-sim vt-share
 
-signoff: views $(BUILD)/final.png
-	mkdir -p $(dir $(SIGNOFF_OUT)); failed=""; \
-	for check in $(FINAL_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/final.def || failed="$$failed $$check"; \
-	done; \
-	$(CHECK_FLOORPLAN) --placed $(BUILD)/final.def > $(BUILD)/check_floorplan_final.txt \
-	    || failed="$$failed check-floorplan"; \
-	tail -3 $(BUILD)/check_floorplan_final.txt; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 \
-	    || failed="$$failed sign-off"; \
-	tail -5 $(SIGNOFF_OUT).log; \
+signoff: views handoff $(BUILD)/final.png
+	mkdir -p build/signoff; failed=""; \
+	$(MAKE) --no-print-directory readiness || failed="$$failed readiness"; \
+	$(MAKE) --no-print-directory check-revision-bad || failed="$$failed check-revision-bad"; \
+	$(foreach revision,$(SIGNOFF_REVISIONS), \
+	    layout=$(SIGNOFF_$(revision)_LAYOUT); \
+	    for check in $(FINAL_CHECKS); do \
+	        $(MAKE) --no-print-directory $$check CHECK_DEF=$$layout/final.def CHECKS=build/checks/$(revision) \
+	            || failed="$$failed $(revision):$$check"; \
+	    done; \
+	    $(CHECK_FLOORPLAN) --placed $$layout/final.def $(if $(filter-out pcu,$(revision)),--base $(BUILD)/final.def) \
+	        > $$layout/check_floorplan_final.txt || failed="$$failed $(revision):check-floorplan"; \
+	    tail -4 $$layout/check_floorplan_final.txt; \
+	    signoff run signoff/$(revision).toml --out build/signoff/$(revision) -j $(THREADS) $(SIGNOFF_ARGS) \
+	        > build/signoff/$(revision).log 2>&1 || failed="$$failed $(revision):sign-off"; \
+	    tail -5 build/signoff/$(revision).log;) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Constraints, macros and supply of the placed design, with its timing

@@ -107,6 +107,9 @@ registers = ["u_proj.u_rcp_sqrt.*"]
 reason = "synthesis merges the sign pipeline's last stages of the reciprocal and square-root unit with its result register; the block-level equivalence proof covers it"
 [power]
 workload = "test=workload"
+# The drop limit is 3% of the slow corner's 0.63 V, so power and drop are
+# taken there rather than at the typical corner
+corner = "SS"
 # The SoC feeds each rail from bumps on a grid of about 45 um, one over each
 # of the rail's M9 straps every 48 um, so the drop analysis takes those points
 # as its sources rather than the whole length of every strap.

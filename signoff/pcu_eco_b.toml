@@ -22,6 +22,17 @@ gds = "$eco/layout/final.gds"
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+# The change's six new registers are sinks that the tree did not have. They
+# hang on existing leaves, and no clock cell is added or moved.
+except = [
+    "u_out.drop_wait$_DFF_P_",
+    "u_out.near_drop$_DFF_P_",
+    "u_regs.sticky_clear_pulse[1]$_SDFF_PP0_",
+    "u_regs.sticky_clear_at_core[1]$_DFF_P_",
+    "u_regs.sticky_clear_prev[1]$_DFF_P_",
+    "u_regs.sticky[1]$_DFF_P_",
+]
+reason = "new registers of the near-depth cull, each on an existing clock leaf of its domain: drop_wait (a drop that meets a transfer, retired a cycle later), near_drop (the retire pulse of a dropped splat and the flag's set), the AXI-side clear pulse of STATUS[4], its core-side receiving flop and that flop's previous value, and the sticky flag STATUS[4] itself"
 
 [[goal]]
 figure = "cells_added"
@@ -107,6 +118,9 @@ registers = ["u_proj.u_rcp_sqrt.*"]
 reason = "synthesis merges the sign pipeline's last stages of the reciprocal and square-root unit with its result register; the block-level equivalence proof covers it"
 [power]
 workload = "test=workload"
+# The drop limit is 3% of the slow corner's 0.63 V, so power and drop are
+# taken there rather than at the typical corner
+corner = "SS"
 # The SoC feeds each rail from bumps on a grid of about 45 um, one over each
 # of the rail's M9 straps every 48 um, so the drop analysis takes those points
 # as its sources rather than the whole length of every strap.
