@@ -117,7 +117,7 @@ reason = "the registers are 32-bit words and the slave ignores the low two addre
 registers = ["u_proj.u_rcp_sqrt.*"]
 reason = "synthesis merges the sign pipeline's last stages of the reciprocal and square-root unit with its result register; the block-level equivalence proof covers it"
 [power]
-workload = "test=workload"
+workload = "+test=workload +case_dir=build/eco/near_cull/src/tests/cases"
 # The drop limit is 3% of the slow corner's 0.63 V, so power and drop are
 # taken there rather than at the typical corner
 corner = "SS"
