@@ -17,3 +17,39 @@ pcu,setup_slack_ns,0.05912
 pcu,synth_cells,73892
 pcu,timed_endpoints,58122
 pcu,wire_length_um,620954
+pcu-eco_a,bench_cycles,27843
+pcu-eco_a,bench_gaussian_interval,11
+pcu-eco_a,bench_mac_units,6
+pcu-eco_a,bench_node_interval,3
+pcu-eco_a,cell_area_um2,12174.6
+pcu-eco_a,core_area_um2,56745.8
+pcu-eco_a,die_area_um2,58880.8
+pcu-eco_a,excepted_endpoints,8
+pcu-eco_a,exceptions,6
+pcu-eco_a,gaussian_interval_over_target,0
+pcu-eco_a,hold_slack_ns,0.009081
+pcu-eco_a,max_delays_ns,1.25
+pcu-eco_a,period_ns,1.25
+pcu-eco_a,power_mw,63.4845
+pcu-eco_a,setup_slack_ns,0.05912
+pcu-eco_a,synth_cells,72221
+pcu-eco_a,timed_endpoints,58122
+pcu-eco_a,wire_length_um,620976
+pcu-eco_b,bench_cycles,27843
+pcu-eco_b,bench_gaussian_interval,11
+pcu-eco_b,bench_mac_units,6
+pcu-eco_b,bench_node_interval,3
+pcu-eco_b,cell_area_um2,12190.1
+pcu-eco_b,core_area_um2,56745.8
+pcu-eco_b,die_area_um2,58880.8
+pcu-eco_b,excepted_endpoints,8
+pcu-eco_b,exceptions,6
+pcu-eco_b,gaussian_interval_over_target,0
+pcu-eco_b,hold_slack_ns,0.009102
+pcu-eco_b,max_delays_ns,1.25
+pcu-eco_b,period_ns,1.25
+pcu-eco_b,power_mw,63.5042
+pcu-eco_b,setup_slack_ns,0.059098
+pcu-eco_b,synth_cells,72593
+pcu-eco_b,timed_endpoints,58146
+pcu-eco_b,wire_length_um,629870
