@@ -1,0 +1,176 @@
+=============================
+Change note: near-depth cull
+=============================
+
+The near-depth cull is the second functional change after netlist freeze
+(commit e36c787), applied as a script on the routed stack-full fallback. A
+Gaussian whose view depth is below ``NEAR`` is dropped at the splat output
+instead of being sent, and the sticky flag ``STATUS[4]`` records the drop.
+Its sign-off configuration is ``signoff/pcu_eco_b.toml`` (name
+``pcu-eco_b``), and this revision carries both changes.
+
+The rule
+========
+
+A Gaussian is dropped at the splat output when its view depth w (the FP32
+depth field of the splat) is at or below zero, or when ``NEAR`` is a positive
+number and w < ``NEAR``. Subnormal values of w and ``NEAR`` read as zero of
+their sign. For example, w = +0, w = -0, a negative w and w = -infinity are
+dropped whatever ``NEAR`` holds, while w = ``NEAR`` and w = +infinity are
+kept. ``NEAR`` = +0, -0, a subnormal, a negative value or a NaN of either sign
+drops no Gaussian with w > 0, as the node test also reads a NaN ``NEAR`` as
+0. A NaN w is kept and sent as in the base design. The arithmetic only
+produces the positive NaN 0x7FC00000, and a NaN w with its sign bit set would
+be dropped like a negative w.
+
+A dropped Gaussian is retired like an accepted one, at most two cycles after
+it reaches the output buffer: it leaves its context's count of Gaussians not
+yet accepted, so its chunk still completes, counts in ``CHUNKS_DONE`` and
+raises its events, but it is not counted in ``SPLATS_SENT``. The drop sets
+``STATUS[4]`` in the same cycle as its retire. ``STATUS[4]`` is W1C and goes
+through the same clear crossing as ``STATUS.ABORTED``, with the clear delay
+that the interface document gives for every sticky bit.
+
+RTL change
+==========
+
+``eco/near_cull/10-rtl.patch`` changes three files.
+
+* ``pcu_out`` takes ``cfg_near`` and compares it with the depth field of the
+  incoming record (``p_splat[127:96]``). A record that is below ``NEAR`` never
+  becomes valid in the buffer. The data entries still load on ``p_valid``,
+  which keeps the compare off the clock gate enables. ``sent`` pulses for a
+  transfer or a drop, and a drop that meets a transfer waits one cycle in
+  ``drop_wait``. ``near_drop`` marks the retire of a drop, which is not counted
+  as a splat.
+* ``pcu_regs`` has two sticky flags instead of one, and ``STATUS[4]`` is set
+  by ``near_drop``.
+* ``pcu`` connects them.
+
+The change adds six flops: ``drop_wait`` and ``near_drop`` in the output
+buffer, and one more bit each of ``sticky``, ``sticky_clear_at_core`` and
+``sticky_clear_prev`` (core clock) and ``sticky_clear_pulse`` (AXI clock). The
+model (``20-model.patch``) drops the same Gaussians and keeps the counters as
+above.
+
+The cone
+========
+
+``eco/near_cull/netlist.tcl`` builds the compare by hand from the depth
+field and ``cfg_near`` registers: a chain of majority gates in five blocks,
+each upper block built for both values of its incoming carry and joined in a
+tree, with the NaN test of ``NEAR``. It needs only the inverted ``NEAR``
+bits, which the registers give, so it adds no inverters, and it sits beside
+the ``NEAR`` registers, with the depth bits coming over the long wires from
+inverters that repair can size. The output buffer's next-state logic (head
+and skid valid, ``sent``, ``drop_wait``, ``near_drop`` and ``sent_ctx``) is
+written out gate by gate in the script. The splat counter's enable and the
+new sticky registers take their logic from the synthesized netlist of the
+changed RTL, and ``STATUS[4]`` joins the read data at the response buffer's
+bit 4. Each new flop hangs on the nearest clock leaf of its domain and goes
+into the nearest scan chain of that domain.
+
+Results
+=======
+
+The layout stage reports its edit, and the sign-off run s5b (commit 2c27c84
+for the record, layout from a4b59cf) judged the result against the
+stack-full fallback of run s5a with the same limits. It ended in ``SIGNOFF
+PASS`` (29 checks passed).
+
+.. list-table:: Cells, from sign-off's frozen check
+   :header-rows: 1
+
+   * - Added
+     - Removed
+     - Resized
+     - Moved
+     - Nets routed again
+   * - 131
+     - 7
+     - 31
+     - 11
+     - 351
+
+The ports, pins, pin order and outline are unchanged, and the clock tree
+differs only by the six new sinks, which ``frozen.except`` lists. The limits
+are 150 cells added and 300 moved. Counted by name in the final DEF, 75 of
+the added cells form the compare with the zero and NaN tests, 25 the output
+buffer's new next-state logic with its two flops, 24 the register file's
+counter enable, sticky flag and read data with their four flops, and 7 sit
+at the top level (three gates taken from the synthesized netlist and four
+buffers that repair added for slew). The seven
+removed cells are inverters and gates of the output buffer's old next-state
+logic that the new logic replaces.
+
+.. list-table:: Worst slack in ps, from the sign-off command
+   :header-rows: 1
+
+   * - Check
+     - Before (run s5a)
+     - After (run s5b)
+   * - Setup, func, slow corner
+     - +59.1
+     - +59.1
+   * - Setup, func, fast corner
+     - +396.8
+     - +396.6
+   * - Hold, func, slow corner
+     - +21.7
+     - +21.7
+   * - Hold, func, fast corner
+     - +9.1
+     - +9.1
+   * - Setup, shift, slow corner
+     - +1143.5
+     - +1145.2
+   * - Setup, shift, fast corner
+     - +1189.5
+     - +1192.9
+   * - Hold, shift, slow corner
+     - +21.7
+     - +21.7
+   * - Hold, shift, fast corner
+     - +9.1
+     - +9.1
+
+In the router's extraction the compare-to-``sent`` path has +56.5 ps left.
+Equivalence of the final netlist with the resynthesized RTL of both patches
+is proved for all 13,710 registers, 236 outputs and 1,284 macro inputs
+(sign-off ``equiv``), and the ``rtl`` check passes with 583 of 42,677 points
+resting on random cycles. The scan chains hold 13,710 flops. Static drop is
+9.38 mV (1.49% of 0.63 V), power 63.5 mW, coverage 98.5% of lines and
+97.9% of branches, and mutants 26 of 30 (20 of 20 in control logic). The
+new survivor is a mutant of the Gaussian fetch's context-busy compare
+(``pcu_gfetch.sv`` line 272), which the base's bench catches; the other three
+are the base's.
+
+Tests
+=====
+
+* ``+test=near`` (patched copy): seven cases under ``NEAR`` = 4.0, +0, -0,
+  -1, NaN, -NaN and a subnormal, each with depths below (0x407FFFFF), equal to
+  and just above (0x40800001) ``NEAR``, and +0, -0, -4, +infinity, -infinity,
+  NaN, 10, 1 and 2^-8. The 4.0 case adds a chunk of four nodes whose 18
+  Gaussians are all dropped, which must complete, count in ``CHUNKS_DONE`` and
+  raise its events, and a chunk of alternately kept and dropped Gaussians sent
+  back to back under 40% ``splat_ready``. Every chunk's splat set, the growth
+  of ``SPLATS_SENT`` and ``STATUS[4]`` are checked.
+* A drop moved one core cycle at a time over 24 rounds against a W1C clear of
+  ``STATUS[4]`` gives one clean step, as for ABORTED, and 16 rounds make a
+  drop meet a transfer at the port.
+* The unit benches of the output buffer (six ``NEAR`` values, +infinity
+  included) and of the register file (a clear race of ``STATUS[4]``) pass.
+* Without the RTL patch, near, arith and trees fail with an unexpected
+  splat. In the patched copy arith drops four Gaussians and the trees run's
+  chunks with w = +0 and -0 become chunks whose every Gaussian is dropped.
+* Every bench run passes on the copy with both changes, and the workload run
+  still measures one Gaussian every 11 cycles and one node every 3.
+
+Not checked
+===========
+
+``NEAR`` = +infinity, or any value above about 2^24, culls every node in the
+node test first, so only the output buffer's unit bench reaches it. The
+four-state runs and random seeds other than 1 were not run on the patched
+testbench outside the sign-off command.
