@@ -21,7 +21,8 @@ the bench check of the first whole sign-off run (s1) and since, and also in
 four-state simulation and from random start states. The flow runs r01 to r04
 and the sign-off run s1 are recorded in Runs. A row is closed only where its
 run covers the whole failing case, and open with the reason otherwise. The
-later functional changes are not built yet, so their rows stay open.
+later functional changes were built after netlist freeze and signed off in
+runs s5a and s5b.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,9 @@ later functional changes are not built yet, so their rows stay open.
        to the splat valid flop, and the active copy keeps ``NEAR`` as FP32.
      - Flow run: a trial of the near-depth change on the routed base, with
        cells added and moved and slow-corner setup on that path
-     - open: the change is not built
+     - closed: run s5b, the change on the routed layout adds 131 cells and
+       moves 11, the compare keeps ``NEAR`` as FP32 from the active copy, and
+       setup slack stays +59.1 ps at the slow corner
    * - R13
      - Counting the projection's steps as multiply-adds gives 66, over the 64
        slots of eight units at an 8-cycle interval, so the interval would be
@@ -344,7 +347,9 @@ fallback.
        whose only Gaussian is dropped, expected to count in ``CHUNKS_DONE``
        with ``SPLATS_SENT`` unchanged, and a clear of ``STATUS[4]`` meeting a
        drop
-     - open: the change is not built
+     - closed: run s5b, ``+test=near`` on the patched copy (a chunk of 18
+       dropped Gaussians completes and counts in ``CHUNKS_DONE``, a drop
+       swept over 24 cycles against a clear of ``STATUS[4]``)
    * - V4
      - The tile box was formed from the saturated Q16.8 pixel position. With
        px = 40,000, rad = 30,000 and 256 tile columns, px saturates to about

@@ -10,20 +10,26 @@ time the four copies. The ports and their behavior are defined in the
 Cerulean-PCU interface document, and the function, budgets and floorplan in
 the Cerulean-PCU specification.
 
-Figures come from the whole sign-off run s3 of the base layout (see Runs,
-record r07) unless the text says otherwise. Figures marked "views" come from
-the hand-off views of the same database, made by ``make handoff``. Figures
-that differ between the two revisions are collected in the last section.
+Base figures come from the whole sign-off run s4 of the layout frozen at
+commit e36c787 (see Runs, record r11), and figures of the ECO revision from
+its own whole sign-off run s5b, unless the text says otherwise. Figures marked
+"views" come from the hand-off views that ``make handoff`` writes from each
+revision's database. Figures that differ between the two revisions are
+collected in the last section.
 
 Revisions and views
 ===================
 
-Two routed revisions are handed over. The base is the layout signed off in
-run s3. The ECO revision is the base with both functional changes, the
-stack-full fallback and the near-depth cull, applied as scripts on the routed
-database. Macros, pins, the outline and the clock tree are the same in both,
-so the abstract and the floorplan below hold for either. The views check
-holds the ECO revision's abstract to the base's pins and outline.
+Two routed revisions are handed over. The base is the layout frozen at
+commit e36c787 and signed off in run s4. The ECO revision is the base with
+both functional changes applied as scripts on the routed database, first the
+stack-full fallback (signed off alone in run s5a) and then the near-depth cull
+on top of it. It is signed off in run s5b. Macros, pins, the outline and the
+clock tree are the same in both, so the abstract and the floorplan below hold
+for either. The six flops that the near-depth cull adds hang on existing
+clock leaves and join existing scan chains (see Scan). The views check holds
+the ECO revision's abstract to the base's pins and outline, and the two
+abstracts are the same file.
 
 ``make handoff`` writes one folder per revision, ``build/handoff/base`` and
 ``build/handoff/eco``, with these files:
@@ -107,9 +113,9 @@ edge. The outline is a whole number of placement sites (0.054 um) and rows
      - M5
      - x = 201.600 to 291.096, east of the 256x32 macros
 
-Note that the specification's table of pin edges places the scan pins west
-of the 256x32 macros. The layout places them east of the macros, as above,
-and the abstract is the reference.
+The four 256x32 macros stand on the south edge between x = 113.400 and
+199.560 um. The AXI4-Lite, interrupt, clock and reset pins lie west of them
+and the scan pins east of them.
 
 The abstract obstructs the whole outline on M1 to M9 and on the
 threshold-voltage layers, apart from the keep-out, so the top routes nothing
@@ -149,32 +155,35 @@ seven vertical straps, 2 um wide, from y = 2.151 to 190.089 um, at a pitch of
 The static drop analysis assumes that the SoC feeds each rail from bumps on a
 grid of about 45 um, one bump on each of the rail's M9 straps every 48 um
 (at y = 24, 72, 120 and 168 um), which gives 28 source points per rail. The
-analysis takes the workload run's activity for the logic, 1.5 mW for each
-256x128 macro and 0.6 mW for each 256x32 macro.
+analysis runs at the slow corner (0.63 V), the voltage to which the
+specification's 3% limit refers. It takes the workload run's activity for
+the logic, 1.5 mW for each 256x128 macro and 0.6 mW for each 256x32 macro.
+The percentages below are of 0.63 V, as the sign-off command reports them.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop
+     - Block's drop, base (run s4)
+     - Block's drop, ECO revision (run s5b)
      - Limit per rail at 0.63 V
      - Left for the top's grid and bumps
    * - ``VDD``
-     - 8.95 mV
-     - 18.9 mV
-     - 9.95 mV
+     - 9.38 mV (1.49%)
+     - 9.38 mV (1.49%)
+     - 18.9 mV (3%)
+     - 9.52 mV (1.51%)
    * - ``VSS``
-     - 9.72 mV
-     - 18.9 mV
-     - 9.18 mV
+     - 9.23 mV (1.46%)
+     - 9.23 mV (1.46%)
+     - 18.9 mV (3%)
+     - 9.67 mV (1.54%)
 
-The sign-off command reports these drops as 1.28% and 1.39%, which are
-fractions of the typical 0.70 V of its power analysis. Against 0.63 V they
-are 1.42% and 1.54%, and the top has 1.58% and 1.46% left. The block's share
-holds only while the top delivers each rail at those points with no more than
-the remaining drop. The block draws 67.8 mW on the
-workload at the typical corner (run s3), so the four copies draw about
-271 mW.
+The worst points of both rails lie at the 256x32 macros on the south edge
+(``VDD`` at x = 169.0 um, ``VSS`` at x = 143.9 um). The block's share holds
+only while the top delivers each rail at those points with no more than the
+remaining drop. The block draws 63.5 mW on the workload at the slow corner in
+either revision (runs s4 and s5b), so the four copies draw about 254 mW.
 
 Clocks
 ======
@@ -200,19 +209,24 @@ from the clock pin, midway between the early and late arrival with 5% OCV.
      - Insertion at FF
    * - ``core_clk``
      - 1.25 ns
-     - 246.3 ps
-     - 187.1 ps
-     - 154.4 ps
+     - 247.0 ps
+     - 187.7 ps
+     - 154.9 ps
    * - ``axi_clk``
      - 2.5 ns
-     - 239.0 ps
-     - 179.6 ps
-     - 146.3 ps
+     - 239.9 ps
+     - 180.3 ps
+     - 146.9 ps
 
-The skew of the ``core_clk`` tree is 32 ps at SS, and the port registers lie
-within 9.3 ps of the mean arrival (run s3). The views session reads the mean
-arrival as 243.5 and 152.1 ps for ``core_clk`` and 238.9 and 146.0 ps for
-``axi_clk`` at SS and FF, on its own extraction. The timing models include
+These are the base's figures (run s4). The ECO revision's differ by 0.3 ps
+at most (run s5b, see the last section). The skew of the ``core_clk`` tree is
+30.5 ps at SS, and the ``core_clk`` port registers lie within 10.0 ps of the
+mean arrival (run s4). In the ECO revision that spread is 14.7 ps, set by the
+near-depth cull's new ``drop_wait`` flop in the splat output, and the skew
+30.7 ps (run s5b). The views session reads the mean arrival on its own
+extraction as 244.7 and 152.9 ps for ``core_clk`` and 239.5 and 146.3 ps for
+``axi_clk`` at SS and FF in the base. In the ECO revision ``core_clk`` reads
+245.0 and 153.0 ps and ``axi_clk`` is unchanged. The timing models include
 the insertion delay in their arcs.
 
 Resets
@@ -225,7 +239,8 @@ the clocks must run during reset. Each reset must be held low for at least 16
 together. A port may be accessed from the first cycle after its reset input
 rises, and a transfer completes no earlier than the second edge of its clock
 after the rise. The wire from each reset pin to its synchronizer is bounded to
-one core period (1,250 ps), with 1,130 ps of that bound left at SS (views).
+one core period (1,250 ps), with 1,150 ps of that bound left at SS in the
+base and 1,152 ps in the ECO revision (views).
 
 Port budgets and margins
 ========================
@@ -240,13 +255,17 @@ from the views (``build/handoff-work/REVISION/ports.tsv``). The hold margin is
 what the block leaves at the port against a minimum external delay of zero,
 so a top-level path may arrive that much earlier than the budget's reference
 and still hold. These sessions time the committed constraints in plain STA,
-which also derates the reference register's clock, so output margins read up
-to about 25 ps below sign-off's own (run s3: output hold +61.2 ps at FF on
-``splat_data[111]``, +135.4 ps at SS on ``s_axi_rdata[15]``, output setup
-+261.2 ps at SS). The one input figure that sign-off also reports, setup at
-FF on ``fill_data[7]``, agrees within 0.2 ps (377.2 against 377.05 ps).
+which also derates the reference register's clock, so output margins read
+lower than sign-off's own. In the base, sign-off gives output hold +60.8 ps
+at FF and +135.1 ps at SS, both on ``splat_data[111]``, and output setup
++265.0 ps at SS on ``scan_out[4]`` (run s4), where the views read 43.0, 106.6
+and 227.9 ps on the same ports. In the ECO revision sign-off gives +60.9,
++135.9 and +264.9 ps (run s5b) against 49.5, 105.7 and 243.4 ps in the views.
+The one input figure that sign-off also reports, setup at FF on
+``fill_data[7]``, agrees within 0.2 ps in both revisions (396.7 against
+396.8 ps in the base, 396.5 against 396.6 ps in the ECO revision).
 
-.. list-table:: Base revision, functional mode (views of the run s3 database)
+.. list-table:: Base revision, functional mode (views of the run s4 database)
    :header-rows: 1
    :widths: 34 8 12 14 14 14
 
@@ -259,63 +278,137 @@ FF on ``fill_data[7]``, agrees within 0.2 ps (377.2 against 377.05 ps).
    * - ``fill_valid``, ``fill_last``, ``fill_data`` (in)
      - core
      - 680 ps
-     - 207.3 ps
-     - 30.0 ps
-     - 10.1 ps
+     - 268.6 ps
+     - 26.8 ps
+     - 9.1 ps
    * - ``fill_ready`` (out)
      - core
      - 680 ps
-     - 235.8 ps
-     - 171.3 ps
-     - 81.8 ps
+     - 233.6 ps
+     - 169.8 ps
+     - 83.2 ps
    * - ``splat_valid``, ``splat_data`` (out)
      - core
      - 500 ps
-     - 372.0 ps
-     - 107.5 ps
-     - 43.2 ps
+     - 347.9 ps
+     - 106.6 ps
+     - 43.0 ps
    * - ``splat_ready`` (in)
      - core
      - 500 ps
-     - 233.3 ps
-     - 116.1 ps
-     - 49.0 ps
+     - 304.0 ps
+     - 81.6 ps
+     - 32.8 ps
    * - AXI4-Lite inputs
      - axi
      - 1,250 ps
-     - 826.6 ps
-     - 43.4 ps
-     - 16.3 ps
+     - 826.0 ps
+     - 46.2 ps
+     - 17.3 ps
    * - AXI4-Lite outputs
      - axi
      - 1,250 ps
-     - 892.9 ps
-     - 112.6 ps
-     - 49.5 ps
+     - 882.5 ps
+     - 115.0 ps
+     - 50.3 ps
    * - ``irq`` (out)
      - axi
      - 1,250 ps
-     - 1,003.1 ps
-     - 120.0 ps
-     - 52.5 ps
+     - 1,000.0 ps
+     - 123.4 ps
+     - 53.5 ps
    * - ``scan_in`` (in, functional)
      - core
      - 625 ps
-     - 408.1 ps
-     - 42.0 ps
-     - 18.6 ps
+     - 386.5 ps
+     - 69.9 ps
+     - 34.6 ps
    * - ``scan_out`` (out, functional)
      - core
      - 625 ps
-     - 234.0 ps
-     - 131.2 ps
-     - 64.5 ps
+     - 227.9 ps
+     - 113.4 ps
+     - 46.5 ps
 
-The least hold margin is at the fill inputs, 10.1 ps at FF on
-``fill_data[127]``, so the streaming engine's data must not reach the block
-earlier than the budget's reference clock. Inside the block the worst hold
-slack is +7.4 ps at FF, to an SRAM data input (run s3). A flat analysis at the
-top that places the block's clock pins at a different arrival can read less.
+.. list-table:: ECO revision, functional mode (views of the run s5b database)
+   :header-rows: 1
+   :widths: 34 8 12 14 14 14
+
+   * - Ports
+     - Clock
+     - Budget
+     - Setup margin, SS
+     - Hold margin, SS
+     - Hold margin, FF
+   * - ``fill_valid``, ``fill_last``, ``fill_data`` (in)
+     - core
+     - 680 ps
+     - 267.6 ps
+     - 26.5 ps
+     - 9.2 ps
+   * - ``fill_ready`` (out)
+     - core
+     - 680 ps
+     - 233.3 ps
+     - 169.8 ps
+     - 83.1 ps
+   * - ``splat_valid``, ``splat_data`` (out)
+     - core
+     - 500 ps
+     - 293.8 ps
+     - 105.7 ps
+     - 49.5 ps
+   * - ``splat_ready`` (in)
+     - core
+     - 500 ps
+     - 225.1 ps
+     - 135.4 ps
+     - 57.9 ps
+   * - AXI4-Lite inputs
+     - axi
+     - 1,250 ps
+     - 825.9 ps
+     - 45.1 ps
+     - 17.3 ps
+   * - AXI4-Lite outputs
+     - axi
+     - 1,250 ps
+     - 882.1 ps
+     - 114.9 ps
+     - 50.3 ps
+   * - ``irq`` (out)
+     - axi
+     - 1,250 ps
+     - 999.7 ps
+     - 123.4 ps
+     - 53.6 ps
+   * - ``scan_in`` (in, functional)
+     - core
+     - 625 ps
+     - 385.6 ps
+     - 69.4 ps
+     - 34.7 ps
+   * - ``scan_out`` (out, functional)
+     - core
+     - 625 ps
+     - 243.4 ps
+     - 119.9 ps
+     - 50.6 ps
+
+The splat port loses setup margin in the ECO revision, 79 ps at
+``splat_ready`` and 54 ps at the splat outputs. Its output buffer is the
+logic that the near-depth cull changed. Both groups keep over 220 ps. The
+hold margins of ``splat_ready``, the splat outputs' hold margin at FF and
+every margin of the scan outputs grow by 4 to 54 ps, and the other figures
+move by 1.1 ps at most.
+
+The least hold margin is at the fill inputs, 9.1 ps at FF on
+``fill_data[89]`` in the base and 9.2 ps in the ECO revision, so the
+streaming engine's data must not reach the block earlier than the budget's
+reference clock. Inside the block the worst hold slack is +9.1 ps at FF in
+both revisions, to a scan input in the node test (runs s4 and s5b). A flat
+analysis at the top that places the block's clock pins at a different
+arrival can read less.
 
 Scan
 ====
@@ -324,32 +417,63 @@ The block has full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``,
 enabled by ``scan_en``. In the shift mode ``scan_en`` is high, both clocks run
 in phase at 10 ns and both reset inputs are held high. In the functional mode
 ``scan_en`` must be held low. ASAP7's scan flop has only an inverted output,
-so a chain of odd length returns its input inverted.
+and the inverters between flops come in pairs on every chain, so a chain of
+odd length returns its input inverted.
 
-.. list-table:: Base revision chains (the project's scan shift check in run s3)
+The six flops of the near-depth cull joined the nearest chain of their clock
+domain, so chains 0, 1 and 7 are longer in the ECO revision. The lengths and
+polarities below come from the project's scan shift check on the final DEF
+that runs s4 and s5b signed off, which shifted a pattern through every chain
+and back with no mismatch.
+
+.. list-table:: Scan chains by revision
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops
-     - ``scan_out`` against ``scan_in``
+     - Flops, base
+     - ``scan_out`` against ``scan_in``, base
+     - Flops, ECO revision
+     - ``scan_out`` against ``scan_in``, ECO revision
    * - 0
      - ``axi_clk``
      - 1,122
      - true
-   * - 1, 2, 4, 6
+     - 1,123
+     - inverted
+   * - 1
      - ``core_clk``
      - 1,797
      - inverted
-   * - 3, 5, 7
+     - 1,799
+     - inverted
+   * - 2, 4, 6
+     - ``core_clk``
+     - 1,797
+     - inverted
+     - 1,797
+     - inverted
+   * - 3, 5
      - ``core_clk``
      - 1,798
      - true
+     - 1,798
+     - true
+   * - 7
+     - ``core_clk``
+     - 1,798
+     - true
+     - 1,801
+     - inverted
 
-A whole shift takes 1,798 cycles of the longest chain. In the shift mode the
-setup slack is +1,122 ps and the hold slack +7.4 ps (run s3), with 4.0 ns
-budgets on the scan ports (views: ``scan_in`` hold margin 42.0 ps at SS and
-18.6 ps at FF, ``scan_out`` 131.2 ps and 64.5 ps).
+A whole shift takes 1,798 cycles of the longest chain in the base and 1,801
+in the ECO revision. The chains hold 13,704 and 13,710 flops. In the shift
+mode the setup slack is +1,143 ps and the hold slack +9.1 ps in the base (run
+s4), and +1,145 ps and +9.1 ps in the ECO revision (run s5b), with 4.0 ns
+budgets on the scan ports. The views give ``scan_in`` a hold margin of
+69.9 ps at SS and 34.6 ps at FF, and ``scan_out`` 113.4 ps and 46.5 ps, in
+the base. In the ECO revision they are 69.4 and 34.7 ps, and 119.9 and
+50.6 ps.
 
 Estimates
 =========
@@ -359,13 +483,17 @@ typical timing view and no layout. Both timing models read that view at SS and
 at FF with a 10% derate, so paths through the macros are estimates, and so are
 the power and the drop near them. ``pcu.gds`` holds the macros as references
 without geometry, and DRC and LVS treated them as black boxes. The top must
-merge a layout for each macro before its own DRC and LVS. DRC of the block
-ran on 124 of the die's 620 windows, as the sign-off command samples them. The
-power figure is at the typical corner, and 41.8 mW of its 67.8 mW is the
-fakeram models' own power. Leakage at SS is several times higher.
+merge a layout for each macro before its own DRC and LVS. DRC of each
+revision ran on 124 of the die's 620 windows, as the sign-off command samples
+them (runs s4 and s5b). The power figure is at the slow corner, and 41.8 mW
+of its 63.5 mW is the fakeram models' own power. Its activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Figures by revision
 ===================
+
+The ECO revision's column comes from run s5b and from the views of its
+database (``build/handoff/eco``). Both runs end in ``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -375,45 +503,44 @@ Figures by revision
      - Base
      - ECO revision
    * - Sign-off run
-     - s3, ``SIGNOFF PASS``
-     - not yet signed off
+     - s4 (commit e36c787), ``SIGNOFF PASS``
+     - s5b, ``SIGNOFF PASS``
    * - Database (DEF, SHA-256 prefix)
-     - ``bc7d8742``
-     - not yet signed off
+     - ``c5c4af3b``
+     - ``7fac296e``
    * - Cells as routed
-     - 82,865
-     - not yet signed off
+     - 81,507
+     - 81,637
    * - Setup slack, SS
-     - +43.9 ps
-     - not yet signed off
+     - +59.1 ps
+     - +59.1 ps
    * - Hold slack, FF
-     - +7.4 ps
-     - not yet signed off
+     - +9.1 ps
+     - +9.1 ps
    * - Insertion delay ``core_clk``, SS / FF
-     - 246.3 / 154.4 ps
-     - not yet signed off
+     - 247.0 / 154.9 ps
+     - 247.3 / 155.0 ps
    * - Insertion delay ``axi_clk``, SS / FF
-     - 239.0 / 146.3 ps
-     - not yet signed off
+     - 239.9 / 146.9 ps
+     - 239.9 / 146.9 ps
+   * - ``core_clk`` port registers from the mean arrival, SS
+     - 10.0 ps
+     - 14.7 ps
    * - Least port hold margin, FF (views)
-     - 10.1 ps, ``fill_data``
-     - not yet measured
+     - 9.1 ps, ``fill_data[89]``
+     - 9.2 ps, ``fill_data[89]``
    * - Output hold, FF / SS (sign-off)
-     - +61.2 / +135.4 ps
-     - not yet signed off
+     - +60.8 / +135.1 ps
+     - +60.9 / +135.9 ps
    * - Static drop, VDD / VSS
-     - 8.95 / 9.72 mV
-     - not yet signed off
-   * - Power, workload at TT
-     - 67.8 mW
-     - not yet signed off
-   * - Scan chain lengths
+     - 9.38 / 9.23 mV (1.49% / 1.46% of 0.63 V)
+     - 9.38 / 9.23 mV (1.49% / 1.46% of 0.63 V)
+   * - Power, workload at SS
+     - 63.5 mW
+     - 63.5 mW
+   * - Scan chain lengths (scan shift check)
      - 1,122 and 7 of 1,797 to 1,798
-     - not yet signed off
+     - 1,123 and 7 of 1,797 to 1,801
    * - Shift mode setup / hold slack
-     - +1,122 / +7.4 ps
-     - not yet signed off
-
-The ECO revision's column is filled from its own sign-off run and its views.
-Its port margins come from ``build/handoff-work/eco/ports.tsv`` in the same
-form as the base's table above.
+     - +1,143 / +9.1 ps
+     - +1,145 / +9.1 ps

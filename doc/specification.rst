@@ -1199,7 +1199,8 @@ and hold at the SRAM inputs is met with them outside (run s1) *(estimate)*.
    * - Splat
      - East, below the keep-out
    * - AXI4-Lite, ``irq``, clocks, resets, scan
-     - South, west of the 256x32 macros
+     - South, with AXI4-Lite, ``irq``, clocks and resets west of the 256x32
+       macros and scan east of them
 
 Power grid
 ==========
