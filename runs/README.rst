@@ -128,3 +128,21 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 81,507 cells, 12,174 um2
+   * - `r12 <r12-changes-s5a-s5b.rst>`_
+     - Whole sign-off of the stack-full fallback (s5a), SIGNOFF PASS
+     - a4b59cf
+     - +59.1
+     - 0
+     - +9.1
+     - 0
+     - pass on 124 of 620 windows
+     - 81,513 cells; 6 added, 0 moved
+   * - `r12 <r12-changes-s5a-s5b.rst>`_
+     - Whole sign-off of both changes (s5b), SIGNOFF PASS
+     - a4b59cf
+     - +59.1
+     - 0
+     - +9.1
+     - 0
+     - pass on 124 of 620 windows
+     - 81,637 cells; 131 added, 11 moved
