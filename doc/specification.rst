@@ -10,7 +10,7 @@ turns every Gaussian of each emitted node into a 192-bit splat record for the
 binning unit. The streaming engine writes the next chunk into the idle half of
 every memory bank while we traverse the other half, so fill and traversal
 overlap. The block is one flat level, ``pcu``, in ASAP7 at 800 MHz, with twelve
-SRAM macros. It was planned at about 50,000 cells and has 81,870 as routed
+SRAM macros. It was planned at about 50,000 cells and has 81,507 as routed
 (see Size).
 
 The ports, the register map and every outcome at the ports are given in the
@@ -153,8 +153,8 @@ The corrected plan is
    cells after synthesis = 47,100 + 4,200 x MAC_COUNT
 
 which gives 72,300 at six units. Placement adds hold buffers, the clock trees
-and repair buffers, about 9,000 cells in the routed base (run r04 and the
-netlist-freeze run below), so the routed block is planned at about 82,000
+and repair buffers, about 9,000 cells in the routed base (81,507 placed in
+the netlist-freeze run s4), so the routed block is planned at about 82,000
 cells. The specification's ceiling of 100,000 cells stands.
 
 .. list-table:: Cells by unit at six multiply-add units
@@ -1217,8 +1217,9 @@ the limit in that analysis.
 Later functional changes
 ========================
 
-Two functional changes follow netlist freeze, each as a script on the routed
-base. Each adds at most 150 cells and moves at most 300, with macros, pins and
+The netlist was frozen at commit e36c787, whose layout was signed off in run
+s4. Two functional changes follow, each as a script on the routed base, and
+each is described in a change note of its own. Each adds at most 150 cells and moves at most 300, with macros, pins and
 the clock tree fixed, and new flops join existing clock leaves and scan chains.
 The base design already holds the registers and the reserved status bit that
 they use.
