@@ -146,3 +146,12 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 81,637 cells; 131 added, 11 moved
+   * - `r13 <r13-release-run-s6.rst>`_
+     - Release run s6 of all three revisions; sign-off passed, own chain-balance check failed on both changes
+     - 2c27c84
+     - +59.1
+     - 0
+     - +9.1
+     - 0
+     - pass on 124 of 620 windows
+     - 81,507, 81,513, 81,637 cells
