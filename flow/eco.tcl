@@ -105,6 +105,28 @@ proc clock_source {net} {
     }
 }
 
+# Clock port at the root of a net, through buffers, inverters and clock gates
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match {BUF*} $master] || [string match {INV*} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[$driver findITerm CLK] ne "NULL" && [$driver findITerm SI] eq "NULL"} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 set clock_nets {}
 set clock_cells {}
 foreach net [$block getNets] {
@@ -264,6 +286,45 @@ proc connect_kept {iterm net} {
     $net setDoNotTouch $kept
 }
 
+# Scan chains as they stand: the chain of every scan flop and each chain's
+# length, traced from the scan_in ports through buffers and inverters
+proc scan_successor {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+    }
+    if {$depth == 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![is_repeater $cell] || [$cell findITerm Y] eq "NULL"} continue
+        set found [scan_successor [[$cell findITerm Y] getNet] [expr {$depth - 1}]]
+        if {$found ne ""} {
+            return $found
+        }
+    }
+    return ""
+}
+
+set chain_of {}
+set chain_length {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    dict set chain_length $index 0
+    for {set step 0} {$step < 100000} {incr step} {
+        set scan_in [scan_successor $net 8]
+        if {$scan_in eq ""} break
+        set flop [$scan_in getInst]
+        dict set chain_of $flop $index
+        dict incr chain_length $index
+        set net [[$flop findITerm QN] getNet]
+    }
+}
+puts "ECO: scan chains of [join [lmap {index length} $chain_length {string cat $index : $length}] {, }] flops"
+
 foreach entry $new_registers {
     lassign $entry inst like
     set source [clock_source [eco_pin_net $like CLK]]
@@ -296,26 +357,42 @@ foreach entry $new_registers {
 
     # Scan chain
     # The register goes ahead of a register whose scan input comes straight
-    # from another register of the same clock source, so that no hold buffer
-    # of the chain is split and the chain stays in one domain.
-    set next ""
+    # from another register of the same clock port, so that no hold buffer of
+    # the chain is split and the chain stays in one domain. It joins the
+    # shortest chain of its domain, at the nearest such register, so that the
+    # domain's chains stay within one flop of each other.
+    set port [clock_port [eco_pin_net $like CLK]]
+    if {$port eq ""} {
+        fail "no clock port above [$like getName]"
+    }
+    set candidates {}
     foreach net $clock_nets {
-        if {[clock_source $net] ne $source} continue
+        if {[clock_port $net] ne $port} continue
         foreach iterm [$net getITerms] {
             set sink [$iterm getInst]
             if {[$iterm isOutputSignal] || [$sink findITerm SI] eq "NULL" || $sink eq $inst} continue
+            if {![dict exists $chain_of $sink]} continue
             set scan_net [[$sink findITerm SI] getNet]
             set driver [net_driver $scan_net]
             if {$driver eq "" || [$driver findITerm SI] eq "NULL"} continue
-            if {[clock_source [[$driver findITerm CLK] getNet]] ne $source} continue
-            if {$next eq "" || [distance $inst $sink] < [distance $inst $next]} {
-                set next $sink
-            }
+            if {[clock_port [[$driver findITerm CLK] getNet]] ne $port} continue
+            lappend candidates $sink
         }
     }
-    if {$next eq ""} {
-        fail "no scan chain of $source"
+    if {![llength $candidates]} {
+        fail "no scan chain of $port"
     }
+    set shortest [tcl::mathfunc::min {*}[lmap sink $candidates {dict get $chain_length [dict get $chain_of $sink]}]]
+    set next ""
+    foreach sink $candidates {
+        if {[dict get $chain_length [dict get $chain_of $sink]] != $shortest} continue
+        if {$next eq "" || [distance $inst $sink] < [distance $inst $next]} {
+            set next $sink
+        }
+    }
+    set chain [dict get $chain_of $next]
+    dict set chain_of $inst $chain
+    dict incr chain_length $chain
     set scan_in [$next findITerm SI]
     set scan_net [$scan_in getNet]
     set output [$inst findITerm QN]
@@ -326,8 +403,8 @@ foreach entry $new_registers {
     $scan_in connect [$output getNet]
     [$inst findITerm SI] connect $scan_net
     connect_kept [$inst findITerm SE] [eco_pin_net $next SE]
-    puts [format "ECO: %s in the scan chain ahead of %s, %.1f um away" [$inst getName] [$next getName] \
-        [expr {[distance $inst $next] / double($dbu)}]]
+    puts [format "ECO: %s in scan chain %d (now %d flops) ahead of %s, %.1f um away" [$inst getName] $chain \
+        [dict get $chain_length $chain] [$next getName] [expr {[distance $inst $next] / double($dbu)}]]
 }
 global_connect
 
