@@ -185,8 +185,8 @@ runs s5a and s5b.
        to the splat valid flop, and the active copy keeps ``NEAR`` as FP32.
      - Flow run: a trial of the near-depth change on the routed base, with
        cells added and moved and slow-corner setup on that path
-     - closed: run s5b, the change on the routed layout adds 131 cells and
-       moves 11, the compare keeps ``NEAR`` as FP32 from the active copy, and
+     - closed: runs s5b and s6b, the change on the routed layout adds 136
+       cells and moves 10, the compare keeps ``NEAR`` as FP32 from the active copy, and
        setup slack stays +59.1 ps at the slow corner
    * - R13
      - Counting the projection's steps as multiply-adds gives 66, over the 64
@@ -347,7 +347,7 @@ fallback.
        whose only Gaussian is dropped, expected to count in ``CHUNKS_DONE``
        with ``SPLATS_SENT`` unchanged, and a clear of ``STATUS[4]`` meeting a
        drop
-     - closed: run s5b, ``+test=near`` on the patched copy (a chunk of 18
+     - closed: runs s5b and s6b, ``+test=near`` on the patched copy (a chunk of 18
        dropped Gaussians completes and counts in ``CHUNKS_DONE``, a drop
        swept over 24 cycles against a clear of ``STATUS[4]``)
    * - V4

@@ -68,15 +68,20 @@ written out gate by gate in the script. The splat counter's enable and the
 new sticky registers take their logic from the synthesized netlist of the
 changed RTL, and ``STATUS[4]`` joins the read data at the response buffer's
 bit 4. Each new flop hangs on the nearest clock leaf of its domain and goes
-into the nearest scan chain of that domain.
+into the shortest scan chain of its clock, ahead of the nearest register of
+that chain, so that the chains of one clock stay within one flop of each
+other. The first build put each flop into the chain of the nearest register
+under its own clock gate, which left the core-clock chains 4 flops apart,
+and the release run s6 failed the floorplan check on it.
 
 Results
 =======
 
-The layout stage reports its edit, and the sign-off run s5b (commit 2c27c84
-for the record, layout from a4b59cf) judged the result against the
+The layout stage reports its edit, and the sign-off run s6b (the layout of
+commit 496687c, with the release bars) judged the result against the
 stack-full fallback of run s5a with the same limits. It ended in ``SIGNOFF
-PASS`` (29 checks passed).
+PASS`` (30 checks passed), and its figures matched the record of the first
+run of this change (s5b), which was made before the scan join was fixed.
 
 .. list-table:: Cells, from sign-off's frozen check
    :header-rows: 1
@@ -86,29 +91,29 @@ PASS`` (29 checks passed).
      - Resized
      - Moved
      - Nets routed again
-   * - 131
+   * - 136
      - 7
      - 31
-     - 11
-     - 351
+     - 10
+     - 315
 
 The ports, pins, pin order and outline are unchanged, and the clock tree
 differs only by the six new sinks, which ``frozen.except`` lists. The limits
 are 150 cells added and 300 moved. Counted by name in the final DEF, 75 of
 the added cells form the compare with the zero and NaN tests, 25 the output
 buffer's new next-state logic with its two flops, 24 the register file's
-counter enable, sticky flag and read data with their four flops, and 7 sit
-at the top level (three gates taken from the synthesized netlist and four
-buffers that repair added for slew). The seven
-removed cells are inverters and gates of the output buffer's old next-state
-logic that the new logic replaces.
+counter enable, sticky flag and read data with their four flops, and 12 sit
+at the top level: three gates taken from the synthesized netlist, five
+buffers that repair added for slew and four hold buffers on the new scan
+links. The seven removed cells are inverters and gates of the output
+buffer's old next-state logic that the new logic replaces.
 
 .. list-table:: Worst slack in ps, from the sign-off command
    :header-rows: 1
 
    * - Check
      - Before (run s5a)
-     - After (run s5b)
+     - After (run s6b)
    * - Setup, func, slow corner
      - +59.1
      - +59.1
@@ -120,26 +125,27 @@ logic that the new logic replaces.
      - +21.7
    * - Hold, func, fast corner
      - +9.1
-     - +9.1
+     - +9.5
    * - Setup, shift, slow corner
      - +1143.5
-     - +1145.2
+     - +1145.4
    * - Setup, shift, fast corner
      - +1189.5
-     - +1192.9
+     - +1193.0
    * - Hold, shift, slow corner
      - +21.7
      - +21.7
    * - Hold, shift, fast corner
      - +9.1
-     - +9.1
+     - +9.5
 
-In the router's extraction the compare-to-``sent`` path has +56.5 ps left.
-Equivalence of the final netlist with the resynthesized RTL of both patches
-is proved for all 13,710 registers, 236 outputs and 1,284 macro inputs
-(sign-off ``equiv``), and the ``rtl`` check passes with 583 of 42,677 points
-resting on random cycles. The scan chains hold 13,710 flops. Static drop is
-9.38 mV (1.49% of 0.63 V), power 63.5 mW, coverage 98.5% of lines and
+In the router's extraction on the earlier base the compare-to-``sent`` path
+had +56.5 ps left. Equivalence of the final netlist with the resynthesized
+RTL of both patches is proved for all 13,710 registers, 236 outputs and
+1,284 macro inputs (sign-off ``equiv``), and the ``rtl`` check passes with
+567 of 42,677 points resting on random cycles. The scan chains hold 13,710
+flops, with the core-clock chains at 1,798 and 1,799 flops. Static drop is
+9.39 mV (1.49% of 0.63 V), power 63.5 mW, coverage 98.5% of lines and
 97.9% of branches, and mutants 26 of 30 (20 of 20 in control logic). The
 new survivor is a mutant of the Gaussian fetch's context-busy compare
 (``pcu_gfetch.sv`` line 272), which the base's bench catches; the other three

@@ -12,7 +12,7 @@ the Cerulean-PCU specification.
 
 Base figures come from the whole sign-off run s4 of the layout frozen at
 commit e36c787 (see Runs, record r11), and figures of the ECO revision from
-its own whole sign-off run s5b, unless the text says otherwise. Figures marked
+its own whole sign-off run s6b, unless the text says otherwise. Figures marked
 "views" come from the hand-off views that ``make handoff`` writes from each
 revision's database. Figures that differ between the two revisions are
 collected in the last section.
@@ -24,12 +24,16 @@ Two routed revisions are handed over. The base is the layout frozen at
 commit e36c787 and signed off in run s4. The ECO revision is the base with
 both functional changes applied as scripts on the routed database, first the
 stack-full fallback (signed off alone in run s5a) and then the near-depth cull
-on top of it. It is signed off in run s5b. Macros, pins, the outline and the
-clock tree are the same in both, so the abstract and the floorplan below hold
-for either. The six flops that the near-depth cull adds hang on existing
-clock leaves and join existing scan chains (see Scan). The views check holds
-the ECO revision's abstract to the base's pins and outline, and the two
-abstracts are the same file.
+on top of it. Macros, pins, the outline and the clock tree are the same in
+both, so the abstract and the floorplan below hold for either. The six flops
+that the near-depth cull adds hang on existing clock leaves and join existing
+scan chains (see Scan). The views check holds the ECO revision's abstract to
+the base's pins and outline, and the two abstracts are the same file.
+
+The first sign-off of the ECO revision, run s5b, was made on a layout whose
+``core_clk`` chains differed by four flops. The near-depth cull's layout
+stage was corrected at commit 496687c and the revision rebuilt. The rebuilt
+revision is the one handed over, and it is signed off in run s6b.
 
 ``make handoff`` writes one folder per revision, ``build/handoff/base`` and
 ``build/handoff/eco``, with these files:
@@ -165,14 +169,14 @@ The percentages below are of 0.63 V, as the sign-off command reports them.
 
    * - Rail
      - Block's drop, base (run s4)
-     - Block's drop, ECO revision (run s5b)
+     - Block's drop, ECO revision (run s6b)
      - Limit per rail at 0.63 V
      - Left for the top's grid and bumps
    * - ``VDD``
      - 9.38 mV (1.49%)
-     - 9.38 mV (1.49%)
+     - 9.39 mV (1.49%)
      - 18.9 mV (3%)
-     - 9.52 mV (1.51%)
+     - 9.51 mV (1.51%)
    * - ``VSS``
      - 9.23 mV (1.46%)
      - 9.23 mV (1.46%)
@@ -182,8 +186,9 @@ The percentages below are of 0.63 V, as the sign-off command reports them.
 The worst points of both rails lie at the 256x32 macros on the south edge
 (``VDD`` at x = 169.0 um, ``VSS`` at x = 143.9 um). The block's share holds
 only while the top delivers each rail at those points with no more than the
-remaining drop. The block draws 63.5 mW on the workload at the slow corner in
-either revision (runs s4 and s5b), so the four copies draw about 254 mW.
+remaining drop, which is taken from the larger of the two revisions' drops.
+The block draws 63.5 mW on the workload at the slow corner in either revision
+(runs s4 and s6b), so the four copies draw about 254 mW.
 
 Clocks
 ======
@@ -218,16 +223,16 @@ from the clock pin, midway between the early and late arrival with 5% OCV.
      - 180.3 ps
      - 146.9 ps
 
-These are the base's figures (run s4). The ECO revision's differ by 0.3 ps
-at most (run s5b, see the last section). The skew of the ``core_clk`` tree is
+These are the base's figures (run s4). The ECO revision's differ by less than
+0.5 ps (run s6b, see the last section). The skew of the ``core_clk`` tree is
 30.5 ps at SS, and the ``core_clk`` port registers lie within 10.0 ps of the
-mean arrival (run s4). In the ECO revision that spread is 14.7 ps, set by the
+mean arrival (run s4). In the ECO revision that spread is 15.0 ps, set by the
 near-depth cull's new ``drop_wait`` flop in the splat output, and the skew
-30.7 ps (run s5b). The views session reads the mean arrival on its own
+30.7 ps (run s6b). The views session reads the mean arrival on its own
 extraction as 244.7 and 152.9 ps for ``core_clk`` and 239.5 and 146.3 ps for
-``axi_clk`` at SS and FF in the base. In the ECO revision ``core_clk`` reads
-245.0 and 153.0 ps and ``axi_clk`` is unchanged. The timing models include
-the insertion delay in their arcs.
+``axi_clk`` at SS and FF in the base. In the ECO revision it reads 244.9 and
+152.9 ps for ``core_clk`` and 239.6 and 146.4 ps for ``axi_clk``. The timing
+models include the insertion delay in their arcs.
 
 Resets
 ======
@@ -259,11 +264,11 @@ which also derates the reference register's clock, so output margins read
 lower than sign-off's own. In the base, sign-off gives output hold +60.8 ps
 at FF and +135.1 ps at SS, both on ``splat_data[111]``, and output setup
 +265.0 ps at SS on ``scan_out[4]`` (run s4), where the views read 43.0, 106.6
-and 227.9 ps on the same ports. In the ECO revision sign-off gives +60.9,
-+135.9 and +264.9 ps (run s5b) against 49.5, 105.7 and 243.4 ps in the views.
+and 227.9 ps on the same ports. In the ECO revision sign-off gives +61.0,
++136.2 and +265.9 ps (run s6b) against 43.4, 107.1 and 240.1 ps in the views.
 The one input figure that sign-off also reports, setup at FF on
-``fill_data[7]``, agrees within 0.2 ps in both revisions (396.7 against
-396.8 ps in the base, 396.5 against 396.6 ps in the ECO revision).
+``fill_data[7]``, agrees within 0.3 ps in both revisions (396.7 against
+396.8 ps in the base, 396.9 against 396.6 ps in the ECO revision).
 
 .. list-table:: Base revision, functional mode (views of the run s4 database)
    :header-rows: 1
@@ -330,7 +335,7 @@ The one input figure that sign-off also reports, setup at FF on
      - 113.4 ps
      - 46.5 ps
 
-.. list-table:: ECO revision, functional mode (views of the run s5b database)
+.. list-table:: ECO revision, functional mode (views of the run s6b database)
    :header-rows: 1
    :widths: 34 8 12 14 14 14
 
@@ -343,72 +348,71 @@ The one input figure that sign-off also reports, setup at FF on
    * - ``fill_valid``, ``fill_last``, ``fill_data`` (in)
      - core
      - 680 ps
-     - 267.6 ps
-     - 26.5 ps
-     - 9.2 ps
+     - 269.0 ps
+     - 27.5 ps
+     - 9.5 ps
    * - ``fill_ready`` (out)
      - core
      - 680 ps
-     - 233.3 ps
-     - 169.8 ps
-     - 83.1 ps
+     - 234.2 ps
+     - 171.1 ps
+     - 83.9 ps
    * - ``splat_valid``, ``splat_data`` (out)
      - core
      - 500 ps
-     - 293.8 ps
-     - 105.7 ps
-     - 49.5 ps
+     - 293.5 ps
+     - 107.1 ps
+     - 43.4 ps
    * - ``splat_ready`` (in)
      - core
      - 500 ps
-     - 225.1 ps
-     - 135.4 ps
-     - 57.9 ps
+     - 227.9 ps
+     - 129.2 ps
+     - 53.9 ps
    * - AXI4-Lite inputs
      - axi
      - 1,250 ps
-     - 825.9 ps
-     - 45.1 ps
-     - 17.3 ps
+     - 826.2 ps
+     - 45.4 ps
+     - 17.1 ps
    * - AXI4-Lite outputs
      - axi
      - 1,250 ps
-     - 882.1 ps
-     - 114.9 ps
-     - 50.3 ps
+     - 882.5 ps
+     - 115.2 ps
+     - 50.0 ps
    * - ``irq`` (out)
      - axi
      - 1,250 ps
-     - 999.7 ps
-     - 123.4 ps
-     - 53.6 ps
+     - 1,000.0 ps
+     - 123.7 ps
+     - 53.4 ps
    * - ``scan_in`` (in, functional)
      - core
      - 625 ps
-     - 385.6 ps
-     - 69.4 ps
-     - 34.7 ps
+     - 387.0 ps
+     - 70.4 ps
+     - 34.9 ps
    * - ``scan_out`` (out, functional)
      - core
      - 625 ps
-     - 243.4 ps
-     - 119.9 ps
-     - 50.6 ps
+     - 240.1 ps
+     - 121.8 ps
+     - 51.3 ps
 
-The splat port loses setup margin in the ECO revision, 79 ps at
+The splat port loses setup margin in the ECO revision, 76 ps at
 ``splat_ready`` and 54 ps at the splat outputs. Its output buffer is the
 logic that the near-depth cull changed. Both groups keep over 220 ps. The
-hold margins of ``splat_ready``, the splat outputs' hold margin at FF and
-every margin of the scan outputs grow by 4 to 54 ps, and the other figures
-move by 1.1 ps at most.
+hold margins of ``splat_ready`` and every margin of the scan outputs grow by
+5 to 48 ps, and the other figures move by 1.3 ps at most.
 
-The least hold margin is at the fill inputs, 9.1 ps at FF on
-``fill_data[89]`` in the base and 9.2 ps in the ECO revision, so the
-streaming engine's data must not reach the block earlier than the budget's
-reference clock. Inside the block the worst hold slack is +9.1 ps at FF in
-both revisions, to a scan input in the node test (runs s4 and s5b). A flat
-analysis at the top that places the block's clock pins at a different
-arrival can read less.
+The least hold margin is at the fill inputs, 9.1 ps at FF on ``fill_data[89]``
+in the base and 9.5 ps in the ECO revision, so the streaming engine's data
+must not reach the block earlier than the budget's reference clock. Inside the
+block the worst hold slack at FF is +9.1 ps in the base (run s4) and +9.5 ps
+in the ECO revision (run s6b), both to a scan input in the node test. A flat
+analysis at the top that places the block's clock pins at a different arrival
+can read less.
 
 Scan
 ====
@@ -420,11 +424,12 @@ in phase at 10 ns and both reset inputs are held high. In the functional mode
 and the inverters between flops come in pairs on every chain, so a chain of
 odd length returns its input inverted.
 
-The six flops of the near-depth cull joined the nearest chain of their clock
-domain, so chains 0, 1 and 7 are longer in the ECO revision. The lengths and
-polarities below come from the project's scan shift check on the final DEF
-that runs s4 and s5b signed off, which shifted a pattern through every chain
-and back with no mismatch.
+The six flops of the near-depth cull joined the shortest chain of their
+clock, so chains 0, 1, 2, 4 and 6 are longer in the ECO revision and the
+core-clock chains stay within one flop of each other. The lengths and
+polarities below come from the project's scan shift check on the final DEFs
+of runs s4 and s6b, which shifted a pattern through every chain and back
+with no mismatch.
 
 .. list-table:: Scan chains by revision
    :header-rows: 1
@@ -441,39 +446,33 @@ and back with no mismatch.
      - true
      - 1,123
      - inverted
-   * - 1
+   * - 1, 2, 6
+     - ``core_clk``
+     - 1,797
+     - inverted
+     - 1,798
+     - true
+   * - 4
      - ``core_clk``
      - 1,797
      - inverted
      - 1,799
      - inverted
-   * - 2, 4, 6
-     - ``core_clk``
-     - 1,797
-     - inverted
-     - 1,797
-     - inverted
-   * - 3, 5
+   * - 3, 5, 7
      - ``core_clk``
      - 1,798
      - true
      - 1,798
      - true
-   * - 7
-     - ``core_clk``
-     - 1,798
-     - true
-     - 1,801
-     - inverted
 
-A whole shift takes 1,798 cycles of the longest chain in the base and 1,801
+A whole shift takes 1,798 cycles of the longest chain in the base and 1,799
 in the ECO revision. The chains hold 13,704 and 13,710 flops. In the shift
 mode the setup slack is +1,143 ps and the hold slack +9.1 ps in the base (run
-s4), and +1,145 ps and +9.1 ps in the ECO revision (run s5b), with 4.0 ns
+s4), and +1,145 ps and +9.5 ps in the ECO revision (run s6b), with 4.0 ns
 budgets on the scan ports. The views give ``scan_in`` a hold margin of
 69.9 ps at SS and 34.6 ps at FF, and ``scan_out`` 113.4 ps and 46.5 ps, in
-the base. In the ECO revision they are 69.4 and 34.7 ps, and 119.9 and
-50.6 ps.
+the base. In the ECO revision they are 70.4 and 34.9 ps, and 121.8 and
+51.3 ps.
 
 Estimates
 =========
@@ -485,14 +484,14 @@ the power and the drop near them. ``pcu.gds`` holds the macros as references
 without geometry, and DRC and LVS treated them as black boxes. The top must
 merge a layout for each macro before its own DRC and LVS. DRC of each
 revision ran on 124 of the die's 620 windows, as the sign-off command samples
-them (runs s4 and s5b). The power figure is at the slow corner, and 41.8 mW
+them (runs s4 and s6b). The power figure is at the slow corner, and 41.8 mW
 of its 63.5 mW is the fakeram models' own power. Its activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Figures by revision
 ===================
 
-The ECO revision's column comes from run s5b and from the views of its
+The ECO revision's column comes from run s6b and from the views of its
 database (``build/handoff/eco``). Both runs end in ``SIGNOFF PASS``.
 
 .. list-table::
@@ -504,43 +503,43 @@ database (``build/handoff/eco``). Both runs end in ``SIGNOFF PASS``.
      - ECO revision
    * - Sign-off run
      - s4 (commit e36c787), ``SIGNOFF PASS``
-     - s5b, ``SIGNOFF PASS``
+     - s6b (commit 496687c), ``SIGNOFF PASS``
    * - Database (DEF, SHA-256 prefix)
      - ``c5c4af3b``
-     - ``7fac296e``
+     - ``ec68f390``
    * - Cells as routed
      - 81,507
-     - 81,637
+     - 81,642
    * - Setup slack, SS
      - +59.1 ps
      - +59.1 ps
    * - Hold slack, FF
      - +9.1 ps
-     - +9.1 ps
+     - +9.5 ps
    * - Insertion delay ``core_clk``, SS / FF
      - 247.0 / 154.9 ps
-     - 247.3 / 155.0 ps
+     - 247.4 / 155.1 ps
    * - Insertion delay ``axi_clk``, SS / FF
      - 239.9 / 146.9 ps
-     - 239.9 / 146.9 ps
+     - 240.2 / 147.1 ps
    * - ``core_clk`` port registers from the mean arrival, SS
      - 10.0 ps
-     - 14.7 ps
+     - 15.0 ps
    * - Least port hold margin, FF (views)
      - 9.1 ps, ``fill_data[89]``
-     - 9.2 ps, ``fill_data[89]``
+     - 9.5 ps, ``fill_data[89]``
    * - Output hold, FF / SS (sign-off)
      - +60.8 / +135.1 ps
-     - +60.9 / +135.9 ps
+     - +61.0 / +136.2 ps
    * - Static drop, VDD / VSS
      - 9.38 / 9.23 mV (1.49% / 1.46% of 0.63 V)
-     - 9.38 / 9.23 mV (1.49% / 1.46% of 0.63 V)
+     - 9.39 / 9.23 mV (1.49% / 1.46% of 0.63 V)
    * - Power, workload at SS
      - 63.5 mW
      - 63.5 mW
    * - Scan chain lengths (scan shift check)
      - 1,122 and 7 of 1,797 to 1,798
-     - 1,123 and 7 of 1,797 to 1,801
+     - 1,123 and 7 of 1,798 to 1,799
    * - Shift mode setup / hold slack
      - +1,143 / +9.1 ps
-     - +1,145 / +9.1 ps
+     - +1,145 / +9.5 ps

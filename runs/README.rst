@@ -155,3 +155,12 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 81,507, 81,513, 81,637 cells
+   * - `r13 <r13-release-run-s6.rst>`_
+     - Both changes rebuilt with the scan join fixed, release sign-off s6b, SIGNOFF PASS
+     - 496687c
+     - +59.1
+     - 0
+     - +9.5
+     - 0
+     - pass on 124 of 620 windows
+     - 81,642 cells; 136 added, 10 moved

@@ -64,3 +64,26 @@ scan chain of the nearest register under the same clock gate, and three of
 them went into chain 7 and two into chain 1. The base's rule keeps the
 chains of one clock within one flop of each other. The stage must take the
 shortest chain of the flop's clock port instead.
+
+The fix and run s6b
+-------------------
+
+The layout stage now traces the chains and puts each new flop into the
+shortest chain of its clock port (commit 496687c). The stack-full fallback,
+which adds no flop, came out byte for byte as in run s6. The near-depth
+cull's revision was rebuilt at 8 threads (136 cells added, 7 removed, 31
+resized, 10 moved), and the project's own checks pass on it: four-state
+reset, scan shift through eight chains (core-clock chains of 1,798 and
+1,799 flops), SLVT 7.4% and the floorplan check against the base with no
+failure. ``signoff run signoff/pcu_eco_b.toml --release`` on it (run s6b)
+ended::
+
+    PASS  drc          3 of 3 items passed, 1342 s
+    PASS  mutants      2 of 2 items passed, 1403 s
+    SIGNOFF PASS pcu-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures matched the record of run s5b (setup +59.1 ps, hold +9.5 ps,
+81,642 placed cells), and ``signoff/pending`` is empty again. Run s6b ran on
+the working tree at commit 496687c rather than on a clean checkout, and the
+base and the fallback were not signed off again after the fix, since their
+layouts are unchanged.
