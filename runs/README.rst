@@ -164,3 +164,12 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 81,642 cells; 136 added, 10 moved
+   * - `r13 <r13-release-run-s6.rst>`_
+     - Release run s7 of all three revisions on a clean checkout, SIGNOFF PASS and own checks passed
+     - 79e3016
+     - +59.1
+     - 0
+     - +9.1
+     - 0
+     - pass on 124 of 620 windows
+     - 81,507, 81,513, 81,642 cells

@@ -87,3 +87,21 @@ Its figures matched the record of run s5b (setup +59.1 ps, hold +9.5 ps,
 the working tree at commit 496687c rather than on a clean checkout, and the
 base and the fallback were not signed off again after the fix, since their
 layouts are unchanged.
+
+Release run s7
+--------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran again on a clean checkout of
+commit 79e3016, whose build inputs are those of 496687c, at 8 threads with
+an empty HOME, in 76 minutes. Every own check passed on all three revisions
+(floorplan check ``0 failed`` on each, the moved-macro check failing as it
+must), and each configuration ended in ``SIGNOFF PASS`` with the release
+bars and the record::
+
+    SIGNOFF PASS pcu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcu-eco_a: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcu-eco_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    make signoff exit 0 after 4542 s
+
+Setup +59.1 ps in all three, hold +9.1, +9.1 and +9.5 ps, and 81,507,
+81,513 and 81,642 placed cells, as in runs s4, s5a and s6b.
