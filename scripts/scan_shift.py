@@ -17,7 +17,6 @@ from xsim_reset import read_cell_models, write_wrappers, MODULE_HEAD  # noqa: E4
 
 CHAIN_COUNT = 8
 SHIFT_PERIOD_NS = 10
-EXTRA_CYCLES = 16
 CLOCKS = ["core_clk", "axi_clk"]
 RESETS = ["core_rst_n", "axi_rst_n"]
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
@@ -25,14 +24,16 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 BUFFER = re.compile(r"^(BUF|HB)\w*x")
 INVERTER = re.compile(r"^(INV|CKINV)\w*x")
 CLOCK_GATE = re.compile(r"^ICG")
+SCAN_OUTPUT_INVERTS = {"QN": 1, "Q": 0}
 
 
 class ChainError(Exception):
     pass
 
 
-def fail(message):
-    print(f"scan_shift: FAIL: {message}")
+def fail(*messages):
+    for message in messages:
+        print(f"scan_shift: FAIL: {message}")
     sys.exit(1)
 
 
@@ -124,11 +125,23 @@ def build_drivers(ports, instances, cells):
     return drivers
 
 
+class Chain:
+    def __init__(self, flops, inverting_flops, inverters):
+        self.flops = flops
+        self.inverting_flops = inverting_flops
+        self.inverters = inverters
+
+    @property
+    def parity(self):
+        return (self.inverting_flops + self.inverters) % 2
+
+
 def trace_chain(index, drivers, instances):
-    """Walk from scan_out[index] back to scan_in[index] through scan flops (SI to QN),
-    buffers and inverters. Returns the flops from scan_in on, and the inverters met."""
+    """Walk from scan_out[index] back to scan_in[index] through scan flops (SI to Q or
+    QN), buffers and inverters. The flops come out in shift order, from scan_in on."""
     net = f"scan_out[{index}]"
     flops = []
+    inverting_flops = 0
     inverters = 0
     seen = set()
     while True:
@@ -143,8 +156,9 @@ def trace_chain(index, drivers, instances):
             raise ChainError(f"chain {index}: loops at {owner}")
         seen.add(owner)
         master, pins = instances[owner]
-        if SCAN_FLOP.match(master) and pin == "QN":
+        if SCAN_FLOP.match(master) and pin in SCAN_OUTPUT_INVERTS:
             flops.append(owner)
+            inverting_flops += SCAN_OUTPUT_INVERTS[pin]
             net = pins.get("SI", "")
         elif BUFFER.match(master):
             net = pins.get("A", "")
@@ -157,7 +171,7 @@ def trace_chain(index, drivers, instances):
         if not net or "'" in net:
             raise ChainError(f"chain {index}: {owner} has its input tied or open")
     flops.reverse()
-    return flops, inverters
+    return Chain(flops, inverting_flops, inverters)
 
 
 def clock_source(net, drivers, instances, cache):
@@ -182,6 +196,20 @@ def clock_source(net, drivers, instances, cache):
             break
     cache[start] = cache.get(net)
     return cache[start]
+
+
+def shift_patterns(lengths, seed):
+    """A flush stream (0011...) at least as long as the longest chain, then random bits,
+    so that each chain compares its flush and one longest chain length of random bits."""
+    longest = max(lengths)
+    flush = 4 * -(-longest // 4)
+    cycles = longest + flush + longest - 1
+    flush_value = sum(1 << bit for bit in range(flush) if (bit >> 1) & 1)
+    generator = random.Random(seed)
+    patterns = []
+    for _ in lengths:
+        patterns.append(flush_value | generator.getrandbits(cycles - flush) << flush)
+    return patterns, flush, cycles
 
 
 def write_bench(path, top, ports, lengths, inverted, patterns, cycles):
@@ -215,8 +243,9 @@ module pcu_scan_tb;
     logic [{CHAIN_COUNT - 1}:0] scan_in = '0;
     logic [{CHAIN_COUNT - 1}:0] scan_out;
     int compared [{CHAIN_COUNT}];
-    int mismatches [{CHAIN_COUNT}];
-    int first_mismatch [{CHAIN_COUNT}];
+    int wrong [{CHAIN_COUNT}];
+    int unknown [{CHAIN_COUNT}];
+    int first_wrong [{CHAIN_COUNT}];
 
     always #{half} clk = ~clk;
 
@@ -228,17 +257,20 @@ module pcu_scan_tb;
     initial begin
         for (int k = 0; k < {CHAIN_COUNT}; k++) begin
             compared[k] = 0;
-            mismatches[k] = 0;
-            first_mismatch[k] = -1;
+            wrong[k] = 0;
+            unknown[k] = 0;
+            first_wrong[k] = -1;
         end
         for (int t = 0; t <= CYCLES; t++) begin
             for (int k = 0; k < {CHAIN_COUNT}; k++) begin
                 if (t >= LENGTH[k]) begin
                     compared[k]++;
                     if (scan_out[k] !== (PATTERN[k][t - LENGTH[k]] ^ INVERT[k])) begin
-                        if (mismatches[k] == 0)
-                            first_mismatch[k] = t;
-                        mismatches[k]++;
+                        if (wrong[k] == 0)
+                            first_wrong[k] = t - LENGTH[k];
+                        wrong[k]++;
+                        if ($isunknown(scan_out[k]))
+                            unknown[k]++;
                     end
                 end
                 if (t < CYCLES)
@@ -248,8 +280,8 @@ module pcu_scan_tb;
             @(negedge clk);
         end
         for (int k = 0; k < {CHAIN_COUNT}; k++)
-            $display("SCAN chain %0d length %0d compared %0d mismatches %0d first %0d",
-                     k, LENGTH[k], compared[k], mismatches[k], first_mismatch[k]);
+            $display("SCAN chain %0d length %0d compared %0d wrong %0d unknown %0d first %0d",
+                     k, LENGTH[k], compared[k], wrong[k], unknown[k], first_wrong[k]);
         $display("SCAN done");
         $finish;
     end
@@ -271,6 +303,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
+    begin = time.time()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     for path in [args.netlist] + args.cells + args.models:
@@ -278,7 +311,6 @@ def main():
             fail(f"missing file {path}")
 
     # Trace
-    start = time.time()
     cells = read_cell_models(args.cells)
     try:
         top, ports, instances = parse_netlist(args.netlist)
@@ -286,42 +318,58 @@ def main():
             if port not in ports:
                 raise ChainError(f"the netlist has no port {port}")
         drivers = build_drivers(ports, instances, cells)
-        chains = [trace_chain(index, drivers, instances) for index in range(CHAIN_COUNT)]
     except ChainError as error:
         fail(str(error))
-    print(f"scan_shift: {args.netlist}: {len(instances)} instances, traced in {time.time() - start:.1f} s")
+    except (IndexError, ValueError) as error:
+        fail(f"{args.netlist} could not be read ({error!r})")
+    chains = []
+    trace_errors = []
+    for index in range(CHAIN_COUNT):
+        try:
+            chains.append(trace_chain(index, drivers, instances))
+        except ChainError as error:
+            trace_errors.append(str(error))
+    print(f"scan_shift: {args.netlist}: {len(instances)} instances, traced in {time.time() - begin:.1f} s")
+    if trace_errors:
+        fail(*trace_errors)
 
     cache = {}
     on_chains = set()
-    lengths = []
-    inverted = []
     problems = []
-    for index, (flops, inverters) in enumerate(chains):
-        domains = {clock_source(instances[flop][1].get("CLK", ""), drivers, instances, cache) for flop in flops}
-        parity = (len(flops) + inverters) % 2
-        lengths.append(len(flops))
-        inverted.append(parity)
-        on_chains.update(flops)
+    for index, chain in enumerate(chains):
+        domains = {clock_source(instances[flop][1].get("CLK", ""), drivers, instances, cache) for flop in chain.flops}
+        on_chains.update(chain.flops)
+        length = len(chain.flops)
         domain_text = ", ".join(sorted(str(domain) for domain in domains))
-        print(f"  chain {index}: {len(flops)} flops, clock {domain_text}, {inverters} inverters between flops, "
-              f"scan_out {'inverted' if parity else 'true'}")
-        if not flops:
+        print(f"  chain {index}: {length} flops on {domain_text}, inversions {chain.inverting_flops} at flop "
+              f"outputs and {chain.inverters} between flops, scan_out {'inverted' if chain.parity else 'true'}")
+        if not length:
             problems.append(f"chain {index} holds no flop")
         if None in domains:
             problems.append(f"chain {index} has a flop whose clock leads to no port")
-        # The specification promises a bit inverted exactly when the chain length is odd.
-        if parity != len(flops) % 2:
-            problems.append(f"chain {index} inverts {'' if parity else 'not '}with {len(flops)} flops, "
-                            f"against the specification's rule")
+        if len(domains) > 1:
+            problems.append(f"chain {index} mixes the clocks {domain_text}")
+
+        # The simulation expects the polarity traced here. The specification has
+        # scan_out inverted exactly when the length is odd, so an extra inversion in
+        # one link passes the simulation and is caught only by this rule.
+        if chain.parity != length % 2:
+            problems.append(f"chain {index}: polarity: scan_out {'inverted' if chain.parity else 'true'} "
+                            f"with {length} flops, {chain.inverting_flops} inverting flop outputs and "
+                            f"{chain.inverters} inverters, against the specification's rule")
     scan_flops = [name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)]
+    lengths = [len(chain.flops) for chain in chains]
     print(f"  {len(on_chains)} of {len(scan_flops)} scan flops on the chains, longest chain {max(lengths)}")
+    off_chains = sorted(set(scan_flops) - on_chains)
+    if off_chains:
+        problems.append(f"{len(off_chains)} scan flops off the chains, the first {off_chains[0]}")
+    if not min(lengths):
+        fail(*problems)
 
     # Bench and pattern
-    cycles = max(lengths) + EXTRA_CYCLES
-    generator = random.Random(args.seed)
-    patterns = [generator.getrandbits(cycles) for _ in range(CHAIN_COUNT)]
+    patterns, flush, cycles = shift_patterns(lengths, args.seed)
     bench = out / "pcu_scan_tb.sv"
-    write_bench(bench, top, ports, lengths, inverted, patterns, cycles)
+    write_bench(bench, top, ports, lengths, [chain.parity for chain in chains], patterns, cycles)
 
     model_modules = set()
     for model in args.models:
@@ -343,35 +391,46 @@ def main():
     except FileNotFoundError as error:
         fail(f"simulator not found: {error}")
     log.write_text(" ".join(command) + "\n" + result.stdout)
-    print(f"scan_shift: {cycles} shift cycles at {SHIFT_PERIOD_NS} ns, seed {args.seed}, "
-          f"run in {time.time() - start:.1f} s, log {log}")
+    print(f"scan_shift: {cycles} shift cycles at {SHIFT_PERIOD_NS} ns ({flush} flush bits, then random), "
+          f"seed {args.seed}, simulated in {time.time() - start:.1f} s, log {log}")
 
     # Verdict
     results = {}
     for line in result.stdout.splitlines():
-        match = re.match(r"SCAN chain (\d+) length (\d+) compared (\d+) mismatches (\d+) first (-?\d+)", line)
+        match = re.match(r"SCAN chain (\d+) length (\d+) compared (\d+) wrong (\d+) unknown (\d+) first (-?\d+)$",
+                         line.strip())
         if match:
             results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
     if result.returncode != 0 or "SCAN done" not in result.stdout:
         print("\n".join(result.stdout.splitlines()[-20:]))
-        problems.append(f"simulator exit {result.returncode}, end line {'found' if 'SCAN done' in result.stdout else 'missing'}")
+        problems.append(f"simulator exit {result.returncode}, "
+                        f"end line {'found' if 'SCAN done' in result.stdout else 'missing'}")
+
+    print(f"  {'chain':>5} {'length':>6} {'scan_out':>8} {'compared':>8} {'flush':>5} {'random':>6} "
+          f"{'wrong':>5} {'unknown':>7} {'first wrong':>11}")
     for index in range(CHAIN_COUNT):
         if index not in results:
-            problems.append(f"no result for chain {index}")
+            problems.append(f"chain {index}: no result from the simulator")
             continue
-        length, compared, mismatches, first = results[index]
-        print(f"  chain {index}: {compared} bits compared after {length} cycles, {mismatches} mismatches"
-              + (f", the first at cycle {first}" if mismatches else ""))
-        if compared != cycles - lengths[index] + 1 or compared < EXTRA_CYCLES:
-            problems.append(f"chain {index}: {compared} bits compared, {cycles - lengths[index] + 1} expected")
-        if mismatches:
-            problems.append(f"chain {index}: {mismatches} of {compared} bits wrong")
+        length, compared, wrong, unknown, first = results[index]
+        expected = cycles - lengths[index] + 1
+        first_text = "-" if first < 0 else f"{first} ({'flush' if first < flush else 'random'})"
+        print(f"  {index:>5} {length:>6} {'inverted' if chains[index].parity else 'true':>8} {compared:>8} "
+              f"{flush:>5} {compared - flush:>6} {wrong:>5} {unknown:>7} {first_text:>11}")
+        if length != lengths[index]:
+            problems.append(f"chain {index}: the bench ran length {length}, the trace found {lengths[index]}")
+        if compared != expected or compared < max(lengths):
+            problems.append(f"chain {index}: {compared} bits compared, {expected} expected and at least "
+                            f"{max(lengths)} needed")
+        if wrong:
+            problems.append(f"chain {index}: {wrong} of {compared} bits wrong ({unknown} unknown), "
+                            f"the first at bit {first_text}")
 
     if problems:
-        for problem in problems:
-            print(f"  {problem}")
-        fail(f"{len(problems)} problems")
-    print(f"scan_shift: PASS: {CHAIN_COUNT} chains shift their pattern back after their length")
+        fail(*problems)
+    counts = [results[index][1] for index in range(CHAIN_COUNT)]
+    print(f"scan_shift: PASS: {CHAIN_COUNT} chains return every bit over {cycles} shift cycles, "
+          f"{min(counts)} to {max(counts)} bits compared each, in {time.time() - begin:.1f} s")
 
 
 if __name__ == "__main__":
