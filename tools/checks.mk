@@ -69,12 +69,14 @@ xsim-bad: $(SIM_MODELS)
 	    echo "xsim passed RTL without the splat_valid reset"; exit 1; fi
 	grep "UNKNOWN splat_valid" $(CHECKS)/xsim_bad.txt
 
-# Scan shift through every chain of the placed design
+# Scan shift through every chain of the placed design, or of CHECK_DEF
 scan-sim: place $(SIM_MODELS) $(CHECK_NETLIST)
-	$(SCAN_SIM) --netlist $(CHECK_NETLIST) --out $(CHECKS)/scan/placed | tee $(CHECKS)/scan_sim.txt
+	$(SCAN_SIM) --netlist $(CHECK_NETLIST) --out $(CHECKS)/scan/$(basename $(notdir $(CHECK_DEF))) \
+	    | tee $(CHECKS)/scan_sim.txt
 
-# The check must fail on a netlist with chain 3 cut in its middle, and on one
-# with a flop of chain 3 held out of shift.
+# The check must fail on each fault in the middle of chain 3: a cut link, a
+# flop held out of shift, an extra inverter in one link, and a flop skipped by
+# its successor.
 scan-sim-bad: place $(SIM_MODELS) $(CHECK_NETLIST)
 	$(CUT_CHAIN) --netlist $(CHECK_NETLIST) --fault cut --chain 3 --out $(CHECKS)/netlist/cut.v
 	if $(SCAN_SIM) --netlist $(CHECKS)/netlist/cut.v --out $(CHECKS)/scan/cut > $(CHECKS)/scan_sim_cut.txt; then \
@@ -83,7 +85,15 @@ scan-sim-bad: place $(SIM_MODELS) $(CHECK_NETLIST)
 	$(CUT_CHAIN) --netlist $(CHECK_NETLIST) --fault stuck --chain 3 --out $(CHECKS)/netlist/stuck.v
 	if $(SCAN_SIM) --netlist $(CHECKS)/netlist/stuck.v --out $(CHECKS)/scan/stuck > $(CHECKS)/scan_sim_stuck.txt; then \
 	    echo "scan-sim passed a netlist with a flop out of shift"; exit 1; fi
-	grep "chain 3: [0-9]* of [0-9]* bits wrong" $(CHECKS)/scan_sim_stuck.txt
+	grep "FAIL: chain 3: [0-9]* of [0-9]* bits wrong" $(CHECKS)/scan_sim_stuck.txt
+	$(CUT_CHAIN) --netlist $(CHECK_NETLIST) --fault invert --chain 3 --out $(CHECKS)/netlist/invert.v
+	if $(SCAN_SIM) --netlist $(CHECKS)/netlist/invert.v --out $(CHECKS)/scan/invert > $(CHECKS)/scan_sim_invert.txt; then \
+	    echo "scan-sim passed a netlist with an inverted link"; exit 1; fi
+	grep "FAIL: chain 3: polarity: scan_out" $(CHECKS)/scan_sim_invert.txt
+	$(CUT_CHAIN) --netlist $(CHECK_NETLIST) --fault skip --chain 3 --out $(CHECKS)/netlist/skip.v
+	if $(SCAN_SIM) --netlist $(CHECKS)/netlist/skip.v --out $(CHECKS)/scan/skip > $(CHECKS)/scan_sim_skip.txt; then \
+	    echo "scan-sim passed a netlist with a skipped flop"; exit 1; fi
+	grep "FAIL: 1 scan flops off the chains" $(CHECKS)/scan_sim_skip.txt
 
 # SLVT share
 vt-share: place
