@@ -189,6 +189,8 @@ signoff: views handoff $(BUILD)/final.png
 	mkdir -p build/signoff; failed=""; \
 	$(MAKE) --no-print-directory readiness || failed="$$failed readiness"; \
 	$(MAKE) --no-print-directory check-revision-bad || failed="$$failed check-revision-bad"; \
+	$(MAKE) --no-print-directory handoff-bad || failed="$$failed handoff-bad"; \
+	$(MAKE) --no-print-directory handoff-sdc-bad || failed="$$failed handoff-sdc-bad"; \
 	$(foreach revision,$(SIGNOFF_REVISIONS), \
 	    layout=$(SIGNOFF_$(revision)_LAYOUT); \
 	    for check in $(FINAL_CHECKS); do \

@@ -58,7 +58,8 @@ revision is the one handed over, and it is signed off in run s6b.
    * - ``pcu_slow.spef``, ``pcu_fast.spef``
      - Parasitics of the routed netlist
    * - ``pcu_func.sdc``, ``pcu_shift.sdc``
-     - The block's constraints for the functional and scan shift modes
+     - The block's constraints for the functional and scan shift modes, with
+       the port budgets resolved on this revision's routed layout
 
 The timing models are written from the functional constraints without the
 ``set_driving_cell`` lines, so that the driver of the clock port is not
@@ -67,10 +68,60 @@ cells. The platform has one set of extraction rules, so the two SPEF files
 carry the same values, and they differ only in the order of their nodes.
 For flat timing at the top, read ``pcu.v`` with a SPEF for each copy.
 
-The constraints source the sign-off command's SDC helper
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, and set their port
-budgets from the registers' mean clock arrival once ``::clock_tree_built`` is
-1. They are the block's budgets, and the top's own constraints replace them.
+Hand-off constraints
+--------------------
+
+The working constraints in ``constraints/`` take their port budgets from the
+layout's mean clock arrival through the sign-off command's SDC helper, which
+the SoC's tools do not have. ``make handoff`` therefore writes each mode's
+hand-off constraints from them on the revision's routed database. It reads
+the working constraints with both corners' parasitics loaded, as the flow
+reads them, and writes them again with every port delay given against the
+clock pin of the register that they pick (``-reference_pin`` with the pin's
+full name) and every variable replaced by its value. The files have no
+``source`` line, helper call or variable, and their header names each
+reference pin with its latency at both corners beside the mean.
+
+.. list-table:: Reference registers of the hand-off constraints (views of runs s4 and s6b)
+   :header-rows: 1
+   :widths: 12 10 48 30
+
+   * - Revision
+     - Clock
+     - Reference clock pin
+     - Latency at SS and FF (mean)
+   * - Base
+     - ``core_clk``
+     - ``u_bank[2].u_bank/grd_rdata[96]$_DFF_P_/CLK``
+     - 244.9 ps (244.7), 152.7 ps (152.9)
+   * - Base
+     - ``axi_clk``
+     - ``u_regs/g_shadow[17].g_lane[2].g_used.lane_value[3]$_DFF_P_/CLK``
+     - 239.5 ps (239.5), 146.3 ps (146.3)
+   * - ECO
+     - ``core_clk``
+     - ``u_bank[2].u_bank/grd_rdata[36]$_DFF_P_/CLK``
+     - 245.0 ps (244.9), 152.8 ps (152.9)
+   * - ECO
+     - ``axi_clk``
+     - ``u_regs/g_shadow[17].g_lane[2].g_used.lane_value[3]$_DFF_P_/CLK``
+     - 239.6 ps (239.6), 146.3 ps (146.4)
+
+The views check reads each hand-off file in a timer session in which the
+helper's folder is hidden, and fails on any warning or error there and on any
+``source``, ``set`` or variable in the text. It fails on the working
+constraints, as ``make handoff-sdc-bad`` shows. It also times every port group
+of both modes at both corners once with the hand-off and once with the
+working constraints. Without the credit for clock paths that a port's
+register shares with the reference register, the two agree within 1.0 ps in
+both revisions (run r17). With that credit a margin can move by up to 12 ps,
+because the shared part of the clock tree depends on which register is the
+reference. For example, ``fill_ready`` hold at SS in the base reads 169.8 ps
+against the register that the working constraints pick in a session with
+only SS loaded, and 179.9 ps against the hand-off file's register, which
+shares more of the tree with the launching flop. Sign-off, like that session,
+times one corner at a time and picks its reference for each corner, so the
+margins below and sign-off's own figures rest on the working constraints.
 
 Outline and pins
 ================

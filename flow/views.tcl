@@ -39,31 +39,131 @@ if {$step eq "ports"} {
         scan_out    out {scan_out[*]}
         resets      in  {core_rst_n axi_rst_n}
     }
-    set report [open $::env(VIEW_REPORT) w]
-    puts $report "# mode corner group setup_ps hold_ps worst_setup_port worst_hold_port"
-    foreach {group direction patterns} $groups {
-        set ports [get_ports $patterns]
-        set side [expr {$direction eq "in" ? "-from" : "-to"}]
-        set row [list $::env(VIEW_MODE) $corner $group]
-        set names {}
-        foreach delay {max min} {
-            set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 1]
-            if {[llength $paths]} {
-                set path [lindex $paths 0]
-                lappend row [format %.1f [sta::time_sta_ui [$path slack]]]
-                set pin [expr {$direction eq "in" ? [$path startpoint] : [$path endpoint]}]
-                lappend names [get_full_name $pin]
-            } else {
-                lappend row -
-                lappend names -
+    proc write_margins {path groups corner} {
+        set report [open $path w]
+        puts $report "# mode corner group setup_ps hold_ps worst_setup_port worst_hold_port"
+        foreach {group direction patterns} $groups {
+            set ports [get_ports $patterns]
+            set side [expr {$direction eq "in" ? "-from" : "-to"}]
+            set row [list $::env(VIEW_MODE) $corner $group]
+            set names {}
+            foreach delay {max min} {
+                set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 1]
+                if {[llength $paths]} {
+                    set path [lindex $paths 0]
+                    lappend row [format %.1f [sta::time_sta_ui [$path slack]]]
+                    set pin [expr {$direction eq "in" ? [$path startpoint] : [$path endpoint]}]
+                    lappend names [get_full_name $pin]
+                } else {
+                    lappend row -
+                    lappend names -
+                }
+            }
+            puts $report [join [concat $row $names] "\t"]
+        }
+        if {[info commands mean_clock_arrival] ne ""} {
+            foreach clock {core_clk axi_clk} {
+                puts $report [format "# mean clock arrival %s %s %.1f ps" $corner $clock [mean_clock_arrival $clock]]
             }
         }
-        puts $report [join [concat $row $names] "\t"]
+        close $report
     }
-    foreach clock {core_clk axi_clk} {
-        puts $report [format "# mean clock arrival %s %s %.1f ps" $corner $clock [mean_clock_arrival $clock]]
+    write_margins $::env(VIEW_REPORT) $groups $corner
+
+    # The same margins without the credit for the clock path that a port's
+    # register shares with the reference pin, which differs from one
+    # reference pin to another
+    if {[info exists ::env(VIEW_REPORT_NO_CRPR)]} {
+        set ::sta_crpr_enabled 0
+        write_margins $::env(VIEW_REPORT_NO_CRPR) $groups $corner
     }
-    close $report
+    exit
+}
+
+# Hand-off constraints of one mode
+# The working constraints take their port budgets from the layout's mean
+# clock arrival through sign-off's helper. Here they are read with both
+# corners' parasitics loaded, as the flow reads them, and written again
+# with the register clock pin that each budget was given, and with every
+# variable replaced by its value, so that the file reads in any timer.
+if {$step eq "sdc"} {
+    foreach loaded [sta::corners] {
+        read_spef -corner [$loaded name] $::env(VIEW_DIR)/pcu_[$loaded name].spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+
+    # Midway between the early and late rising arrival at a clock pin
+    proc pin_latency {pin clock corner} {
+        with_output_to_variable report [list report_arrival -scene $corner -digits 6 $pin]
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) f" $report -> early late]} {
+            error "hand-off constraints: no rising arrival of $clock at [get_full_name $pin]"
+        }
+        expr {($early + $late) / 2}
+    }
+
+    set values {}
+    set notes {}
+    set output {}
+    set command ""
+    set file [open $::env(VIEW_SDC)]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        append command $line "\n"
+        if {![info complete $command]} continue
+        set text [string trimright $command "\n"]
+        set command ""
+
+        if {[regexp {^source } $text]} {
+            continue
+        }
+        if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $text -> name clock]} {
+            set words [at_mean_arrival $clock]
+            if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+                error "hand-off constraints: no reference pin for $clock, the clock has no tree"
+            }
+            set pin [get_full_name [lindex $words 3]]
+            dict set values $name "-clock $clock -reference_pin \[get_pins \{$pin\}\]"
+            lappend notes "# $clock budgets count from the clock pin of $pin,"
+            set latencies {}
+            foreach loaded [sta::corners] {
+                lappend latencies [format "%s %.1f ps (mean %.1f ps)" [$loaded name] \
+                    [pin_latency [lindex $words 3] $clock [$loaded name]] [mean_clock_arrival $clock [$loaded name]]]
+            }
+            lappend notes "# whose clock latency is [join $latencies {, }]."
+            continue
+        }
+        if {[regexp {^set (\w+) (.*)$} $text -> name value]} {
+            dict set values $name $value
+            continue
+        }
+        dict for {name value} $values {
+            set replacement [string map {\\ \\\\ & \\&} $value]
+            regsub -all "\\{\\*\\}\\\$$name\\M|\\\$$name\\M" $text $replacement text
+        }
+        set bare $text
+        while {[regsub -all {\{[^{}]*\}} $bare "" bare]} {}
+        if {[regexp {\$[A-Za-z_:]} $bare]} {
+            error "hand-off constraints: a variable is left in: $text"
+        }
+        lappend output $text
+    }
+
+    set kept {}
+    foreach text $output {
+        if {$text eq "" && [lindex $kept end] eq ""} continue
+        lappend kept $text
+    }
+    set output $kept
+    set title [lindex $output 0]
+    set header [list $title "" \
+        "# Written by make handoff from the working constraints on the routed layout" \
+        "# of revision $::env(VIEW_REVISION). Port budgets are resolved for this layout:" \
+        {*}$notes]
+    set file [open $::env(VIEW_OUTPUT) w]
+    puts $file [join [concat $header [lrange $output 1 end]] "\n"]
+    close $file
     exit
 }
 

@@ -21,19 +21,24 @@ HANDOFF_eco_GDS     ?= $(HANDOFF_ECO_LAYOUT)/final.gds
 HANDOFF_eco_NETLIST ?= $(HANDOFF_ECO_LAYOUT)/results/asap7/pcu/base/6_final.v
 HANDOFF_eco_DEPS    ?= eco-b
 
-HANDOFF_SDC    = constraints/pcu_func.sdc constraints/pcu_shift.sdc
+HANDOFF_MODES  = func shift
+HANDOFF_SDC    = $(foreach mode,$(HANDOFF_MODES),constraints/pcu_$(mode).sdc)
 HANDOFF_INPUTS = flow/views.tcl scripts/check_views.py $(HANDOFF_SDC)
 
 # Steps of one revision: $(call handoff_views,REVISION)
 # The views come as the base's views rule makes them, one session a corner,
-# with the keep-out opened in the abstract. The port margins of each mode
-# and corner follow, each in a session of its own with the mode's whole
-# constraints, and the check reads every view last. A revision other than
-# the base must keep the base's pins and outline.
+# with the keep-out opened in the abstract. Each mode's hand-off constraints
+# are then written with both corners loaded, as the flow reads the working
+# constraints, and its port margins are taken at each corner, in a session
+# of its own, once with the working and once with the hand-off constraints.
+# The two are compared without the credit for clock paths that a port's
+# register shares with the reference pin, since that credit depends on
+# which register is the reference. The check reads every view last. A revision other than the base must keep
+# the base's pins and outline.
 handoff_out  = $(HANDOFF)/$(1)
 handoff_work = $(HANDOFF_WORK)/$(1)
 handoff_orfs = VIEW_ODB=$(HANDOFF_$(1)_ODB) VIEW_DIR=$(handoff_out) \
-    $(ORFS) WORK_HOME=$(handoff_work)/orfs CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl
+    $(ORFS) WORK_HOME=$(handoff_work)/orfs CORNERS="$$corner" run RUN_SCRIPT=flow/views.tcl
 
 define handoff_views
 	@for file in $(HANDOFF_$(1)_ODB) $(HANDOFF_$(1)_DEF) $(HANDOFF_$(1)_GDS) $(HANDOFF_$(1)_NETLIST); do \
@@ -41,31 +46,41 @@ define handoff_views
 	done
 	$(call stage,$(handoff_work)/check_views.txt, \
 	    $(HANDOFF_INPUTS) $(HANDOFF_$(1)_ODB) $(HANDOFF_$(1)_DEF) $(HANDOFF_$(1)_GDS) $(HANDOFF_$(1)_NETLIST), \
-	    rm -rf $(handoff_out) $(handoff_work) && mkdir -p $(handoff_out) $(handoff_work) && \
+	    rm -rf $(handoff_out) $(handoff_work) && \
+	    mkdir -p $(handoff_out) $(handoff_work)/no_crpr $(handoff_work)/handoff/no_crpr && \
 	    { echo 'set ::clock_tree_built 1'; grep -v '^set_driving_cell' constraints/pcu_func.sdc; } \
 	        > $(handoff_work)/pcu_model.sdc && \
 	    for corner in slow fast; do \
 	        VIEW_CORNER=$$corner VIEW_SDC=$(handoff_work)/pcu_model.sdc VIEW_KEEPOUT=open \
 	            $(handoff_orfs) > $(handoff_work)/$$corner.log 2>&1 || exit 1; \
 	    done && \
-	    for mode in func shift; do \
+	    for mode in $(HANDOFF_MODES); do \
+	        corner="slow fast"; \
+	        VIEW_STEP=sdc VIEW_CORNER=slow VIEW_SDC=constraints/pcu_$$mode.sdc VIEW_REVISION=$(1) \
+	            VIEW_OUTPUT=$(handoff_out)/pcu_$$mode.sdc \
+	            $(handoff_orfs) > $(handoff_work)/sdc_$$mode.log 2>&1 || exit 1; \
 	        { echo 'set ::clock_tree_built 1'; cat constraints/pcu_$$mode.sdc; } > $(handoff_work)/pcu_$$mode.sdc; \
 	        for corner in slow fast; do \
 	            VIEW_STEP=ports VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(handoff_work)/pcu_$$mode.sdc \
 	                VIEW_REPORT=$(handoff_work)/ports_$${mode}_$$corner.tsv \
+	                VIEW_REPORT_NO_CRPR=$(handoff_work)/no_crpr/ports_$${mode}_$$corner.tsv \
 	                $(handoff_orfs) > $(handoff_work)/ports_$${mode}_$$corner.log 2>&1 || exit 1; \
+	            VIEW_STEP=ports VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(handoff_out)/pcu_$$mode.sdc \
+	                VIEW_REPORT=$(handoff_work)/handoff/ports_$${mode}_$$corner.tsv \
+	                VIEW_REPORT_NO_CRPR=$(handoff_work)/handoff/no_crpr/ports_$${mode}_$$corner.tsv \
+	                $(handoff_orfs) > $(handoff_work)/handoff/ports_$${mode}_$$corner.log 2>&1 || exit 1; \
 	        done; \
 	    done && \
 	    cat $(handoff_work)/ports_*.tsv > $(handoff_work)/ports.tsv && \
 	    cp $(HANDOFF_$(1)_GDS) $(handoff_out)/pcu.gds && \
 	    cp $(HANDOFF_$(1)_NETLIST) $(handoff_out)/pcu.v && \
-	    cp $(HANDOFF_SDC) $(handoff_out)/ && \
-	    python3 scripts/check_views.py --views $(handoff_out) --def $(HANDOFF_$(1)_DEF) --sdc $(HANDOFF_SDC) \
+	    python3 scripts/check_views.py --views $(handoff_out) --def $(HANDOFF_$(1)_DEF) --liberty $(SLOW_LIBS) \
+	        --ports $(handoff_work)/no_crpr/ports_*_*.tsv --ports-handoff $(handoff_work)/handoff/no_crpr/ports_*_*.tsv \
 	        $(if $(filter-out base,$(1)),--same-pins $(HANDOFF)/base/pcu.lef) | tee $(handoff_work)/check_views.txt && \
 	    ls -l $(handoff_out))
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-bad
+.PHONY: handoff handoff-base handoff-eco handoff-bad handoff-sdc-bad
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -81,7 +96,7 @@ HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 handoff-bad: handoff-base
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	cp $(HANDOFF)/base/pcu.* $(HANDOFF)/base/pcu_*.spef $(HANDOFF)/base/pcu_slow.lib $(HANDOFF_BAD)/
+	cp $(HANDOFF)/base/pcu.* $(HANDOFF)/base/pcu_*.spef $(HANDOFF)/base/pcu_*.sdc $(HANDOFF)/base/pcu_slow.lib $(HANDOFF_BAD)/
 	sed 's/library (pcu_slow)/library (pcu_fast)/' $(HANDOFF)/base/pcu_slow.lib > $(HANDOFF_BAD)/pcu_fast.lib
 	width=$$(awk '/^  SIZE/ {print $$2}' $(HANDOFF)/base/pcu.lef); \
 	sed -i "/^  PIN fill_valid$$/,/^  END fill_valid/ s/RECT  0 \([0-9.]*\) 0.084/RECT  $$width \1 $$width/" \
@@ -92,3 +107,16 @@ handoff-bad: handoff-base
 	grep "^FAIL  liberty/corners" $(HANDOFF_BAD)/check_views.txt
 	grep "^FAIL  liberty/clock_to_output" $(HANDOFF_BAD)/check_views.txt
 	grep "^FAIL  lef/pin_edges.*fill_valid is east" $(HANDOFF_BAD)/check_views.txt
+
+# The check must fail on the working constraints, which source sign-off's
+# helper and read its variables.
+handoff-sdc-bad: handoff-base
+	rm -rf $(HANDOFF_BAD)-sdc && mkdir -p $(HANDOFF_BAD)-sdc
+	if python3 scripts/check_views.py --views $(HANDOFF)/base --def $(HANDOFF_base_DEF) --sdc-only \
+	    --liberty $(SLOW_LIBS) $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=constraints/pcu_$(mode).sdc) \
+	    > $(HANDOFF_BAD)-sdc/check_views.txt; then \
+	    echo "check_views passed the working constraints"; exit 1; fi
+	cat $(HANDOFF_BAD)-sdc/check_views.txt
+	grep "^FAIL  sdc/func/text: .*line 3 sources /opt/signoff/sdc.tcl" $(HANDOFF_BAD)-sdc/check_views.txt
+	grep "^FAIL  sdc/func/read: .*couldn't read file \"/opt/signoff/sdc.tcl\"" $(HANDOFF_BAD)-sdc/check_views.txt
+	grep "^FAIL  sdc/shift/read: " $(HANDOFF_BAD)-sdc/check_views.txt

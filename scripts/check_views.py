@@ -2,9 +2,14 @@
 """Hand-off views of one revision of pcu: pin edges, corners, parasitics."""
 
 import argparse
+import csv
+import os
 import re
+import shutil
 import statistics
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 results = []
@@ -275,26 +280,158 @@ def check_gds(gds, die):
            "gds/top", f"top cells {tops}, extent {box}")
 
 
+# Hand-off constraints
+# They must read in a timer that has no access to sign-off's helper, so the
+# text may hold no source, helper call or variable, and the file is read
+# with the helper's folder hidden behind an empty mount.
+
+HELPER_DIR = "/opt/signoff"
+HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival", "clock_tree_built")
+
+
+def strip_braces(text):
+    while True:
+        stripped = re.sub(r"\{[^{}]*\}", "", text)
+        if stripped == text:
+            return text
+        text = stripped
+
+
+def check_sdc_text(mode, path):
+    problems = []
+    command = ""
+    number = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.lstrip().startswith("#") and not command:
+            continue
+        command += line + "\n"
+        if command.count("{") != command.count("}") or command.count("[") != command.count("]"):
+            continue
+        bare = strip_braces(command)
+        command = ""
+        words = bare.split()
+        if not words:
+            continue
+        if words[0] == "source":
+            problems.append(f"line {number} sources {words[1] if len(words) > 1 else 'a file'}")
+        elif words[0] == "set":
+            problems.append(f"line {number} sets the variable {words[1] if len(words) > 1 else ''}")
+        for word in HELPER_WORDS:
+            if word in bare:
+                problems.append(f"line {number} names {word}")
+        if re.search(r"\$[A-Za-z_:]", bare):
+            problems.append(f"line {number} reads a variable")
+    if command.strip():
+        problems.append("the file ends inside a command")
+    report(not problems and number > 0, f"sdc/{mode}/text",
+           f"{number} lines with no source, helper or variable" if not problems
+           else f"{len(problems)} unresolved: {'; '.join(problems[:4])}")
+
+
+def check_sdc_read(mode, path, netlist, liberty, sta):
+    if not shutil.which("unshare") or not shutil.which(sta):
+        report(False, f"sdc/{mode}/read", f"unshare or {sta} is missing, the constraints were not read")
+        return
+    with tempfile.TemporaryDirectory() as work:
+        script = Path(work) / "read.tcl"
+        lines = [f"read_liberty {{{lib}}}" for lib in liberty]
+        lines += [f"read_verilog {{{Path(netlist).resolve()}}}", "link_design pcu",
+                  "puts \"@@ constraints\"",
+                  f"if {{[catch {{read_sdc {{{Path(path).resolve()}}}}} message]}} {{ puts \"@@ error $message\"; exit 1 }}",
+                  "puts \"@@ clocks [llength [all_clocks]]\"", "exit 0"]
+        script.write_text("\n".join(lines) + "\n")
+        hidden = f"mount -t tmpfs none {HELPER_DIR} && test -z \"$(ls -A {HELPER_DIR})\" && "
+        command = ["unshare", "-m", "--propagation", "private", "sh", "-c",
+                   hidden + f"exec env -i PATH=\"$PATH\" {sta} -no_init -no_splash -exit {script}"]
+        result = subprocess.run(command, capture_output=True, text=True, cwd=work,
+                                env={"PATH": os.environ.get("PATH", "")})
+    output = result.stdout + result.stderr
+    after = output.split("@@ constraints", 1)[1] if "@@ constraints" in output else ""
+    messages = [line for line in after.splitlines()
+                if re.search(r"warning|error", line, re.IGNORECASE) or line.startswith("@@ error")]
+    clocks = re.search(r"@@ clocks (\d+)", after)
+    passed = result.returncode == 0 and "@@ constraints" in output and not messages and clocks and int(clocks.group(1)) == 2
+    report(passed, f"sdc/{mode}/read",
+           f"read by {sta} with {HELPER_DIR} hidden: 2 clocks, no warning or error" if passed
+           else f"exit {result.returncode}; " + ("; ".join(messages[:3]) if messages else
+                                                 ("the netlist did not link" if "@@ constraints" not in output
+                                                  else "clocks missing")))
+
+
+def read_ports(paths):
+    margins = {}
+    for path in paths:
+        with open(path) as file:
+            for row in csv.reader(file, delimiter="\t"):
+                if not row or row[0].startswith("#"):
+                    continue
+                margins[tuple(row[:3])] = row[3:5]
+    return margins
+
+
+def check_sdc_ports(working_paths, handoff_paths, tolerance):
+    working = read_ports(working_paths)
+    handoff = read_ports(handoff_paths)
+    gaps = []
+    problems = []
+    for key, values in sorted(working.items()):
+        if key not in handoff:
+            problems.append(f"{' '.join(key)} not timed")
+            continue
+        for side, ours, theirs in zip(("setup", "hold"), values, handoff[key]):
+            if (ours == "-") != (theirs == "-"):
+                problems.append(f"{' '.join(key)} {side} {ours} against {theirs}")
+            elif ours != "-":
+                gaps.append((abs(float(ours) - float(theirs)), " ".join(key) + " " + side))
+    worst = max(gaps) if gaps else (0.0, "")
+    bad = [name for gap, name in gaps if gap > tolerance]
+    report(working and not problems and not bad, "sdc/port_margins",
+           f"{len(gaps)} margins of {len(working)} port groups, without the credit for shared clock paths; the "
+           f"hand-off constraints differ from the working ones by at most {worst[0]:.1f} ps ({worst[1]}), "
+           f"limit {tolerance} ps"
+           + (f"; {'; '.join((problems + bad)[:4])}" if problems or bad else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, type=Path, help="folder of one revision's views")
     parser.add_argument("--def", dest="def_path", required=True, help="the revision's final DEF")
     parser.add_argument("--same-pins", help="abstract whose pins and outline this one must keep")
-    parser.add_argument("--sdc", nargs="+", default=[], help="committed constraints that the views must carry")
+    parser.add_argument("--sdc", nargs="+", action="extend", default=[], metavar="MODE=FILE",
+                        help="constraints to read without the helper (default: the views' pcu_MODE.sdc)")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--liberty", nargs="+", default=[], help="cell and macro Liberty for reading constraints")
+    parser.add_argument("--sta", default="sta", help="timer that reads the constraints")
+    parser.add_argument("--ports", nargs="+", default=[], help="port margins of the working constraints")
+    parser.add_argument("--ports-handoff", nargs="+", default=[], help="port margins of the hand-off constraints")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="ps between the two sets of port margins")
+    parser.add_argument("--sdc-only", action="store_true", help="check only the constraints")
     parser.add_argument("--no-gds", action="store_true", help="leave the GDS unread")
     arguments = parser.parse_args()
     views = arguments.views
 
-    needed = ["pcu.lef", "pcu.v", "pcu.gds", "pcu_slow.lib", "pcu_fast.lib", "pcu_slow.spef", "pcu_fast.spef"]
-    needed += [Path(sdc).name for sdc in arguments.sdc]
-    missing = [name for name in needed if not (views / name).is_file() or (views / name).stat().st_size == 0]
-    report(not missing, "files", f"{len(needed)} views in {views}" + (f"; missing or empty: {missing}" if missing else ""))
+    sdc_files = dict(item.split("=", 1) for item in arguments.sdc) if arguments.sdc else \
+        {mode: str(views / f"pcu_{mode}.sdc") for mode in arguments.modes}
+    needed = ["pcu.v"] if arguments.sdc_only else \
+        ["pcu.lef", "pcu.v", "pcu.gds", "pcu_slow.lib", "pcu_fast.lib", "pcu_slow.spef", "pcu_fast.spef"]
+    paths = [views / name for name in needed] + [Path(path) for path in sdc_files.values()]
+    missing = [str(path) for path in paths if not path.is_file() or path.stat().st_size == 0]
+    report(not missing, "files", f"{len(paths)} files" + (f"; missing or empty: {missing}" if missing else ""))
     if missing:
         return 1
 
-    for sdc in arguments.sdc:
-        report(Path(sdc).read_bytes() == (views / Path(sdc).name).read_bytes(), f"sdc/{Path(sdc).stem}",
-               f"equal to {sdc}")
+    for mode, path in sdc_files.items():
+        check_sdc_text(mode, path)
+        check_sdc_read(mode, path, views / "pcu.v", arguments.liberty, arguments.sta)
+    if not arguments.liberty:
+        report(False, "sdc/liberty", "no Liberty given, the constraints were not read")
+    if not arguments.sdc_only:
+        check_sdc_ports(arguments.ports, arguments.ports_handoff, arguments.tolerance)
+    if arguments.sdc_only:
+        failed = results.count(False)
+        print(f"check_views: {'PASS' if not failed else 'FAIL'}: {len(results) - failed} of {len(results)} checks passed")
+        return 1 if failed else 0
+
     signals = check_lef(views / "pcu.lef", arguments.def_path, arguments.same_pins)
     check_netlist(views / "pcu.v", signals)
     check_liberty(views / "pcu_slow.lib", views / "pcu_fast.lib")
