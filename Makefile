@@ -43,16 +43,20 @@ VIEW_INPUTS      = $(BUILD)/final.def.inputs flow/views.tcl constraints/pcu_func
 
 # $(call stage,RESULT,INPUTS,COMMANDS): runs COMMANDS unless RESULT exists and
 # the hash of INPUTS (names and contents) equals the one stored beside it.
+# The stored file also names the run, and each later stage lists that file
+# among its inputs. A stage that runs again, even on the same inputs, so
+# makes every stage after it run again, since it may have removed their
+# results (synthesis empties the flow's results folder).
 define stage
 	@mkdir -p $(dir $(1))
 	@hash=$$( { echo $(sort $(2)); cat $(sort $(2)); } | sha256sum | cut -c1-64 ); \
-	if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).inputs 2>/dev/null)" ]; then \
+	if [ -f $(1) ] && [ "$$hash" = "$$(head -1 $(1).inputs 2>/dev/null)" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
 	    rm -f $(1).inputs; \
 	    start=$$(date +%s); \
 	    ( $(3) ); \
-	    echo "$$hash" > $(1).inputs; \
+	    printf '%s\nrun %s\n' "$$hash" "$$(date -u +%Y%m%dT%H%M%S.%N)" > $(1).inputs; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
@@ -202,7 +206,9 @@ signoff: views handoff $(BUILD)/final.png
 	    tail -4 $$layout/check_floorplan_final.txt; \
 	    signoff run signoff/$(revision).toml --out build/signoff/$(revision) -j $(THREADS) $(SIGNOFF_ARGS) \
 	        > build/signoff/$(revision).log 2>&1 || failed="$$failed $(revision):sign-off"; \
-	    tail -5 build/signoff/$(revision).log;) \
+	    tail -5 build/signoff/$(revision).log; \
+	    python3 scripts/endpoint_census.py build/signoff/$(revision) > build/signoff/$(revision)_census.txt \
+	        || failed="$$failed $(revision):census";) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Constraints, macros and supply of the placed design, with its timing
