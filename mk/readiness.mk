@@ -25,3 +25,11 @@ readiness-bad:
 	grep "^FAIL  decide and push" $(BUILD)/readiness_bad.log
 	grep "^FAIL  local density around u_trav" $(BUILD)/readiness_bad.log
 	grep "^FAIL  local density around u_out" $(BUILD)/readiness_bad.log
+
+# Worst paths and near-critical setup endpoints of a sign-off output folder
+CENSUS_RUN ?= build/signoff/pcu
+
+.PHONY: endpoint-census
+
+endpoint-census:
+	python3 scripts/endpoint_census.py $(CENSUS_RUN)
