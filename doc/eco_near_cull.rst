@@ -151,6 +151,21 @@ new survivor is a mutant of the Gaussian fetch's context-busy compare
 (``pcu_gfetch.sv`` line 272), which the base's bench catches; the other three
 are the base's.
 
+Equivalence reference
+=====================
+
+As for the stack-full fallback, the reference is the Makefile's own
+synthesis of the copy with both patches, with the base's script, constraints,
+libraries, barred cells, kept hierarchy and register policy, so that its
+13,710 registers pair with the layout's by name and polarity. It has 72,605
+cells (sign-off counts 72,593) against the base's 73,904 (73,892). The
+cause is the one given in the stack-full fallback's note: any live change of
+the logic moves where synthesis ends its trade of spare time for area, and
+the base's run ended with more cells and 10 ps of its estimate unspent. The
+near-depth cull alone on the base gives 72,313 cells, the fallback alone
+72,233 (run r20). Only equality with the patched RTL, which the ``rtl``
+check proves, enters the proof.
+
 Tests
 =====
 

@@ -123,6 +123,35 @@ cycles, as in the base. Static drop (9.38 mV, 1.49% of 0.63 V), power
 (63.5 mW), coverage (98.5% of lines) and mutants (27 of 30) are those of the
 base.
 
+Equivalence reference
+=====================
+
+The proof compares the routed netlist with a netlist synthesized from the
+patched copy (sign-off's ``synth`` file of this configuration), and
+sign-off's ``rtl`` check proves that netlist equal to the patched RTL. The
+reference is made by the Makefile's own synthesis rule, run on the patched
+copy, so it has the base's synthesis script, constraints, slow-corner
+libraries, barred cells and kept hierarchy. Every RTL register is kept once
+and with its polarity, so the reference and the layout pair their 13,704
+registers by name, and only the RTL differs from the base's synthesis.
+
+The reference has 72,233 cells (sign-off counts 72,221) against 73,904 for
+the base (73,892), with the same registers. Synthesis is deterministic: the
+base RTL gives 73,904 again at 4 and at 8 threads and in another folder, and
+so does the patched copy with the new flag tied low (run r20). Every live
+change that we synthesized lands near 72,300 instead: this change at its
+threshold of 30 (72,233), at 29 and 31 (72,606 and 72,269), and the
+near-depth cull alone on the base (72,313). Synthesis spends the spare time
+of the whole design on area, and where its search ends moves with any change
+of the logic. The base's run ended with 10 ps of its estimate unspent, the
+others with 0 to 4 ps, and the cells that they save lie in modules that the
+change does not touch (582 in the reciprocal and square-root unit, 627 in
+the six multiply-add units, 234 in the node test). The base's netlist is the
+larger outcome of the same settings, not a sign of lost logic. The proof
+only needs a reference that is equal to the patched RTL and pairs its
+registers with the layout's, which the ``rtl`` check and the register policy
+give. Its size and structure do not enter it.
+
 Tests
 =====
 
