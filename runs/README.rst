@@ -173,3 +173,48 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 81,507, 81,513, 81,642 cells
+   * - `r16 <r16-scan-shift-whole-chains.rst>`_
+     - Scan shift check over whole chains on all three revisions and the placed layout
+     - becdc74
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - layouts unchanged; 3,598 to 4,275 bits compared a chain
+   * - `r17 <r17-handoff-constraints.rst>`_
+     - Hand-off constraints resolved on the routed revisions, read without the helper
+     - a057227
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - layouts unchanged; port margins within 1.0 ps of the working constraints
+   * - `r18 <r18-worst-paths.rst>`_
+     - Worst paths and near-critical endpoints of the base (sign-off slack on the s4 layout) and of s6b
+     - f091cb7
+     - +59.1
+     - 0
+     - +9.1
+     - \-
+     - \-
+     - 1,331 and 1,348 setup endpoints under 200 ps
+   * - `r19 <r19-build-stages.rst>`_
+     - Stage rules: synthesis rerun in two build folders, old and new rules, to GDS
+     - 7f6ea83
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - routed DEF equal to the frozen base's
+   * - `r20 <r20-equivalence-reference.rst>`_
+     - Synthesis of the base and of eight variants, the cause of the smaller references
+     - 7b49576
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 72,233 to 73,904 cells
