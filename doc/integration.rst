@@ -479,8 +479,9 @@ The six flops of the near-depth cull joined the shortest chain of their
 clock, so chains 0, 1, 2, 4 and 6 are longer in the ECO revision and the
 core-clock chains stay within one flop of each other. The lengths and
 polarities below come from the project's scan shift check on the final DEFs
-of runs s4 and s6b, which shifted a pattern through every chain and back
-with no mismatch.
+of runs s4 and s6b (run r16). It shifts a flush pattern (0011 repeated) and
+then random bits through every chain and compares every bit that leaves a
+chain after its length, 3,598 to 4,275 bits a chain, with no mismatch.
 
 .. list-table:: Scan chains by revision
    :header-rows: 1
