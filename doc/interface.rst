@@ -454,7 +454,9 @@ tested, but not the nodes of an aborted chunk that are discarded after its
 fault. A node that descends is tested and neither culled nor emitted.
 ``SPLATS_SENT`` counts transfers at the splat port. ``CHUNKS_DONE`` counts a
 chunk when its last splat has been accepted, so when it advances, the chunk's
-splats and node counts are all in. For a legal chunk the counts are exact. For
+splats and node counts are all in. Once a chunk's traversal has ended and its
+last splat has been accepted, ``CHUNKS_DONE`` counts it within 64 core cycles,
+even while the splat port holds back the splats of later chunks. For a legal chunk the counts are exact. For
 an aborted chunk they are not, and the testbench checks only that they are at
 most the counts of the same chunk without the fault. Counters are cleared by a
 core reset only.

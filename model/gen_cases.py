@@ -425,6 +425,19 @@ def large_gaussians(config, center):
         fields.append(gaussian(offset, covariance_fields([sigma, sigma * generator.uniform(0.5, 1.0),
                                                           sigma], random_rotation(generator))))
 
+    # Splats whose tile edges move when a root is slightly off, for operands with an even power
+    # of two. They were picked from random large splats with the model, because the hundred
+    # above leave every edge clear of such an error.
+    for k, raw in enumerate([
+        (0xC150, 0xB4F1, 0xBE70, 0x413F, 0xBCCF, 0xBD4D, 0x464E, 0xB64F, 0x463A),
+        (0xBA36, 0xB8F9, 0xBD78, 0x3657, 0xB099, 0x303B, 0x36F1, 0x2F6D, 0x3740),
+        (0x3F95, 0xAF7C, 0x3D96, 0x3BD4, 0x30DB, 0xAF10, 0x3CBE, 0x2B78, 0x3CE4),
+        (0x381B, 0x33F1, 0x3432, 0x47CE, 0x25D6, 0x2FFB, 0x47AE, 0xB9B5, 0x43D1),
+        (0x408C, 0x3D43, 0x3D92, 0x3E5D, 0x2C55, 0x2C88, 0x3DE2, 0xB107, 0x3DD4),
+    ]):
+        labels.append("tile edge on a root's low digits %d" % k)
+        fields.append(gaussian(raw[:3], list(raw[3:])))
+
     return labels, fields
 
 

@@ -1480,6 +1480,108 @@ module pcu_tb;
     clear_events(what);
   endtask
 
+  // Chunks of one leaf with twelve Gaussians, streamed back to back behind a splat port that
+  // takes one splat at a time, every STALL_DONE_GAP core cycles. Between takes the pipeline
+  // stands still with later Gaussians waiting in it. After each take, CHUNKS_DONE must count
+  // every chunk whose splats are all in, within the 64 core cycles that the Cerulean-PCU
+  // interface allows (section Counters), and the splats waiting behind it must not hold it
+  // back. Four contexts rotate, so each context ends a chunk in front of another context's
+  // Gaussians.
+  localparam int STALL_DONE_CHUNKS = 8;
+  localparam int STALL_DONE_GAUSSIANS = 12;
+  localparam int STALL_DONE_GAP = 24;
+  localparam int STALL_DONE_LIMIT = 64;
+
+  task automatic own_done_under_stall();
+    chunk_expect entries [$];
+    string what;
+    int first;
+    int count;
+    int total;
+    int done_before;
+    int counts_before [5];
+    int counts_after [5];
+    int received;
+    int longest;
+    bit interrupted;
+    what = "own chunks, each done while the splat port stalls behind it";
+    done_before = sb.live_in_epoch();
+    read_counters(counts_before);
+    total = 0;
+    for (int k = 0; k < STALL_DONE_CHUNKS; k++) begin
+      bit [6:0] tag;
+      tag = 7'(80 + k);
+      own_begin();
+      own_node(FP16_TWO, 16'h0, 0, 0, STALL_DONE_GAUSSIANS);
+      own_build(tag, 0, first, count);
+      entries.push_back(own_expect(1000 + int'(tag), tag, 0));
+      if (k == 0)
+        total = first;
+      if (entries[k].expected[0] != STALL_DONE_GAUSSIANS)
+        fail($sformatf("%s: the chunk with tag %0d expects %0d splats, not %0d", what, tag, entries[k].expected[0],
+                       STALL_DONE_GAUSSIANS));
+    end
+    longest = 0;
+    ready_mode = READY_LOW;
+    fork
+      send_beats(total, first + count - total, 0, interrupted);
+      begin
+        int checked;
+        int sent_chunks;
+        checked = 0;
+        sent_chunks = 0;
+        while (sent_chunks < STALL_DONE_CHUNKS) begin
+          core_wait(STALL_DONE_GAP);
+          ready_mode = READY_HIGH;
+          core_wait(1);
+          ready_mode = READY_LOW;
+          core_wait(2);
+          sent_chunks = 0;
+          foreach (entries[i])
+            sent_chunks += entries[i].complete();
+          if (sent_chunks > checked && sent_chunks < STALL_DONE_CHUNKS) begin
+            logic [31:0] done;
+            longint unsigned start;
+            start = core_cycle;
+            forever begin
+              reg_read(REG_CHUNKS_DONE, done);
+              if (!$isunknown(done) && done >= 32'(done_before + sent_chunks)) begin
+                longest = core_cycle - start > longest ? int'(core_cycle - start) : longest;
+                break;
+              end
+              if (core_cycle - start > STALL_DONE_LIMIT) begin
+                fail($sformatf("%s: CHUNKS_DONE reads %0d, %0d core cycles after the last splat of chunk %0d of %0d was taken",
+                               what, done, STALL_DONE_LIMIT, sent_chunks, STALL_DONE_CHUNKS));
+                break;
+              end
+            end
+            checked = sent_chunks;
+          end
+        end
+      end
+    join
+    ready_mode = READY_HIGH;
+    note($sformatf("%s: CHUNKS_DONE counted each chunk at most %0d core cycles after its last splat", what,
+                   longest));
+    wait_chunks_done(done_before + STALL_DONE_CHUNKS, what);
+    read_counters(counts_after);
+    received = 0;
+    foreach (entries[i]) begin
+      if (!entries[i].complete())
+        fail($sformatf("%s: chunk with tag %0d sent %0d of %0d splats", what, entries[i].tag, entries[i].received,
+                       entries[i].expected[0]));
+      received += entries[i].received;
+      entries[i].closed = 1;
+    end
+    if (counts_after[0] - counts_before[0] != STALL_DONE_CHUNKS
+        || counts_after[2] - counts_before[2] != STALL_DONE_CHUNKS || counts_after[3] - counts_before[3] != received)
+      fail($sformatf("%s: tested, emitted and sent grew by %0d %0d %0d, expected %0d %0d %0d", what,
+                     counts_after[0] - counts_before[0], counts_after[2] - counts_before[2],
+                     counts_after[3] - counts_before[3], STALL_DONE_CHUNKS, STALL_DONE_CHUNKS, received));
+    check_events(1, 0, 0, 0, what);
+    clear_events(what);
+  endtask
+
   task automatic test_own_chunks();
     splat_t minus_zero;
     own_next_beat = OWN_BEATS;
@@ -1532,6 +1634,7 @@ module pcu_tb;
     own_setting("own setting, M3 near the largest finite value");
     own_single();
     own_run(7'd104, "own chunk, px saturates high");
+    own_done_under_stall();
     own_m3 = 32'hF149_F2CA;
     own_setting("own setting, M3 = -1e30");
     own_single();
