@@ -456,17 +456,22 @@ fallback.
      - ``+test=trees``: a chunk that holds 16 entries down to level 5 and
        descends alone to level 15 (tag 23), with a small chunk (tag 24)
        sent at each of 41 cycle offsets around its deepest point. The
-       traversal's stack-overflow assertion is on in every run.
+       traversal's stack-overflow assertion is on in every run. ``make
+       formal`` proves by induction, on ``pcu_trav`` with free inputs under
+       input rules that ``make bench-stack-rules`` checks in every run of
+       the top-level bench, that no push finds the 32 entries full.
      - closed: run r10, trees (27 entries at the deepest point; a copy whose
-       pops ignored the 16-entry rule failed the assertion)
+       pops ignored the 16-entry rule failed the assertion), and proved in
+       run r14
    * - V11
      - The stack-full fallback turns a descend into an emit when 30 or more
        of the 32 entries are in use. By the bound of row V10 a descend
        decision sees at most 28 entries in use, or 29 with the newer
-       chunk's root (an argument by hand, given in the change's note, not
-       a proof). The deepest legal chunk built reaches 27. The fallback therefore never acts on a legal chunk, the
-       base never stalls on a full stack, and no chunk can show the change
-       at the ports.
+       chunk's root. Run r14 proves that no descend decision sees 30 or
+       more, on the base and on the patched copy. The deepest legal chunk
+       built reaches 27. The fallback therefore never acts on a legal
+       chunk, the base never stalls on a full stack, and no chunk can show
+       the change at the ports.
      - medium
      - None in the design. The threshold is the customer's rule, and the
        change is built as specified. Whether it should count from a lower
@@ -475,5 +480,98 @@ fallback.
      - The node-test unit bench forces the flag and expects each descend to
        become an emit with its Gaussians. ``+test=fallback`` on the patched
        copy sends bushy chunks near the threshold, whose splat sets equal
-       the base's.
-     - open: the change has no effect at the ports
+       the base's. ``make formal`` proves on the patched ``pcu_trav`` that
+       ``stack_near_full`` is never high at a descend decision, so no
+       directed test can reach the fallback.
+     - open: the change has no effect at the ports, which run r14 proves
+       for every input sequence that keeps the traversal's input rules
+
+Sign-off's mutants check left three of its 30 drawn mutants alive in the base
+and in the stack-full fallback, and a fourth in the revision with both
+changes. Rows M1 to M4 give each one as the fault it stands for, with the test
+that now catches it or the reason why no input sequence can show it. The work
+and the figures are in run r15. The check cannot tell an equivalent mutant
+from a weak test, so it still counts M2 and M3 as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 25 7 25 25 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - The square root drops bit 14 of the operand's mantissa from its start
+       value when the operand has an even power of two (an odd biased
+       exponent), so q or sl is the root of an operand up to 2^-9 smaller.
+       Only the tile box shows it, through rad. The hundred large splats of
+       the arithmetic case leave every tile edge clear of an error that
+       small, so no splat changed.
+     - medium
+     - Test only. Five splats whose tile edges move under such an error were
+       picked from random large splats with the reference model and added
+       to chunk 41 of the arithmetic case.
+     - ``+test=arith``
+     - closed: run r15, caught in all three revisions
+   * - M2
+     - When a bank grants its node read queue, entry 0 takes its reorder
+       buffer tag from entry 1 of another bank instead of its own.
+     - low
+     - None. Entry 1 is filled only by a pop to a bank whose entry 0 still
+       waits and is not granted in that cycle. Pops are at least three cycles
+       apart, and a node read loses its bank only to a fill write. The fill
+       writes one bank at most every other cycle, because consecutive node
+       beats go to consecutive banks and two writes to one bank need a header
+       between them. Entry 0 is therefore granted by the second cycle after
+       its pop, entry 1 is never filled, and the wrong tag reaches entry 0
+       only while it is empty, where the bank never uses it.
+     - Two proofs by k-induction, written out in run r15: the fill writes a
+       bank's node macro at most every other cycle from any input, and with
+       that and the bank's arbitration, entry 1 of every queue stays empty,
+       for the base's traversal and the changed one. Both fail as they must
+       when writes may come in consecutive cycles. No testbench run can
+       catch this mutant.
+     - closed: equivalent, run r15
+   * - M3
+     - Multiply-add unit 5 ignores a NaN in a or b. With six units the
+       schedule gives it t01, j01, the first and last steps of T01, the
+       three steps of c, disc, kc and lam.
+     - low
+     - None. A NaN reaches a or b of these only from a NaN or infinity in
+       px, w, the matrix, the covariance or the Jacobian, or through a, mid
+       or rd. Each of these also makes w, px or det NaN or not finite on
+       another unit (a on unit 3, bb on units 3 and 4, det on unit 0), so the
+       splat is not valid with or without the fault. Such a splat carries
+       only the pixel position, depth and opacity, which units 0, 3 and 4
+       produce before unit 5 acts. q, which lam reads as a, is never NaN,
+       because of the floor of 0.1 under the first root. A change of
+       ``MAC_COUNT`` moves the operations and needs the argument again.
+     - The argument above, and a run of the reference model with the fault
+       on unit 5's ten operations: of 200,000 random settings and records
+       heavy in NaN, infinity, zero and extreme values, 136,161 put a NaN
+       into a or b there, and no splat changed. The same fault on every
+       unit changed 1,420 of 5,000. This rests on a model of the fault, not
+       on the RTL.
+     - closed: equivalent by argument, run r15
+   * - M4
+     - In the Gaussian fetch, the busy flag of one context (context 2 in the
+       drawn mutant) follows the older read slot when it holds another
+       context instead of this one. The context then stays busy while
+       another context's Gaussian waits in that slot, so its chunk done and
+       the release of its Gaussian part wait for the splat port. It can also
+       be released while its own last Gaussian still waits there. In the
+       revision with both changes no run met either case.
+     - medium
+     - Test only. Eight one-leaf chunks of twelve Gaussians go through a
+       splat port that takes one splat every 24 cycles, so that later
+       Gaussians wait in the fetch. After each take, ``CHUNKS_DONE`` must
+       count every chunk whose splats are all in within 64 core cycles. The
+       interface document gave no latency for chunk done, and its section
+       Counters now fixes that bound. The RTL takes at most 10 cycles.
+     - ``+test=trees`` (own chunks, each done while the splat port stalls
+       behind it)
+     - closed: run r15, caught in the revision with both changes. Copies
+       with the fault on each of the four contexts fail the run.

@@ -26,8 +26,11 @@ Note that the fallback cannot act on a legal chunk (review row V11). While
 several nodes are in flight the pop rules keep entries used plus in flight at
 or below 16, and with one node in flight each push adds one entry and one
 level, so a descend decision sees at most 28 entries in use, or 29 with a
-newer chunk's root. This is an argument by hand, not a proof. The deepest
-chunk that we could build reaches 27 (run r10). The base therefore never
+newer chunk's root. ``make formal`` proves this by induction on the patched
+``pcu_trav`` with its inputs free under the traversal's input rules, which
+every run of the top-level bench checks: ``stack_near_full`` is never high at
+a descend decision (run r14). The deepest chunk that we could build reaches
+27 (run r10). The base therefore never
 stalls on a full stack either, and no chunk shows the change at the ports.
 
 RTL change

@@ -1,16 +1,24 @@
 #!/bin/sh
-# Usage, from the repository root: tests/bench/run.sh [-s verilator|four-state] [-r SEED] [-o DIR] [RUN ...]
+# Usage, from the repository root: tests/bench/run.sh [-s verilator|four-state] [-r SEED] [-o DIR] [-d ROOT]
+#     [-c CASE_DIR] [-x FILE]... [RUN ...]
 # A RUN is a test name with optional plusargs ("random +seed=7"); -r starts pcu from a random state.
+# -d takes rtl/ and tb/ from ROOT (a patched copy), -c names its cases, -x adds a bench file.
 set -eu
 
 sim=verilator
 start_seed=
 out=build/bench
-while getopts s:r:o: option; do
+root=.
+case_dir=
+extra=
+while getopts s:r:o:d:c:x: option; do
     case $option in
         s) sim=$OPTARG ;;
         r) start_seed=$OPTARG ;;
         o) out=$OPTARG ;;
+        d) root=$OPTARG ;;
+        c) case_dir=$OPTARG ;;
+        x) extra="$extra $OPTARG" ;;
         *) exit 2 ;;
     esac
 done
@@ -24,11 +32,12 @@ tests/unit/models.sh "$out/models" >/dev/null
 
 # file list: RTL, simulation models of the cells, testbench
 list=$out/pcu_tb.f
-ls rtl/*.sv "$out"/models/*.v > "$list"
-printf '%s\n' tb/pcu_tb_pkg.sv tb/pcu_tb_checker.sv tb/pcu_tb.sv >> "$list"
+ls "$root"/rtl/*.sv "$out"/models/*.v > "$list"
+# shellcheck disable=SC2086
+printf '%s\n' "$root"/tb/pcu_tb_pkg.sv "$root"/tb/pcu_tb_checker.sv "$root"/tb/pcu_tb.sv $extra >> "$list"
 
 if [ "$sim" = verilator ]; then
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module pcu_tb \
+    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module pcu_tb \
         -Mdir "$out/obj" -o pcu_tb -f "$list" > "$out/logs/build.log" 2>&1 || {
         tail -20 "$out/logs/build.log"
         echo "bench: build failed"
@@ -42,7 +51,7 @@ for run in "$@"; do
     name=$(echo "$run" | tr ' +=' '_.-' | sed 's/^_*//')
     log=$out/logs/$sim-$name.log
     start=$(date +%s.%N)
-    args="+test=$run +period_ns=1.25"
+    args="+test=$run +period_ns=1.25${case_dir:+ +case_dir=$case_dir}"
     # shellcheck disable=SC2086
     if [ "$sim" = verilator ]; then
         if [ -n "$start_seed" ]; then
