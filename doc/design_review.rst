@@ -528,12 +528,12 @@ from a weak test, so it still counts M2 and M3 as survivors.
        between them. Entry 0 is therefore granted by the second cycle after
        its pop, entry 1 is never filled, and the wrong tag reaches entry 0
        only while it is empty, where the bank never uses it.
-     - Two proofs by k-induction, written out in run r15: the fill writes a
-       bank's node macro at most every other cycle from any input, and with
-       that and the bank's arbitration, entry 1 of every queue stays empty,
-       for the base's traversal and the changed one. Both fail as they must
-       when writes may come in consecutive cycles. No testbench run can
-       catch this mutant.
+     - ``make formal-mutants``, two proofs by k-induction (run r15): the
+       fill writes a bank's node macro at most every other cycle from any
+       input, and with that and the bank's arbitration, entry 1 of every
+       queue stays empty, for the base's traversal and the changed one.
+       Both fail as they must when writes may come in consecutive cycles.
+       No testbench run can catch this mutant.
      - closed: equivalent, run r15
    * - M3
      - Multiply-add unit 5 ignores a NaN in a or b. With six units the
@@ -549,12 +549,12 @@ from a weak test, so it still counts M2 and M3 as survivors.
        produce before unit 5 acts. q, which lam reads as a, is never NaN,
        because of the floor of 0.1 under the first root. A change of
        ``MAC_COUNT`` moves the operations and needs the argument again.
-     - The argument above, and a run of the reference model with the fault
-       on unit 5's ten operations: of 200,000 random settings and records
-       heavy in NaN, infinity, zero and extreme values, 136,161 put a NaN
-       into a or b there, and no splat changed. The same fault on every
-       unit changed 1,420 of 5,000. This rests on a model of the fault, not
-       on the RTL.
+     - The argument above, and ``make mutant-nan-model``, a run of the
+       reference model with the fault on unit 5's ten operations: of
+       200,000 random settings and records heavy in NaN, infinity, zero and
+       extreme values, 136,161 put a NaN into a or b there, and no splat
+       changed. The same fault on every unit changed 1,420 of 5,000. This
+       rests on a model of the fault, not on the RTL.
      - closed: equivalent by argument, run r15
    * - M4
      - In the Gaussian fetch, the busy flag of one context (context 2 in the

@@ -54,38 +54,57 @@ writes to one bank have a header between them. With entry 1 always empty the
 copied tag lands only in an empty entry 0, which the bank ignores, so the
 mutant is equivalent.
 
-We proved both steps with SymbiYosys (smtbmc, yices) on copies of the RTL
-whose own assertions were cut off, in ``build/mutants-work/proof``. The
-files are not part of the project, so their properties are given here. The
-fill's property, on ``pcu_fill`` with every input free and a clock gate that
-always opens (the gated registers hold only data from free inputs, so this
-allows every behaviour of the real gate and more)::
+``make formal-mutants`` proves both steps with SymbiYosys (smtbmc, yices),
+from ``formal/mutant_fill.sby`` and ``formal/mutant_queue.sby``. Both read
+the RTL where it lies in ``rtl/``, and the copy with both changes is made
+under ``build/formal-mutants/both`` by applying the two changes' RTL patches,
+as the stack bound proof does. The properties are in the modules
+``pcu_fill_write_rules`` and ``pcu_trav_queue_rules``, which are bound into
+the two units.
 
-    always_comb begin
-        if (formal_first)
-            assume (rst);
-        if (formal_reset_seen)
-            assert ((node_we & formal_previous_we) == 4'd0);
-    end
+The fill's proof has every input of ``pcu_fill`` free and reset in the first
+cycle, and asserts from the first reset on that no bank's ``node_we`` is high
+in two consecutive cycles. The library's clock gate is replaced by a formal
+model that is always open (``formal/icg_cell_open.sv``). The gated
+registers then load in every cycle, so the beat buffer's head, the only
+gated value that the fill's control reads, is a fresh free value in every
+cycle, which allows every behaviour of the real gate and more. read_slang
+rejects the implications in the fill unit's own concurrent checks, so the
+fill is read with every assertion ignored, and the proof script adds the
+rules module's reset assumption and spacing assertion with ``add -assume``
+and ``add -assert``. The fill's own checks are therefore not part of this
+proof.
 
-The traversal's property, on ``pcu_trav`` with every input free except the
-grant, which is ``nrd_req & ~node_we`` as in the bank, and the fill's
-property as an assumption::
+The traversal's proof has every input of ``pcu_trav`` free except the grant,
+which is assumed to be ``nrd_req & ~fill_we`` as in the bank. ``fill_we`` is
+made a free input by the script, held only to the fill's spacing, and
+``queue_valid[b][1]`` must stay low in every bank. The traversal's own checks
+are removed by ``chformal`` rather than assumed, since several of them hold
+only under the input rules of the stack bound proof. Their queue overflow
+check follows from this property.
 
-    assume ((node_we & previous_we) == 4'd0);
-    if (first)
-        assume (rst);
-    ...
-    for (int b = 0; b < 4; b++)
-        assert (!queue_valid[b][1]);
+Each proof is budgeted 300 s in its file, and only a PASS counts as proved.
+The bad-input variants must fail: ``back_to_back`` lets the fill write a bank
+in consecutive cycles, and ``gap_two`` moves the fill's property to writes
+two cycles apart. The reach tasks cover a fill writing two banks in
+consecutive cycles, a node read held back by a fill write, and a pop to that
+bank in the cycle after the late grant. The run of the working tree gave::
 
-Both passed by k-induction at depth 8 and 10 in under a second, the
-traversal's both on the base and on the copy with both changes (the fill is
-the same in all three). Each was seen to fail on a bad input: with node
-writes allowed in consecutive cycles the traversal's assertion fails at step
-6, and the fill's property moved to writes two cycles apart fails at step 7,
-which a one-node chunk followed by another does. The mutants check cannot
-know this and still lists mutant 18 as a survivor.
+    fill base: proved in 1 s
+    fill both: proved in 1 s
+    queue base: proved in 1 s
+    queue both: proved in 2 s
+    fill gap_two: fails as it must in 1 s
+    queue back_to_back: fails as it must in 2 s
+    fill reach: reached in 1 s
+    queue reach: reached in 8 s
+
+The proofs closed by k-induction with depth 10 (fill) and 8 (traversal), and
+the whole target took 18 s. With writes in consecutive cycles the
+traversal's assertion fails at step 6. The two-cycle property fails at step
+7, on a one-node chunk followed by a chunk whose first node goes to the same
+bank. The mutants check cannot know this and still lists mutant 18 as a
+survivor.
 
 Multiply-add unit 5 NaN test (M3, mutant 23)
 --------------------------------------------
@@ -101,20 +120,30 @@ acts. q is never NaN, because the first root's operand is floored at 0.1.
 The full case analysis is in row M3.
 
 There is no proof at this width, so we backed the argument with the
-reference model. A copy of the projection used a multiply-add that treats a
-NaN in a or b as a number with exponent 255 on unit 5's ten operations only.
-It matched the model exactly without the fault. The run drew 200,000
-settings and records: a random 30% of the matrix words were replaced, and
-each replaced word and each record field came one time in four or five from
-a list of NaN, infinity, zero and the largest and smallest numbers, else from
-random bits or random values of many magnitudes::
+reference model. ``tests/unit/fma_nan_unit5.py`` (``make
+mutant-nan-model``) writes the model's projection with each multiply-add
+named as in the RTL's operation table, and gives unit 5's ten operations a
+multiply-add that treats a NaN in a or b as a number with exponent 255.
+Without the fault the named projection must match the model's registers in
+every sample, or the script stops. The script draws 200,000 settings and
+records by default (option ``SAMPLES``). A random 30% of the matrix words
+are replaced, and each replaced word and each record field comes one time in
+four or five from a list of NaN, infinity, zero and the largest and smallest
+numbers, else from random bits or random values of many magnitudes. The
+first 5,000 samples also run with the fault on every unit, as a control. The
+run took 2 min 52 s and gave::
 
     valid reference splats 10850
     samples 200000, with a NaN at a unit-5 a or b input 136161, records that differ 0
+    control, the fault on every unit: 1420 of 5000 records differ
+    fma_nan_unit5: PASS
 
-The same fault on every unit changed 1,420 of 5,000 records, so the run can
-see such a fault. It stands on a model of the fault rather than on the RTL,
-and on the schedule of six units.
+The script fails when a record differs, when no NaN reaches unit 5, or when
+the control changes no record, because the run then could not see such a
+fault. A run whose control had no samples was seen to fail that way. The
+list of unit 5's operations holds for six units only, so the script also
+fails unless ``MAC_COUNT`` is 6 in ``rtl/pcu.sv``. The run stands on a model
+of the fault rather than on the RTL, and on the schedule of six units.
 
 Gaussian fetch context busy (M4, mutant 6)
 ------------------------------------------
@@ -207,9 +236,9 @@ Not done
 --------
 
 Mutants 18 and 23 stay survivors in the check's report, because the check
-cannot know an equivalence it has not proved. The proofs for mutant 18 and
-the model run for mutant 23 live only in the build folder and are described
-above, not committed. The argument for mutant 23 holds for six multiply-add
-units only. The 64-cycle bound on chunk done is the testbench's reading, not
-a figure of the Cerulean-PCU interface.
+cannot know an equivalence it has not proved. The fill's proof for mutant 18
+leaves out the fill unit's own checks, which read_slang cannot read. The
+argument for mutant 23 holds for six multiply-add units only. The 64-cycle
+bound on chunk done is the testbench's reading, not a figure of the
+Cerulean-PCU interface.
 
