@@ -173,6 +173,24 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 81,507, 81,513, 81,642 cells
+   * - `r14 <r14-stack-bound-proof.rst>`_
+     - Stack bound proved by induction on the base and the fallback's copy; input rules in every bench run
+     - 7369043
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - RTL unchanged; both properties proved (704 s, 604 s)
+   * - `r15 <r15-mutant-survivors.rst>`_
+     - Mutant survivors: two caught by new cases, two shown equivalent
+     - b7cea7a, 3eb84a9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 28 of 30 on all three configurations
    * - `r16 <r16-scan-shift-whole-chains.rst>`_
      - Scan shift check over whole chains on all three revisions and the placed layout
      - becdc74
