@@ -1,5 +1,5 @@
 r17: hand-off constraints that read without the helper
-=====================================================
+======================================================
 
 Until this run the hand-off folders carried copies of the working
 constraints. Those source the sign-off command's SDC helper by its path on
