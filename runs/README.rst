@@ -236,3 +236,12 @@ produce the figure.
      - \-
      - \-
      - 72,233 to 73,904 cells
+   * - `r21 <r21-release-run-s8.rst>`_
+     - Release run s8 of all three revisions on a clean checkout, SIGNOFF PASS and own checks passed
+     - 7369043
+     - +59.1
+     - 0
+     - +9.1
+     - 0
+     - pass on 124 of 620 windows
+     - 81,507, 81,513, 81,642 cells; DEFs equal to release 1.0's
