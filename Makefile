@@ -8,6 +8,13 @@ SHELL := bash
 
 BUILD     ?= build/flow
 SYNTH_DIR := $(BUILD)/synth
+
+# Flow settings and constraints of the level being built (the 900 MHz grade
+# names its own)
+FLOW_CONFIG ?= flow/config.mk
+FUNC_SDC    ?= constraints/pcu_func.sdc
+SHIFT_SDC   ?= constraints/pcu_shift.sdc
+
 RESULTS   := $(BUILD)/results/asap7/pcu/base
 
 include tools/tools.mk
@@ -20,26 +27,29 @@ OPENROAD ?= openroad
 # without a scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
     WORK_HOME=$(BUILD) $(ORFS_TOOLS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
     $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
 WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(2).log
 
 # Stage inputs
+# A layout that takes its pins from another (PIN_PLACEMENT_DEF in its flow
+# settings) reads that DEF at placement.
+PIN_PLACEMENT_DEF = $(shell sed -n 's/^export PIN_PLACEMENT_DEF *= *//p' $(FLOW_CONFIG))
 RTL_FILES        = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
-SYNTH_INPUTS     = $(RTL_FILES) constraints/pcu_func.sdc tools/synth.tcl tools/tools.mk flow/config.mk
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs flow/config.mk flow/outline.tcl flow/scan_swap.tcl \
+SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(FLOW_CONFIG)
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(BUILD)/floorplan.def.inputs flow/config.mk flow/scan_stitch.tcl flow/pins.tcl \
-                   tools/scan_enable.tcl
-CTS_INPUTS       = $(BUILD)/placed.def.inputs flow/config.mk constraints/pcu_func.sdc tools/tools.mk \
+PLACE_INPUTS     = $(BUILD)/floorplan.def.inputs $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl \
+                   tools/scan_enable.tcl $(PIN_PLACEMENT_DEF)
+CTS_INPUTS       = $(BUILD)/placed.def.inputs $(FLOW_CONFIG) $(FUNC_SDC) tools/tools.mk \
                    flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/clock_report.tcl
-GRT_INPUTS       = $(BUILD)/cts.def.inputs flow/config.mk flow/global_route.tcl flow/global_route_report.tcl
-ROUTE_INPUTS     = $(BUILD)/grt.def.inputs flow/config.mk tools/routed_repair.tcl
-FINAL_INPUTS     = $(BUILD)/route.def.inputs flow/config.mk flow/final_report.tcl flow/final_timing.tcl
+GRT_INPUTS       = $(BUILD)/cts.def.inputs $(FLOW_CONFIG) flow/global_route.tcl flow/global_route_report.tcl
+ROUTE_INPUTS     = $(BUILD)/grt.def.inputs $(FLOW_CONFIG) tools/routed_repair.tcl
+FINAL_INPUTS     = $(BUILD)/route.def.inputs $(FLOW_CONFIG) flow/final_report.tcl flow/final_timing.tcl
 GDS_INPUTS       = $(BUILD)/final.def.inputs
-VIEW_INPUTS      = $(BUILD)/final.def.inputs flow/views.tcl constraints/pcu_func.sdc constraints/pcu_shift.sdc
+VIEW_INPUTS      = $(BUILD)/final.def.inputs flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # $(call stage,RESULT,INPUTS,COMMANDS): runs COMMANDS unless RESULT exists and
 # the hash of INPUTS (names and contents) equals the one stored beside it.
@@ -81,15 +91,15 @@ synth:
 	    cp $(RTL_FILES) $(SYNTH_DIR)/rtl/ && \
 	    $(SYNTH_CMD) VERILOG_FILES="$(SYNTH_RTL)" > $(SYNTH_DIR)/synth.log 2>&1 && \
 	    cp $(SYNTH_DIR)/pcu.v $(RESULTS)/1_2_yosys.v && \
-	    cp constraints/pcu_func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	    cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc && \
 	    $(ORFS) do-1_synth > $(SYNTH_DIR)/odb.log 2>&1 && \
-	    cp constraints/pcu_func.sdc $(RESULTS)/1_synth.sdc)
+	    cp $(FUNC_SDC) $(RESULTS)/1_synth.sdc)
 
 # Outline, scan flops, macros, rows and blockages, taps and the power grid
 floorplan: synth
 	$(call stage,$(BUILD)/floorplan.def,$(FLOORPLAN_INPUTS), \
 	    $(ORFS) do-floorplan && \
-	    cp constraints/pcu_func.sdc $(RESULTS)/2_floorplan.sdc && \
+	    cp $(FUNC_SDC) $(RESULTS)/2_floorplan.sdc && \
 	    $(call WRITE_DEF,$(RESULTS)/2_floorplan.odb,$(BUILD)/floorplan.def))
 
 # Global placement, scan stitching, pin placement, timing-driven placement,
@@ -103,7 +113,7 @@ place: floorplan
 # After the tree each stage reads the committed constraints with the tree
 # marked as built, so that port budgets count from the registers' mean clock
 # arrival and the derates and case analysis stay in force.
-TREE_SDC = { echo 'set ::clock_tree_built 1'; cat constraints/pcu_func.sdc; }
+TREE_SDC = { echo 'set ::clock_tree_built 1'; cat $(FUNC_SDC); }
 LOGS     = $(BUILD)/logs/asap7/pcu/base
 REPORTS  = $(BUILD)/reports/asap7/pcu/base
 
@@ -162,7 +172,7 @@ VIEWS = $(BUILD)/views
 views: gds
 	$(call stage,$(VIEWS)/pcu.lef,$(VIEW_INPUTS), \
 	    rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
-	    { echo 'set ::clock_tree_built 1'; grep -v '^set_driving_cell' constraints/pcu_func.sdc; } \
+	    { echo 'set ::clock_tree_built 1'; grep -v '^set_driving_cell' $(FUNC_SDC); } \
 	        > $(VIEWS)/pcu_model.sdc && \
 	    for corner in slow fast; do \
 	        VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/pcu_model.sdc VIEW_KEEPOUT=open \
@@ -171,7 +181,7 @@ views: gds
 	    rm $(VIEWS)/pcu_model.sdc && \
 	    cp $(BUILD)/final.gds $(VIEWS)/pcu.gds && \
 	    cp $(RESULTS)/6_final.v $(VIEWS)/pcu.v && \
-	    cp constraints/pcu_func.sdc constraints/pcu_shift.sdc $(VIEWS)/ && \
+	    cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/ && \
 	    ls -l $(VIEWS))
 
 # Picture of the routed layout
@@ -216,7 +226,7 @@ check-placed: place
 	$(ORFS) run RUN_SCRIPT=flow/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
 
 # The check must fail on constraints that name a port the design lacks.
-$(BUILD)/bad_port.sdc: constraints/pcu_func.sdc
+$(BUILD)/bad_port.sdc: $(FUNC_SDC)
 	{ cat $<; echo 'set_false_path -from [get_ports fill_strobe]'; } > $@
 
 check-placed-bad: place $(BUILD)/bad_port.sdc
@@ -227,7 +237,7 @@ check-placed-bad: place $(BUILD)/bad_port.sdc
 
 # Floorplan and scan targets
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --lef-dir $(LEF_DIR) \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --lef-dir $(LEF_DIR) \
     --floorplan $(BUILD)/floorplan.def
 
 check-floorplan: place

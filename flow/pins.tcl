@@ -7,6 +7,34 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Pins of an earlier layout
+# A grade that must drop into the base's slot takes every signal pin's layer,
+# shape and place from the base's routed DEF, and the placer then has none
+# left to place.
+if {[info exists ::env(PIN_PLACEMENT_DEF)] && $::env(PIN_PLACEMENT_DEF) ne ""} {
+    set file [open $::env(PIN_PLACEMENT_DEF)]
+    set text [read $file]
+    close $file
+    regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins
+    set count 0
+    foreach statement [split $pins ";"] {
+        if {![regexp {^\s*-\s+(\S+)\s.*\+\s+USE\s+SIGNAL} $statement -> name]} continue
+        if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement \
+                -> layer x0 y0 x1 y1]} {
+            error "Pins: no shape for $name in $::env(PIN_PLACEMENT_DEF)"
+        }
+        regexp {\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> x y
+        set name [string map {\\ ""} $name]
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]] \
+            -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+        incr count
+    }
+    puts "Pins: $count signal pins placed as in $::env(PIN_PLACEMENT_DEF)"
+    return
+}
+
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]

@@ -9,6 +9,11 @@
 
 set block [ord::get_db_block]
 
+# Buffer levels searched between a flop and the next SI pin or the port
+# Timing repair can hang a scan connection deep in the buffer tree of a
+# flop's functional fan-out (ten levels behind a slot select at 1.111 ns).
+set ::scan_search_depth 16
+
 proc driver_iterm {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -79,9 +84,9 @@ proc trace_chain {index} {
             set inst [$iterm getInst]
             if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
                 set next $inst
-            } elseif {[llength $flops] && [is_buffer $inst] && [leads_to_port [[$inst findITerm Y] getNet] $index 8]} {
+            } elseif {[llength $flops] && [is_buffer $inst] && [leads_to_port [[$inst findITerm Y] getNet] $index $::scan_search_depth]} {
                 set end $iterm
-            } elseif {[is_buffer $inst] && [leads_to_scan [[$inst findITerm Y] getNet] $index 8]} {
+            } elseif {[is_buffer $inst] && [leads_to_scan [[$inst findITerm Y] getNet] $index $::scan_search_depth]} {
                 set passing $inst
             }
         }
@@ -127,7 +132,7 @@ proc scan_only_input {iterm index} {
         foreach load [$output getITerms] {
             if {[$load isOutputSignal]} continue
             set cell [$load getInst]
-            if {[is_buffer $cell] && [leads_to_port [[$cell findITerm Y] getNet] $index 8]} {
+            if {[is_buffer $cell] && [leads_to_port [[$cell findITerm Y] getNet] $index $::scan_search_depth]} {
                 set next $cell
                 break
             }

@@ -19,10 +19,16 @@ PIN_EDGE_TOLERANCE = 0.1
 # Settings
 
 def read_settings(path):
-    """The exported variables of the flow's config.mk, as plain strings."""
+    """The exported variables of the flow's config.mk, as plain strings. An
+    included file is read where its include line stands, so a variant's later
+    settings replace the base's."""
     settings = {}
     text = Path(path).read_text().replace("\\\n", " ")
     for line in text.splitlines():
+        included = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(included.group(1)))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).split("#")[0].strip()
@@ -78,7 +84,7 @@ def unescape(name):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "supply_layers": set(),
-              "signal_layers": set(), "rows": []}
+              "signal_layers": set(), "rows": [], "straps": set()}
     sections = defaultdict(list)
     current = None
     for line in Path(path).read_text().splitlines():
@@ -137,6 +143,9 @@ def read_def(path):
 
     for text in statements(sections["SPECIALNETS"]):
         design["supply_layers"] |= set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", text))
+        net = text.split()[1]
+        for layer, width, points in re.findall(r"(?:ROUTED|NEW)\s+(M[89])\s+(\d+)[^(]*((?:\(\s*[-\d*]+\s+[-\d*]+\s*\)\s*)+)", text):
+            design["straps"].add((net, layer, width, " ".join(points.split())))
 
     for text in statements(sections["NETS"]):
         name = unescape(text.split()[1])
@@ -593,6 +602,13 @@ def check_same_as_base(report, placed, base, masters):
     for name in changed[:5]:
         report.figure(f"revision: pin {name} differs from the base")
     report.check(not changed, f"revision: every pin as the base has it ({len(changed)} differ)")
+    blockages = [sorted((blockage["kind"], str(blockage["layer"]), blockage["soft"], blockage["rect"])
+                        for blockage in design["blockages"]) for design in (placed, base)]
+    report.check(blockages[0] == blockages[1], f"revision: keep-out and other blockages as the base has them "
+                 f"({len(blockages[0])} here, {len(blockages[1])} in the base)")
+    report.check(placed["straps"] == base["straps"] and base["straps"],
+                 f"revision: M8 and M9 supply straps as the base has them ({len(placed['straps'] ^ base['straps'])} "
+                 f"of {len(base['straps'])} differ)")
 
 
 def main():

@@ -1,0 +1,54 @@
+# 900 MHz grade of pcu
+#
+# The grade is the same block closed at a core clock of 1.111 ns in the
+# base's outline, pins and grid. Its source is chosen by GRADE_SOURCE: base
+# (the frozen RTL), fallback (the stack-full fallback applied) or both (both
+# functional changes, the revision that is signed off). Every stage is the
+# Makefile's own, run in the grade's build folder with the grade's flow
+# settings and constraints.
+
+GRADE_SOURCE  ?= both
+GRADE_BUILD   ?= build/pcu_900
+GRADE_THREADS ?= 8
+
+GRADE_SOURCE_DIR_base     = .
+GRADE_SOURCE_DIR_fallback = $(ECO_BUILD)/stack_fallback/src
+GRADE_SOURCE_DIR_both     = $(ECO_BUILD)/near_cull/src
+GRADE_SOURCE_DIR          = $(GRADE_SOURCE_DIR_$(GRADE_SOURCE))
+
+GRADE_CORE_PERIOD_NS = 1.111
+GRADE_AXI_PERIOD_NS  = 2.222
+GRADE_FLOW_CONFIG    = flow/config_900.mk
+GRADE_SDC            = constraints/pcu_900_func.sdc constraints/pcu_900_shift.sdc
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) \
+    FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FUNC_SDC=constraints/pcu_900_func.sdc \
+    SHIFT_SDC=constraints/pcu_900_shift.sdc VERILOG_FILES="$$(echo $(GRADE_SOURCE_DIR)/rtl/*.sv)"
+
+# Design description of the grade
+# It is the chosen source's own, with the grade's clock periods and flow
+# settings, so that the bench and every check read the patched copy.
+GRADE_JSON = .clocks |= map(if .port == "core_clk" then .period_ns = $$core | .target_ns = $$core \
+        elif .port == "axi_clk" then .period_ns = $$axi | .target_ns = $$axi else . end) \
+    | .flow.config = "$(GRADE_FLOW_CONFIG)" | .flow.sdc = ["constraints/pcu_900_func.sdc"]
+
+.PHONY: grade-source grade grade-clean
+
+grade-source:
+	@case "$(GRADE_SOURCE)" in base|fallback|both) ;; \
+	    *) echo "GRADE_SOURCE must be base, fallback or both, not $(GRADE_SOURCE)"; exit 1;; esac
+	$(if $(filter-out base,$(GRADE_SOURCE)),$(MAKE) --no-print-directory eco-source)
+	mkdir -p $(GRADE_BUILD)
+	jq --argjson core $(GRADE_CORE_PERIOD_NS) --argjson axi $(GRADE_AXI_PERIOD_NS) '$(GRADE_JSON)' \
+	    $(GRADE_SOURCE_DIR)/design.json > $(GRADE_BUILD)/design.json.new
+	echo $(GRADE_SOURCE) > $(GRADE_BUILD)/source.txt
+	mv $(GRADE_BUILD)/design.json.new $(GRADE_BUILD)/design.json
+
+# Any stage of the Makefile on the grade: make grade-place, grade-views, ...
+grade-%: grade-source final
+	$(GRADE_MAKE) $*
+
+grade: grade-views
+
+grade-clean:
+	rm -rf $(GRADE_BUILD)
