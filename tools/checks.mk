@@ -51,7 +51,7 @@ xsim-rtl: $(SIM_MODELS)
 	    | tee $(CHECKS)/xsim_rtl.txt
 
 xsim-synth: synth $(SIM_MODELS)
-	$(XSIM) --command "$(SIM_GATE_CMD)" --netlist build/flow/synth/pcu.v --out $(CHECKS)/xsim/synth \
+	$(XSIM) --command "$(SIM_GATE_CMD)" --netlist $(SYNTH_DIR)/pcu.v --out $(CHECKS)/xsim/synth \
 	    | tee $(CHECKS)/xsim_synth.txt
 
 xsim-placed: place $(SIM_MODELS) $(CHECK_NETLIST)
