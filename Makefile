@@ -71,7 +71,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds views signoff check-placed check-placed-bad early equiv check-floorplan \
+.PHONY: all synth floorplan place cts grt route final gds views signoff check-placed check-placed-bad early equiv equiv-final check-floorplan \
     check-floorplan-bad image ci-flow clean-flow
 
 all: views handoff
@@ -185,33 +185,48 @@ views: gds
 	    ls -l $(VIEWS))
 
 # Picture of the routed layout
+.PHONY: final-image
+
+final-image: $(BUILD)/final.png
+
 $(BUILD)/final.png: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=flow/save_image.tcl > $(BUILD)/final_image.log 2>&1
 
-# Sign-off: every stage from the checkout to the views of the base and of
-# both functional changes, the project's own checks on each final layout,
-# and the sign-off command on each revision's configuration. Each part runs
-# even when one before it fails, and the target fails if any of them did.
-SIGNOFF_REVISIONS    = pcu pcu_eco_a pcu_eco_b
+# Sign-off: every stage from the checkout to the views of the base, of both
+# functional changes and of the 900 MHz grade, the project's own checks on
+# each final layout, and the sign-off command on each revision's
+# configuration. Each part runs even when one before it fails, and the target
+# fails if any of them did. The grade's checks run in its own build folder,
+# with its flow settings and design description.
+SIGNOFF_REVISIONS        = pcu pcu_eco_a pcu_eco_b pcu_900
 SIGNOFF_pcu_LAYOUT       = $(BUILD)
 SIGNOFF_pcu_eco_a_LAYOUT = build/eco/stack_fallback/layout
 SIGNOFF_pcu_eco_b_LAYOUT = build/eco/near_cull/layout
+SIGNOFF_pcu_900_LAYOUT   = $(GRADE_BUILD)
+SIGNOFF_MAKE             = $(or $(SIGNOFF_$(1)_MAKE),$(MAKE) --no-print-directory)
+SIGNOFF_pcu_900_MAKE     = $(GRADE_MAKE) XSIM_DESIGN=$(GRADE_BUILD)/design.json
+SIGNOFF_FLOORPLAN        = python3 scripts/check_floorplan.py --lef-dir $(LEF_DIR) \
+    $(if $(filter pcu_900,$(1)),--config $(GRADE_FLOW_CONFIG) --floorplan $(GRADE_BUILD)/floorplan.def,--config $(FLOW_CONFIG) --floorplan $(BUILD)/floorplan.def)
 FINAL_CHECKS = xsim scan-sim vt-share
 
-signoff: views handoff $(BUILD)/final.png
+signoff: views handoff $(BUILD)/final.png grade-views grade-final-image
 	mkdir -p build/signoff; failed=""; \
 	$(MAKE) --no-print-directory readiness || failed="$$failed readiness"; \
 	$(MAKE) --no-print-directory check-revision-bad || failed="$$failed check-revision-bad"; \
 	$(MAKE) --no-print-directory handoff-bad || failed="$$failed handoff-bad"; \
 	$(MAKE) --no-print-directory handoff-sdc-bad || failed="$$failed handoff-sdc-bad"; \
+	$(MAKE) --no-print-directory grade-loop || failed="$$failed pcu_900:loop"; \
+	$(MAKE) --no-print-directory grade-equiv-final || failed="$$failed pcu_900:equiv"; \
+	$(MAKE) --no-print-directory grade-floorplan-bad || failed="$$failed pcu_900:floorplan-bad"; \
 	$(foreach revision,$(SIGNOFF_REVISIONS), \
 	    layout=$(SIGNOFF_$(revision)_LAYOUT); \
 	    for check in $(FINAL_CHECKS); do \
-	        $(MAKE) --no-print-directory $$check CHECK_DEF=$$layout/final.def CHECKS=build/checks/$(revision) \
+	        $(call SIGNOFF_MAKE,$(revision)) $$check CHECK_DEF=$$layout/final.def CHECKS=build/checks/$(revision) \
 	            || failed="$$failed $(revision):$$check"; \
 	    done; \
-	    $(CHECK_FLOORPLAN) --placed $$layout/final.def $(if $(filter-out pcu,$(revision)),--base $(BUILD)/final.def) \
+	    $(call SIGNOFF_FLOORPLAN,$(revision)) --placed $$layout/final.def \
+	        $(if $(filter-out pcu,$(revision)),--base $(BUILD)/final.def) \
 	        > $$layout/check_floorplan_final.txt || failed="$$failed $(revision):check-floorplan"; \
 	    tail -4 $$layout/check_floorplan_final.txt; \
 	    signoff run signoff/$(revision).toml --out build/signoff/$(revision) -j $(THREADS) $(SIGNOFF_ARGS) \
@@ -264,10 +279,15 @@ early: place
 equiv: place
 	test -d $(BUILD) && rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1
-	EQ_NETLIST=$(EQ_DIR)/in/pcu.v $(ORFS) run RUN_SCRIPT=flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	EQ_NETLIST=$(EQ_DIR)/in/pcu.v EQ_STAGE=$(EQ_STAGE) $(ORFS) run RUN_SCRIPT=flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(EQ_JOB) > $(EQ_DIR)/job.yaml
 	$(EQ_CMD) 2>&1 | tee $(EQ_DIR)/equiv.log | tail -3
+
+# Equivalence of the final netlist, with its clock tree, repair buffers and
+# restitched scan chains, with the RTL
+equiv-final: final
+	$(MAKE) --no-print-directory equiv EQ_STAGE=6_final
 
 # Picture of the placed layout
 image: place $(BUILD)/placed.png
@@ -302,8 +322,8 @@ SIGNOFF_CI = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mut
 
 .PHONY: ci picture
 
-# Each functional change's patched copy runs its own bench in CI; its layout
-# runs in make signoff.
+# Each functional change's patched copy runs its own bench in CI, and so does
+# the 900 MHz grade at its clock periods; their layouts run in make signoff.
 ECO_CONFIGS = signoff/pcu_eco_a.toml signoff/pcu_eco_b.toml
 
 ci:
@@ -312,6 +332,8 @@ ci:
 	for config in $(ECO_CONFIGS); do \
 	    signoff run $$config --only lock,design,bench --out build/signoff-ci-$$(basename $$config .toml) -j 8 || exit 1; \
 	done
+	$(MAKE) --no-print-directory grade-source
+	signoff run signoff/pcu_900.toml --only lock,design,bench --out build/signoff-ci-pcu_900 -j 8
 	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad
 	$(MAKE) --no-print-directory unit

@@ -32,7 +32,7 @@ GRADE_JSON = .clocks |= map(if .port == "core_clk" then .period_ns = $$core | .t
         elif .port == "axi_clk" then .period_ns = $$axi | .target_ns = $$axi else . end) \
     | .flow.config = "$(GRADE_FLOW_CONFIG)" | .flow.sdc = ["constraints/pcu_900_func.sdc"]
 
-.PHONY: grade-source grade grade-clean
+.PHONY: grade-source grade grade-clean grade-loop grade-floorplan-bad
 
 grade-source:
 	@case "$(GRADE_SOURCE)" in base|fallback|both) ;; \
@@ -52,3 +52,30 @@ grade: grade-views
 
 grade-clean:
 	rm -rf $(GRADE_BUILD)
+
+# Pop-to-push loop of the grade's traversal and node test
+# The top-level bench is the released one, so the loop's latency (at most 11
+# cycles from a pop to its child range being ready) is checked on the grade's
+# own sources by the traversal unit bench, whose strict runs assert it.
+grade-loop: grade-source
+	mkdir -p $(GRADE_BUILD)
+	cd $(GRADE_SOURCE_DIR) && $(UNIT_ENV) sh tests/unit/trav_run.sh $(UNIT_SIMULATORS) \
+	    | tee $(abspath $(GRADE_BUILD))/loop.txt
+
+# The floorplan check must fail on a grade whose layout leaves the base's
+# slot: one M9 strap shifted by 2 um, the keep-out's M4 blockage one row
+# lower, and fill_valid on the east edge.
+GRADE_BAD_DEF = $(GRADE_BUILD)/bad_slot.def
+
+grade-floorplan-bad: grade-final
+	die_x=$$(awk '/^DIEAREA/ {print $$7}' $(GRADE_BUILD)/final.def); \
+	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/ s/NEW M9 2000 + SHAPE STRIPE ( 293760 2151 ) ( 293760 190089 )/NEW M9 2000 + SHAPE STRIPE ( 291760 2151 ) ( 291760 190089 )/' \
+	    -e '/^BLOCKAGES/,/^END BLOCKAGES/ s/- LAYER M4 RECT ( 228636 127440 )/- LAYER M4 RECT ( 228636 127170 )/' \
+	    -e "/^    - fill_valid + NET/,/PLACED/ s/PLACED ( [0-9-]* /PLACED ( $$die_x /" \
+	    $(GRADE_BUILD)/final.def > $(GRADE_BAD_DEF)
+	if $(call SIGNOFF_FLOORPLAN,pcu_900) --placed $(GRADE_BAD_DEF) --base $(BUILD)/final.def \
+	    > $(GRADE_BUILD)/check_floorplan_bad.txt; then \
+	    echo "check-floorplan passed a grade outside the base's slot"; exit 1; fi
+	grep "^FAIL  revision: every pin as the base has it (1 differ)" $(GRADE_BUILD)/check_floorplan_bad.txt
+	grep "^FAIL  revision: keep-out and other blockages as the base has them" $(GRADE_BUILD)/check_floorplan_bad.txt
+	grep "^FAIL  revision: M8 and M9 supply straps as the base has them (2 of" $(GRADE_BUILD)/check_floorplan_bad.txt

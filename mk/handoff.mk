@@ -4,15 +4,17 @@ HANDOFF      ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 
 # Revisions
-# Each revision names its database, DEF, GDS and netlist, and the rule that
-# builds them. The ECO revision carries both functional changes.
-HANDOFF_REVISIONS = base eco
+# Each revision names its database, DEF, GDS, netlist and constraints, and
+# the rule that builds them. The ECO revision carries both functional
+# changes, and so does the 900 MHz grade.
+HANDOFF_REVISIONS = base eco grade
 
 HANDOFF_base_ODB     ?= $(BUILD)/final.odb
 HANDOFF_base_DEF     ?= $(BUILD)/final.def
 HANDOFF_base_GDS     ?= $(BUILD)/final.gds
 HANDOFF_base_NETLIST ?= $(RESULTS)/6_final.v
 HANDOFF_base_DEPS    ?= gds
+HANDOFF_base_SDC     ?= constraints/pcu_
 
 HANDOFF_ECO_LAYOUT  ?= $(or $(ECO_BUILD),build/eco)/near_cull/layout
 HANDOFF_eco_ODB     ?= $(HANDOFF_ECO_LAYOUT)/final.odb
@@ -20,9 +22,17 @@ HANDOFF_eco_DEF     ?= $(HANDOFF_ECO_LAYOUT)/final.def
 HANDOFF_eco_GDS     ?= $(HANDOFF_ECO_LAYOUT)/final.gds
 HANDOFF_eco_NETLIST ?= $(HANDOFF_ECO_LAYOUT)/results/asap7/pcu/base/6_final.v
 HANDOFF_eco_DEPS    ?= eco-b
+HANDOFF_eco_SDC     ?= constraints/pcu_
+
+HANDOFF_grade_ODB     ?= $(GRADE_BUILD)/final.odb
+HANDOFF_grade_DEF     ?= $(GRADE_BUILD)/final.def
+HANDOFF_grade_GDS     ?= $(GRADE_BUILD)/final.gds
+HANDOFF_grade_NETLIST ?= $(GRADE_BUILD)/results/asap7/pcu/base/6_final.v
+HANDOFF_grade_DEPS    ?= grade-gds
+HANDOFF_grade_SDC     ?= constraints/pcu_900_
 
 HANDOFF_MODES  = func shift
-HANDOFF_SDC    = $(foreach mode,$(HANDOFF_MODES),constraints/pcu_$(mode).sdc)
+HANDOFF_SDC    = $(foreach prefix,constraints/pcu_ constraints/pcu_900_,$(foreach mode,$(HANDOFF_MODES),$(prefix)$(mode).sdc))
 HANDOFF_INPUTS = flow/views.tcl scripts/check_views.py $(HANDOFF_SDC)
 
 # Steps of one revision: $(call handoff_views,REVISION)
@@ -48,7 +58,7 @@ define handoff_views
 	    $(HANDOFF_INPUTS) $(HANDOFF_$(1)_ODB) $(HANDOFF_$(1)_DEF) $(HANDOFF_$(1)_GDS) $(HANDOFF_$(1)_NETLIST), \
 	    rm -rf $(handoff_out) $(handoff_work) && \
 	    mkdir -p $(handoff_out) $(handoff_work)/no_crpr $(handoff_work)/handoff/no_crpr && \
-	    { echo 'set ::clock_tree_built 1'; grep -v '^set_driving_cell' constraints/pcu_func.sdc; } \
+	    { echo 'set ::clock_tree_built 1'; grep -v '^set_driving_cell' $(HANDOFF_$(1)_SDC)func.sdc; } \
 	        > $(handoff_work)/pcu_model.sdc && \
 	    for corner in slow fast; do \
 	        VIEW_CORNER=$$corner VIEW_SDC=$(handoff_work)/pcu_model.sdc VIEW_KEEPOUT=open \
@@ -56,10 +66,10 @@ define handoff_views
 	    done && \
 	    for mode in $(HANDOFF_MODES); do \
 	        corner="slow fast"; \
-	        VIEW_STEP=sdc VIEW_CORNER=slow VIEW_SDC=constraints/pcu_$$mode.sdc VIEW_REVISION=$(1) \
+	        VIEW_STEP=sdc VIEW_CORNER=slow VIEW_SDC=$(HANDOFF_$(1)_SDC)$$mode.sdc VIEW_REVISION=$(1) \
 	            VIEW_OUTPUT=$(handoff_out)/pcu_$$mode.sdc \
 	            $(handoff_orfs) > $(handoff_work)/sdc_$$mode.log 2>&1 || exit 1; \
-	        { echo 'set ::clock_tree_built 1'; cat constraints/pcu_$$mode.sdc; } > $(handoff_work)/pcu_$$mode.sdc; \
+	        { echo 'set ::clock_tree_built 1'; cat $(HANDOFF_$(1)_SDC)$$mode.sdc; } > $(handoff_work)/pcu_$$mode.sdc; \
 	        for corner in slow fast; do \
 	            VIEW_STEP=ports VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(handoff_work)/pcu_$$mode.sdc \
 	                VIEW_REPORT=$(handoff_work)/ports_$${mode}_$$corner.tsv \
@@ -80,7 +90,7 @@ define handoff_views
 	    ls -l $(handoff_out))
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-bad handoff-sdc-bad
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-bad handoff-sdc-bad
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -90,8 +100,12 @@ handoff-base: $(HANDOFF_base_DEPS)
 handoff-eco: handoff-base $(HANDOFF_eco_DEPS)
 	$(call handoff_views,eco)
 
+handoff-grade: handoff-base $(HANDOFF_grade_DEPS)
+	$(call handoff_views,grade)
+
 # The view check must fail on a fast view that carries the slow numbers and
-# on an abstract with fill_valid on the east edge.
+# on an abstract with fill_valid on the east edge, which is then also not the
+# base's pin.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 handoff-bad: handoff-base
@@ -102,11 +116,12 @@ handoff-bad: handoff-base
 	sed -i "/^  PIN fill_valid$$/,/^  END fill_valid/ s/RECT  0 \([0-9.]*\) 0.084/RECT  $$width \1 $$width/" \
 	    $(HANDOFF_BAD)/pcu.lef
 	if python3 scripts/check_views.py --views $(HANDOFF_BAD) --def $(HANDOFF_base_DEF) --no-gds \
-	    > $(HANDOFF_BAD)/check_views.txt; then \
+	    --same-pins $(HANDOFF)/base/pcu.lef > $(HANDOFF_BAD)/check_views.txt; then \
 	    echo "check_views passed a fast view with slow numbers and a pin on the wrong edge"; exit 1; fi
 	grep "^FAIL  liberty/corners" $(HANDOFF_BAD)/check_views.txt
 	grep "^FAIL  liberty/clock_to_output" $(HANDOFF_BAD)/check_views.txt
 	grep "^FAIL  lef/pin_edges.*fill_valid is east" $(HANDOFF_BAD)/check_views.txt
+	grep "^FAIL  lef/same_pins: 1 pins differ: \['fill_valid'\]" $(HANDOFF_BAD)/check_views.txt
 
 # The check must fail on the working constraints, which source sign-off's
 # helper and read its variables.

@@ -33,3 +33,12 @@ CENSUS_RUN ?= build/signoff/pcu
 
 endpoint-census:
 	python3 scripts/endpoint_census.py $(CENSUS_RUN)
+
+# Setup slack of every endpoint after placement (ideal clocks, placement
+# parasitics), and its census by unit
+.PHONY: placed-census
+
+placed-census: place
+	ENDPOINT_STAGE=3_place ENDPOINT_OUT=$(BUILD)/placed_slacks.tsv \
+	    $(ORFS) run RUN_SCRIPT=flow/endpoint_slacks.tcl > $(BUILD)/placed_slacks.log 2>&1
+	python3 scripts/endpoint_census.py --slacks $(BUILD)/placed_slacks.tsv | tee $(BUILD)/placed_census.txt

@@ -7,7 +7,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-BOUNDS_PS = (50, 100, 150, 200)
+BOUNDS_PS = (0, 50, 100, 150, 200)
 
 
 # Unit of an endpoint: the top-level instance, and inside the projection
@@ -65,10 +65,17 @@ def read_setup_slacks(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", type=Path, help="output folder of a sign-off run")
+    parser.add_argument("run", type=Path, nargs="?", help="output folder of a sign-off run")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--paths", type=int, default=3, help="worst paths listed per group")
+    parser.add_argument("--slacks", type=Path, help="endpoint slacks written by the flow, in place of a run's")
     arguments = parser.parse_args()
+    if arguments.slacks:
+        print(f"Setup endpoints from {arguments.slacks}")
+        census(read_setup_slacks(arguments.slacks))
+        return 0
+    if not arguments.run:
+        parser.error("give a sign-off run's folder or --slacks")
     timing = arguments.run / "timing" / arguments.mode
 
     print(f"Setup at the slow corner ({timing / 'SS' / 'setup.rpt'})")
@@ -84,8 +91,12 @@ def main():
     for path in sorted(read_paths(timing / "FF" / "hold.rpt"), key=lambda path: path["slack_ps"])[:arguments.paths * 2]:
         print(f"  {path['group']:8s} {path['slack_ps']:7.1f} ps  {path['start']} -> {path['end']}")
 
-    slacks = read_setup_slacks(timing / "SS" / "sta.tsv")
-    print(f"Setup endpoints at the slow corner: {len(slacks)}")
+    census(read_setup_slacks(timing / "SS" / "sta.tsv"))
+    return 0
+
+
+def census(slacks):
+    print(f"Setup endpoints at the slow corner: {len(slacks)}, worst {min(slacks.values()):.1f} ps")
     counts = {bound: Counter() for bound in BOUNDS_PS}
     registers = Counter()
     for endpoint, slack in slacks.items():
@@ -102,7 +113,6 @@ def main():
     print(f"Registers with endpoints under {BOUNDS_PS[-1]} ps")
     for name, count in registers.most_common(12):
         print(f"  {count:5d}  {name}")
-    return 0
 
 
 if __name__ == "__main__":
