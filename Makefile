@@ -42,7 +42,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(FLO
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(BUILD)/floorplan.def.inputs $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl \
-                   tools/scan_enable.tcl $(PIN_PLACEMENT_DEF)
+                   flow/port_buffers.tcl tools/scan_enable.tcl $(PIN_PLACEMENT_DEF)
 CTS_INPUTS       = $(BUILD)/placed.def.inputs $(FLOW_CONFIG) $(FUNC_SDC) tools/tools.mk \
                    flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/clock_report.tcl
 GRT_INPUTS       = $(BUILD)/cts.def.inputs $(FLOW_CONFIG) flow/global_route.tcl flow/global_route_report.tcl

@@ -41,15 +41,26 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports
 # The other ports are held by the tester while the chains shift. We bound
-# them as in functional operation so that no endpoint is left unconstrained.
-set functional_inputs [get_ports {fill_valid fill_last fill_data[*] splat_ready s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid
-    s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set functional_outputs [get_ports {fill_ready splat_valid splat_data[*] s_axi_awready s_axi_wready
-    s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
-set_input_delay {*}$core_outside -max 4000 $functional_inputs
-set_input_delay {*}$core_outside -min 0 $functional_inputs
-set_output_delay {*}$core_outside -max 4000 $functional_outputs
-set_output_delay {*}$core_outside -min 0 $functional_outputs
+# them as in functional operation so that no endpoint is left unconstrained,
+# the AXI4-Lite ports and the interrupt against axi_clk, whose registers they
+# meet. The grade's axi_clk tree arrives about 40 ps after core_clk's, so
+# budgets against core_clk would call for hold padding that the tester's
+# held inputs never need.
+set axi_outside [at_mean_arrival axi_clk]
+set core_inputs [get_ports {fill_valid fill_last fill_data[*] splat_ready}]
+set core_outputs [get_ports {fill_ready splat_valid splat_data[*]}]
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready
+    s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
+    s_axi_rdata[*] s_axi_rresp[*] irq}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$axi_outside -max 4000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 4000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # Resets
 # The resets are asynchronous and reach only their synchronizers. We bound the

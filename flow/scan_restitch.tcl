@@ -160,6 +160,44 @@ proc scan_only_input {iterm index} {
     return $input
 }
 
+# Inverters on chain k, from scan_in[k] to scan_out[k]
+# Each flop inverts, and the specification has scan_out inverted exactly when
+# the chain is odd in length, so a chain must hold an even number of
+# inverters besides its flops.
+proc chain_inverters {index} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+    set inverters 0
+    set steps 0
+    while {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] < 0} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [is_scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
+                set next [[[$iterm getInst] findITerm QN] getNet]
+                break
+            }
+        }
+        if {$next eq ""} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![is_buffer $inst]} continue
+                set output [[$inst findITerm Y] getNet]
+                if {[leads_to_scan $output $index $::scan_search_depth] || [leads_to_port $output $index $::scan_search_depth]} {
+                    if {[string match INV* [[$inst getMaster] getName]]} {
+                        incr inverters
+                    }
+                    set next $output
+                    break
+                }
+            }
+        }
+        if {$next eq "" || [incr steps] > 100000} {
+            error "Scan restitch: chain $index does not reach scan_out\[$index\] after rewiring"
+        }
+        set net $next
+    }
+    return $inverters
+}
+
 # First stages of the reset synchronizers, as at stitching
 proc data_source {inst} {
     set net [[$inst findITerm D] getNet]
@@ -361,6 +399,27 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $chain_tail($index) disconnect
     $chain_tail($index) connect $net
     puts "Scan restitch: chain $index, [llength $new_chain($index)] flops (was $chain_length($index))"
+}
+
+# Chain polarity
+# The cut towards scan_out[k] can fall behind an inverter that timing repair
+# shared with functional loads, which leaves the chain one inversion off the
+# specification's polarity. Such a chain gets one inverter before its cut.
+set polarity_master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+for {set index 0} {$index < $chain_count} {incr index} {
+    if {[chain_inverters $index] % 2 == 0} continue
+    set last [lindex $new_chain($index) end]
+    set net [[$last findITerm QN] getNet]
+    set inverter [odb::dbInst_create $block $polarity_master scan_chain_${index}_polarity]
+    set output [odb::dbNet_create $block scan_chain_${index}_polarity]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $output
+    $chain_tail($index) disconnect
+    $chain_tail($index) connect $output
+    lassign [$last getLocation] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    puts "Scan restitch: chain $index, one inverter added before its cut to keep the polarity"
 }
 
 set removed 0

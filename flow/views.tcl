@@ -102,6 +102,18 @@ if {$step eq "sdc"} {
         expr {($early + $late) / 2}
     }
 
+    # Arithmetic of the constraints' own values, such as a period set once,
+    # written out as numbers
+    proc plain_numbers {text} {
+        while {[regexp {\[expr \{([^][{}$]*)\}\]} $text whole expression]} {
+            set text [string map [list $whole [expr $expression]] $text]
+        }
+        while {[regexp {\[list ([^][{}$]*)\]} $text whole items]} {
+            set text [string map [list $whole "{$items}"] $text]
+        }
+        return $text
+    }
+
     set values {}
     set notes {}
     set output {}
@@ -134,13 +146,14 @@ if {$step eq "sdc"} {
             lappend notes "# whose clock latency is [join $latencies {, }]."
             continue
         }
-        if {[regexp {^set (\w+) (.*)$} $text -> name value]} {
-            dict set values $name $value
-            continue
-        }
         dict for {name value} $values {
             set replacement [string map {\\ \\\\ & \\&} $value]
             regsub -all "\\{\\*\\}\\\$$name\\M|\\\$$name\\M" $text $replacement text
+        }
+        set text [plain_numbers $text]
+        if {[regexp {^set (\w+) (.*)$} $text -> name value]} {
+            dict set values $name $value
+            continue
         }
         set bare $text
         while {[regsub -all {\{[^{}]*\}} $bare "" bare]} {}

@@ -68,10 +68,11 @@ grade-loop: grade-source
 GRADE_BAD_DEF = $(GRADE_BUILD)/bad_slot.def
 
 grade-floorplan-bad: grade-final
+	grep -q '^    - fill_valid + NET' $(GRADE_BUILD)/final.def
 	die_x=$$(awk '/^DIEAREA/ {print $$7}' $(GRADE_BUILD)/final.def); \
 	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/ s/NEW M9 2000 + SHAPE STRIPE ( 293760 2151 ) ( 293760 190089 )/NEW M9 2000 + SHAPE STRIPE ( 291760 2151 ) ( 291760 190089 )/' \
 	    -e '/^BLOCKAGES/,/^END BLOCKAGES/ s/- LAYER M4 RECT ( 228636 127440 )/- LAYER M4 RECT ( 228636 127170 )/' \
-	    -e "/^    - fill_valid + NET/,/PLACED/ s/PLACED ( [0-9-]* /PLACED ( $$die_x /" \
+	    -e "/^    - fill_valid + NET/,/FIXED/ s/FIXED ( [0-9-]* /FIXED ( $$die_x /" \
 	    $(GRADE_BUILD)/final.def > $(GRADE_BAD_DEF)
 	if $(call SIGNOFF_FLOORPLAN,pcu_900) --placed $(GRADE_BAD_DEF) --base $(BUILD)/final.def \
 	    > $(GRADE_BUILD)/check_floorplan_bad.txt; then \

@@ -42,3 +42,10 @@ placed-census: place
 	ENDPOINT_STAGE=3_place ENDPOINT_OUT=$(BUILD)/placed_slacks.tsv \
 	    $(ORFS) run RUN_SCRIPT=flow/endpoint_slacks.tcl > $(BUILD)/placed_slacks.log 2>&1
 	python3 scripts/endpoint_census.py --slacks $(BUILD)/placed_slacks.tsv | tee $(BUILD)/placed_census.txt
+
+# Worst slack between each pair of functional clocks on the routed design
+.PHONY: clock-pairs
+
+clock-pairs: final
+	PAIRS_REPORT=$(BUILD)/clock_pairs.txt $(ORFS) run RUN_SCRIPT=flow/clock_pairs.tcl > $(BUILD)/clock_pairs.log 2>&1
+	cat $(BUILD)/clock_pairs.txt
