@@ -575,3 +575,77 @@ from a weak test, so it still counts M2 and M3 as survivors.
        behind it)
      - closed: run r15, caught in the revision with both changes. Copies
        with the fault on each of the four contexts fail the run.
+
+Speed grade at 900 MHz
+----------------------
+
+The plan's section on the 900 MHz grade (level ``pcu_900``) was read against
+its budgets by a reader who had no part in it, working cases by hand from the
+kit's Liberty files without running a flow. Rows G1 to G4 are its findings.
+The grade's closure and sign-off are in run r22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 25 7 25 25 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The grade keeps the base's straps, and a fixed grid's drop grows with
+       current: the macros go from 14.4 to 16.2 mW, logic power by 1.125,
+       and SLVT cells add leakage. A base near 2.8% would read over 3%.
+     - low
+     - None in the grid. The base reads 1.49% on VDD (run s4), so the grade
+       should read about 1.7%.
+     - The grade's IR check at its own workload activity, beside the base's
+       figure
+     - closed: run r22, 1.63% on VDD and on VSS at 70.6 mW of workload
+       power (run s9)
+   * - G2
+     - Useful skew only moves slack from one stage to the next, and the
+       multiply-add and remainder stages are all near-critical. Moving the
+       worst capture clock 50 ps later takes it from about -80 to -30 ps and
+       leaves the next stage at -39 ps or worse.
+     - medium
+     - Skew only where the stage that the capture register launches keeps
+       its own margin. SLVT and cloning are sized for the whole need.
+     - The placed census by stage before and after skew, in the grade's run
+       record
+     - closed: run r22. Synthesis at 1.111 ns and the flow's own repair
+       closed every stage with no useful skew, so the census is given once
+       by stage. The only clock offset is ``axi_clk``'s tree balanced 60 ps
+       after ``core_clk``'s for hold, and the stages that ``axi_clk``
+       registers launch keep at least +200 ps of setup slack.
+   * - G3
+     - The late-change reserves vanish at 1.111 ns (250 ps on depth to splat
+       valid becomes 111 ps, 125 ps on decide-and-push becomes -14 ps), and a
+       grade built from the unchanged base behaves unlike the revision with
+       both changes. A chunk with 40 of 512 Gaussians nearer than ``NEAR``
+       gives 472 splats at 800 MHz and 512 at 900 MHz, with no sticky flag.
+     - high
+     - The grade is synthesized from the base RTL with both change patches
+       applied (``GRADE_SOURCE=both``, the default), so both changes are in
+       its netlist from the start. The testbench, its cases and the changes'
+       test patches are locked as released.
+     - The grade's sign-off bench (the patched bench, ten runs with
+       ``+test=fallback`` and ``+test=near``), sign-off's equiv and rtl
+       checks against the patched RTL, and ``make grade-equiv-final``
+     - closed: run r22
+   * - G4
+     - The node test's plane sums (about 110 census endpoints) lie inside the
+       pop-to-push loop, which the requirements fix at 11 cycles. A pipeline
+       stage there makes a node popped in cycle 0 have its child range
+       ready in cycle 12.
+     - medium
+     - In the node test and the traversal only retiming within the existing
+       cycles is allowed, unless the specification shows a spare cycle and
+       the loop check holds.
+     - ``make grade-loop``: the traversal unit bench on the grade's sources,
+       whose strict runs assert the 11-cycle loop, and the workload's node
+       interval
+     - closed: run r22. No RTL was changed, the longest loop in the strict
+       runs is 10 cycles and the workload's node interval is 3.000

@@ -245,3 +245,12 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 81,507, 81,513, 81,642 cells; DEFs equal to release 1.0's
+   * - `r22 <r22-grade-900.rst>`_
+     - 900 MHz grade at 1.111 ns, passes g1 to g4 and its sign-off run s9, SIGNOFF PASS
+     - 2b57e76
+     - +38.7 (g1 +53.1)
+     - 0
+     - +9.4 (g1 +3.7)
+     - 0
+     - pass on 124 of 620 windows
+     - 79,445 cells, 553 hold buffers (g1 81,134 and 2,115)
