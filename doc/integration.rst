@@ -595,3 +595,58 @@ database (``build/handoff/eco``). Both runs end in ``SIGNOFF PASS``.
    * - Shift mode setup / hold slack
      - +1,143 / +9.1 ps
      - +1,145 / +9.5 ps
+
+900 MHz grade
+=============
+
+The faster bin of the SoC takes a second grade of the block, ``pcu_900``,
+closed at a ``core_clk`` period of 1.111 ns (``axi_clk`` 2.222 ns). It has
+the function of the ECO revision, since it is synthesized from the base's
+RTL with both change patches applied, and it drops into the same slot: its
+die, keep-out, pins and pin order, macro places and supply straps are the
+base's, and the views check holds its abstract to the base's pins and
+outline. Chip integration swaps ``build/handoff/eco`` for
+``build/handoff/grade``, which holds the same files under the same names.
+The grade was signed off in run s9 (see Runs, record r22).
+
+These items differ from the 800 MHz block:
+
+* Clock insertion. The grade's ``axi_clk`` tree is balanced to arrive after
+  ``core_clk``'s, so that the wire paths from the shadow configuration lanes
+  into the active copy need no hold buffers. The mean arrivals at SS, TT and
+  FF are 245.5, 186.1 and 153.0 ps for ``core_clk`` and 299.0, 224.6 and
+  183.0 ps for ``axi_clk``. The top still delivers both clocks with their
+  rising edges aligned at the block's pins, and the timing models carry the
+  difference in their arcs.
+* Budgets that follow the period. The reset wire is bounded to one core
+  period (1,111 ps), and the scan ports in the functional mode get half a
+  period (555.5 ps) outside. A reset is held low for at least 16 ``core_clk``
+  cycles, which is 17.8 ns at this grade. The port budgets in ps are those of
+  the 800 MHz block.
+* Shift mode. The AXI4-Lite ports and ``irq`` are budgeted against
+  ``axi_clk`` in the grade's shift constraints, as in the functional mode.
+* Power and drop. The workload draws 70.6 mW at SS (63.5 mW in the base), and
+  the static drop is 1.63% on each rail (1.49% in the base).
+
+.. list-table:: Figures of the 900 MHz grade (run s9)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Grade
+   * - Database (DEF, SHA-256 prefix)
+     - ``4b58363f``
+   * - Cells as routed, hold buffers
+     - 79,445, 553
+   * - Setup slack, SS
+     - +38.7 ps at 1.111 ns
+   * - Hold slack, FF (SS)
+     - +9.4 ps (+25.5 ps)
+   * - Shift mode setup / hold slack
+     - +1,046 / +9.4 ps
+   * - SLVT share
+     - 16.7%
+   * - Static drop, VDD / VSS
+     - 10.3 / 10.3 mV (1.63% of 0.63 V on each)
+   * - Power, workload at SS
+     - 70.6 mW
