@@ -1081,6 +1081,23 @@ Placed timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty, must come within about 5% of the period before routing starts.
 Long paths are fixed in the RTL first.
 
+900 MHz grade
+-------------
+
+The grade ``pcu_900`` runs ``core_clk`` at 1.111 ns and ``axi_clk`` at
+2.222 ns, with the same uncertainty, OCV and port budgets in ps, since these
+come from wire lengths in the SoC. Its function is the revision with both
+later changes, and its die, keep-out, pins, macros and straps are the base's.
+Every figure above that is left inside the block shrinks by 139 ps for
+``core_clk`` and 278 ps for ``axi_clk``: register to register about 910 ps,
+the fill inputs 391 ps, the splat outputs and ``splat_ready`` 571 ps, and
+the AXI4-Lite ports and ``irq`` 932 ps. The scan ports in the functional mode
+get half a core period, 555.5 ps, and the reset wire one core period. The
+traversal loop and the Gaussian schedule keep their cycle counts (11 cycles
+from a pop to its child range, 64 operations in 11 cycles on six units), so
+closure may use cell choice, buffering and retiming within the existing
+cycles, and no RTL pipeline change in the node test or the traversal.
+
 Floorplan
 =========
 
