@@ -334,6 +334,7 @@ ci:
 	done
 	$(MAKE) --no-print-directory grade-source
 	signoff run signoff/pcu_900.toml --only lock,design,bench --out build/signoff-ci-pcu_900 -j 8
+	$(MAKE) --no-print-directory grade-loop-bad
 	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad
 	$(MAKE) --no-print-directory unit

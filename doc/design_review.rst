@@ -648,4 +648,8 @@ The grade's closure and sign-off are in run r22.
        whose strict runs assert the 11-cycle loop, and the workload's node
        interval
      - closed: run r22. No RTL was changed, the longest loop in the strict
-       runs is 10 cycles and the workload's node interval is 3.000
+       runs is 10 cycles and the workload's node interval is 3.000. By the
+       bench's count one more stage would give 11 cycles, not 12, so the
+       loop has one spare cycle. ``make grade-loop-bad`` delays the node
+       test's outputs by two cycles and fails the 11 strict runs on the loop
+       check alone.

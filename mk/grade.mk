@@ -32,7 +32,7 @@ GRADE_JSON = .clocks |= map(if .port == "core_clk" then .period_ns = $$core | .t
         elif .port == "axi_clk" then .period_ns = $$axi | .target_ns = $$axi else . end) \
     | .flow.config = "$(GRADE_FLOW_CONFIG)" | .flow.sdc = ["constraints/pcu_900_func.sdc"]
 
-.PHONY: grade-source grade grade-clean grade-loop grade-floorplan-bad
+.PHONY: grade-source grade grade-clean grade-loop grade-loop-bad grade-floorplan-bad
 
 grade-source:
 	@case "$(GRADE_SOURCE)" in base|fallback|both) ;; \
@@ -80,3 +80,16 @@ grade-floorplan-bad: grade-final
 	grep "^FAIL  revision: every pin as the base has it (1 differ)" $(GRADE_BUILD)/check_floorplan_bad.txt
 	grep "^FAIL  revision: keep-out and other blockages as the base has them" $(GRADE_BUILD)/check_floorplan_bad.txt
 	grep "^FAIL  revision: M8 and M9 supply straps as the base has them (2 of" $(GRADE_BUILD)/check_floorplan_bad.txt
+
+# The loop check must fail on a copy of the grade's sources whose node test
+# gives its decision two cycles late. The grade's loop takes 10 of its 11
+# cycles, so one cycle late still passes.
+GRADE_LOOP_BAD = $(GRADE_BUILD)/loop_bad
+
+grade-loop-bad: grade-source
+	rm -rf $(GRADE_LOOP_BAD) && mkdir -p $(GRADE_LOOP_BAD)
+	cp -r $(GRADE_SOURCE_DIR)/rtl $(GRADE_SOURCE_DIR)/tests $(GRADE_SOURCE_DIR)/model $(GRADE_LOOP_BAD)/
+	python3 tests/unit/late_decision.py $(GRADE_SOURCE_DIR)/rtl/pcu_ntest.sv $(GRADE_LOOP_BAD)/rtl/pcu_ntest.sv 2
+	if (cd $(GRADE_LOOP_BAD) && sh tests/unit/trav_run.sh verilator) > $(GRADE_LOOP_BAD)/loop.txt 2>&1; then \
+	    echo "the loop check passed a node test with a decision two cycles late"; exit 1; fi
+	grep -h -m1 "child range ready 1[2-9] cycles after the pop" $(GRADE_LOOP_BAD)/build/unit/trav/verilator-*.log

@@ -223,6 +223,14 @@ RTL (``make grade-equiv-final``, equivalent), and the hand-off views with
 the base's pins and outline (18 of 18). Sign-off's rtl check rests 549 of
 42,689 compare points on 20,000 random cycles, as in the base.
 
+The loop check was shown failing afterwards (``make grade-loop-bad``, now in
+CI): a copy of the grade's node test whose decision, emit and count outputs
+leave two cycles late fails the 11 strict runs of the traversal unit bench,
+each only on the loop check ("child range ready 12 cycles after the pop"),
+and passes the 9 others. With one cycle late every run passes, with a longest
+loop of 11, so the grade's loop has one spare cycle by the bench's count,
+where review row G4 counted none.
+
 What was not run here: ``make formal`` and ``make formal-mutants`` (the
 grade's traversal is the fallback's, proved in run r14), and the release bars,
 which the release run takes (run r23).
