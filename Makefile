@@ -313,9 +313,12 @@ include $(sort $(wildcard mk/*.mk))
 unit:
 	$(MAKE) --no-print-directory -k $(UNIT_BENCHES)
 
-# Picture for the README, made from the routed layout's picture
+# Picture for the README, made from the routed layout's picture (the grade's
+# with make grade-picture PICTURE=doc/images/pcu_900_layout.png)
+PICTURE ?= doc/images/pcu_layout.png
+
 picture: $(BUILD)/final.png
-	convert $(BUILD)/final.png -resize 640x -strip -colors 64 doc/images/pcu_layout.png
+	convert $(BUILD)/final.png -resize 640x -strip -colors 64 $(PICTURE)
 
 # Continuous integration: the README's test command
 SIGNOFF_CI = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
