@@ -254,3 +254,12 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - 79,445 cells, 553 hold buffers (g1 81,134 and 2,115)
+   * - `r23 <r23-release-run-s10.rst>`_
+     - Release run s10 of all four configurations on a clean checkout, SIGNOFF PASS with the release bars and own checks passed
+     - db14c86
+     - +59.1 (grade +38.7)
+     - 0
+     - +9.1 (grade +9.4)
+     - 0
+     - pass on 124 of 620 windows
+     - DEFs equal to release 1.0.1's and to run s9's
