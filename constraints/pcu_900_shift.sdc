@@ -43,8 +43,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # The other ports are held by the tester while the chains shift. We bound
 # them as in functional operation so that no endpoint is left unconstrained,
 # the AXI4-Lite ports and the interrupt against axi_clk, whose registers they
-# meet. The grade's axi_clk tree arrives about 40 ps after core_clk's, so
-# budgets against core_clk would call for hold padding that the tester's
+# meet. The grade's axi_clk tree is balanced to arrive 60 ps after
+# core_clk's at the slow corner (58.5 ps measured in run r22), so budgets
+# against core_clk would call for hold padding that the tester's
 # held inputs never need.
 set axi_outside [at_mean_arrival axi_clk]
 set core_inputs [get_ports {fill_valid fill_last fill_data[*] splat_ready}]
