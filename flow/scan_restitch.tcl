@@ -23,8 +23,10 @@ proc driver_iterm {net} {
     return ""
 }
 
+# Repair can also put a clock inverter (CKINVDC) on a flop's output
 proc is_buffer {inst} {
-    string match {[BI][UN][FV]*} [[$inst getMaster] getName]
+    set name [[$inst getMaster] getName]
+    expr {[string match {[BI][UN][FV]*} $name] || [string match CKINV* $name]}
 }
 
 proc is_scan_flop {inst} {
@@ -182,7 +184,7 @@ proc chain_inverters {index} {
                 if {[$iterm isOutputSignal] || ![is_buffer $inst]} continue
                 set output [[$inst findITerm Y] getNet]
                 if {[leads_to_scan $output $index $::scan_search_depth] || [leads_to_port $output $index $::scan_search_depth]} {
-                    if {[string match INV* [[$inst getMaster] getName]]} {
+                    if {[string match *INV* [[$inst getMaster] getName]]} {
                         incr inverters
                     }
                     set next $output
@@ -411,7 +413,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set last [lindex $new_chain($index) end]
     set net [[$last findITerm QN] getNet]
     set inverter [odb::dbInst_create $block $polarity_master scan_chain_${index}_polarity]
-    set output [odb::dbNet_create $block scan_chain_${index}_polarity]
+    set output [odb::dbNet_create $block scan_chain_${index}_inverted]
     [$inverter findITerm A] connect $net
     [$inverter findITerm Y] connect $output
     $chain_tail($index) disconnect
