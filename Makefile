@@ -34,20 +34,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(2).log
 
 # Stage inputs
-# A layout that takes its pins from another (PIN_PLACEMENT_DEF in its flow
-# settings) reads that DEF at placement.
-PIN_PLACEMENT_DEF = $(shell sed -n 's/^export PIN_PLACEMENT_DEF *= *//p' $(FLOW_CONFIG))
+# A level's settings can include another level's, which is then an input
+# too. The hooks and the pin DEF that a level's settings name are inputs of
+# their stage (a layout that takes its pins from another reads that DEF at
+# placement).
+FLOW_SETTINGS     = $(FLOW_CONFIG) $(shell sed -n 's/^include *//p' $(FLOW_CONFIG))
+PIN_PLACEMENT_DEF = $(shell sed -n 's/^export PIN_\(PLACEMENT\|ORDER\)_DEF *= *//p' $(FLOW_CONFIG))
+FLOORPLAN_HOOKS  = $(shell sed -n 's/^export \(PRE_FLOORPLAN_TCL\|PDN_TCL\) *= *//p' $(FLOW_CONFIG))
+PLACE_HOOKS      = $(shell sed -n 's/^export \(PRE_IO_PLACEMENT_TCL\|POST_GLOBAL_PLACE_TCL\) *= *//p' $(FLOW_CONFIG))
 RTL_FILES        = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
-SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(FLOW_CONFIG)
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl \
-                   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(BUILD)/floorplan.def.inputs $(FLOW_CONFIG) flow/scan_stitch.tcl flow/pins.tcl \
-                   flow/port_buffers.tcl tools/scan_enable.tcl $(PIN_PLACEMENT_DEF)
-CTS_INPUTS       = $(BUILD)/placed.def.inputs $(FLOW_CONFIG) $(FUNC_SDC) tools/tools.mk \
+SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS)
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl \
+                   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOORPLAN_HOOKS)
+PLACE_INPUTS     = $(BUILD)/floorplan.def.inputs $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl \
+                   flow/port_buffers.tcl tools/scan_enable.tcl $(PIN_PLACEMENT_DEF) $(PLACE_HOOKS)
+CTS_INPUTS       = $(BUILD)/placed.def.inputs $(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk \
                    flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/clock_report.tcl
-GRT_INPUTS       = $(BUILD)/cts.def.inputs $(FLOW_CONFIG) flow/global_route.tcl flow/global_route_report.tcl
-ROUTE_INPUTS     = $(BUILD)/grt.def.inputs $(FLOW_CONFIG) tools/routed_repair.tcl
-FINAL_INPUTS     = $(BUILD)/route.def.inputs $(FLOW_CONFIG) flow/final_report.tcl flow/final_timing.tcl
+GRT_INPUTS       = $(BUILD)/cts.def.inputs $(FLOW_SETTINGS) flow/global_route.tcl flow/global_route_report.tcl
+ROUTE_INPUTS     = $(BUILD)/grt.def.inputs $(FLOW_SETTINGS) tools/routed_repair.tcl
+FINAL_INPUTS     = $(BUILD)/route.def.inputs $(FLOW_SETTINGS) flow/final_report.tcl flow/final_timing.tcl
 GDS_INPUTS       = $(BUILD)/final.def.inputs
 VIEW_INPUTS      = $(BUILD)/final.def.inputs flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
@@ -193,24 +198,40 @@ $(BUILD)/final.png: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=flow/save_image.tcl > $(BUILD)/final_image.log 2>&1
 
+# Congestion map of the design at global route, drawn from a global route of
+# its DEF with the flow's layers and capacity
+.PHONY: congestion-image
+
+congestion-image: grt
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/grt.def IMAGE_FILE=$(BUILD)/grt_congestion.png \
+	    $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1
+
 # Sign-off: every stage from the checkout to the views of the base, of both
-# functional changes and of the 900 MHz grade, the project's own checks on
-# each final layout, and the sign-off command on each revision's
-# configuration. Each part runs even when one before it fails, and the target
-# fails if any of them did. The grade's checks run in its own build folder,
-# with its flow settings and design description.
-SIGNOFF_REVISIONS        = pcu pcu_eco_a pcu_eco_b pcu_900
-SIGNOFF_pcu_LAYOUT       = $(BUILD)
-SIGNOFF_pcu_eco_a_LAYOUT = build/eco/stack_fallback/layout
-SIGNOFF_pcu_eco_b_LAYOUT = build/eco/near_cull/layout
-SIGNOFF_pcu_900_LAYOUT   = $(GRADE_BUILD)
-SIGNOFF_MAKE             = $(or $(SIGNOFF_$(1)_MAKE),$(MAKE) --no-print-directory)
-SIGNOFF_pcu_900_MAKE     = $(GRADE_MAKE) XSIM_DESIGN=$(GRADE_BUILD)/design.json
-SIGNOFF_FLOORPLAN        = python3 scripts/check_floorplan.py --lef-dir $(LEF_DIR) \
-    $(if $(filter pcu_900,$(1)),--config $(GRADE_FLOW_CONFIG) --floorplan $(GRADE_BUILD)/floorplan.def,--config $(FLOW_CONFIG) --floorplan $(BUILD)/floorplan.def)
+# functional changes, of the 900 MHz grade and of the derivative, the
+# project's own checks on each final layout, and the sign-off command on each
+# revision's configuration. Each part runs even when one before it fails, and
+# the target fails if any of them did. The grade's and the derivative's checks
+# run in their own build folders, with their flow settings and design
+# descriptions.
+SIGNOFF_REVISIONS            = pcu pcu_eco_a pcu_eco_b pcu_900 pcu_compact
+SIGNOFF_pcu_LAYOUT           = $(BUILD)
+SIGNOFF_pcu_eco_a_LAYOUT     = build/eco/stack_fallback/layout
+SIGNOFF_pcu_eco_b_LAYOUT     = build/eco/near_cull/layout
+SIGNOFF_pcu_900_LAYOUT       = $(GRADE_BUILD)
+SIGNOFF_pcu_compact_LAYOUT   = $(COMPACT_BUILD)
+SIGNOFF_MAKE                 = $(or $(SIGNOFF_$(1)_MAKE),$(MAKE) --no-print-directory)
+SIGNOFF_pcu_900_MAKE         = $(GRADE_MAKE) XSIM_DESIGN=$(GRADE_BUILD)/design.json
+SIGNOFF_pcu_compact_MAKE     = $(COMPACT_MAKE) XSIM_DESIGN=$(COMPACT_BUILD)/design.json
+SIGNOFF_FLOORPLAN            = python3 scripts/check_floorplan.py --lef-dir $(LEF_DIR) \
+    $(or $(SIGNOFF_$(1)_FLOORPLAN),--config $(FLOW_CONFIG) --floorplan $(BUILD)/floorplan.def)
+SIGNOFF_pcu_900_FLOORPLAN    = --config $(GRADE_FLOW_CONFIG) --floorplan $(GRADE_BUILD)/floorplan.def
+SIGNOFF_pcu_compact_FLOORPLAN = --config $(COMPACT_FLOW_CONFIG) --floorplan $(COMPACT_BUILD)/floorplan.def \
+    --pin-order $(BUILD)/final.def
+# The revisions that keep the base's slot are held to its final layout.
+SIGNOFF_SAME_SLOT            = pcu_eco_a pcu_eco_b pcu_900
 FINAL_CHECKS = xsim scan-sim vt-share
 
-signoff: views handoff $(BUILD)/final.png grade-views grade-final-image
+signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-views compact-final-image
 	mkdir -p build/signoff; failed=""; \
 	$(MAKE) --no-print-directory readiness || failed="$$failed readiness"; \
 	$(MAKE) --no-print-directory check-revision-bad || failed="$$failed check-revision-bad"; \
@@ -219,6 +240,10 @@ signoff: views handoff $(BUILD)/final.png grade-views grade-final-image
 	$(MAKE) --no-print-directory grade-loop || failed="$$failed pcu_900:loop"; \
 	$(MAKE) --no-print-directory grade-equiv-final || failed="$$failed pcu_900:equiv"; \
 	$(MAKE) --no-print-directory grade-floorplan-bad || failed="$$failed pcu_900:floorplan-bad"; \
+	$(MAKE) --no-print-directory compact-loop || failed="$$failed pcu_compact:loop"; \
+	$(MAKE) --no-print-directory compact-equiv-final || failed="$$failed pcu_compact:equiv"; \
+	$(MAKE) --no-print-directory compact-floorplan-bad || failed="$$failed pcu_compact:floorplan-bad"; \
+	$(MAKE) --no-print-directory handoff-order-bad || failed="$$failed pcu_compact:handoff-order-bad"; \
 	$(foreach revision,$(SIGNOFF_REVISIONS), \
 	    layout=$(SIGNOFF_$(revision)_LAYOUT); \
 	    for check in $(FINAL_CHECKS); do \
@@ -226,7 +251,7 @@ signoff: views handoff $(BUILD)/final.png grade-views grade-final-image
 	            || failed="$$failed $(revision):$$check"; \
 	    done; \
 	    $(call SIGNOFF_FLOORPLAN,$(revision)) --placed $$layout/final.def \
-	        $(if $(filter-out pcu,$(revision)),--base $(BUILD)/final.def) \
+	        $(if $(filter $(SIGNOFF_SAME_SLOT),$(revision)),--base $(BUILD)/final.def) \
 	        > $$layout/check_floorplan_final.txt || failed="$$failed $(revision):check-floorplan"; \
 	    tail -4 $$layout/check_floorplan_final.txt; \
 	    signoff run signoff/$(revision).toml --out build/signoff/$(revision) -j $(THREADS) $(SIGNOFF_ARGS) \
@@ -326,7 +351,8 @@ SIGNOFF_CI = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mut
 .PHONY: ci picture
 
 # Each functional change's patched copy runs its own bench in CI, and so does
-# the 900 MHz grade at its clock periods; their layouts run in make signoff.
+# the 900 MHz grade at its clock periods and the derivative; their layouts
+# run in make signoff.
 ECO_CONFIGS = signoff/pcu_eco_a.toml signoff/pcu_eco_b.toml
 
 ci:
@@ -337,6 +363,8 @@ ci:
 	done
 	$(MAKE) --no-print-directory grade-source
 	signoff run signoff/pcu_900.toml --only lock,design,bench --out build/signoff-ci-pcu_900 -j 8
+	$(MAKE) --no-print-directory compact-source
+	signoff run signoff/pcu_compact.toml --only lock,design,bench --out build/signoff-ci-pcu_compact -j 8
 	$(MAKE) --no-print-directory grade-loop-bad
 	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad

@@ -6,8 +6,11 @@ HANDOFF_WORK ?= build/handoff-work
 # Revisions
 # Each revision names its database, DEF, GDS, netlist and constraints, and
 # the rule that builds them. The ECO revision carries both functional
-# changes, and so does the 900 MHz grade.
-HANDOFF_REVISIONS = base eco grade
+# changes, and so do the 900 MHz grade and the derivative. Each revision
+# also names the abstract that its pins are held to: the grade and the ECO
+# revision keep the base's pins and outline, and the derivative keeps the
+# base's pins on their edges and in their order.
+HANDOFF_REVISIONS = base eco grade compact
 
 HANDOFF_base_ODB     ?= $(BUILD)/final.odb
 HANDOFF_base_DEF     ?= $(BUILD)/final.def
@@ -15,6 +18,7 @@ HANDOFF_base_GDS     ?= $(BUILD)/final.gds
 HANDOFF_base_NETLIST ?= $(RESULTS)/6_final.v
 HANDOFF_base_DEPS    ?= gds
 HANDOFF_base_SDC     ?= constraints/pcu_
+HANDOFF_base_PINS    ?=
 
 HANDOFF_ECO_LAYOUT  ?= $(or $(ECO_BUILD),build/eco)/near_cull/layout
 HANDOFF_eco_ODB     ?= $(HANDOFF_ECO_LAYOUT)/final.odb
@@ -23,6 +27,7 @@ HANDOFF_eco_GDS     ?= $(HANDOFF_ECO_LAYOUT)/final.gds
 HANDOFF_eco_NETLIST ?= $(HANDOFF_ECO_LAYOUT)/results/asap7/pcu/base/6_final.v
 HANDOFF_eco_DEPS    ?= eco-b
 HANDOFF_eco_SDC     ?= constraints/pcu_
+HANDOFF_eco_PINS    ?= --same-pins $(HANDOFF)/base/pcu.lef
 
 HANDOFF_grade_ODB     ?= $(GRADE_BUILD)/final.odb
 HANDOFF_grade_DEF     ?= $(GRADE_BUILD)/final.def
@@ -30,9 +35,18 @@ HANDOFF_grade_GDS     ?= $(GRADE_BUILD)/final.gds
 HANDOFF_grade_NETLIST ?= $(GRADE_BUILD)/results/asap7/pcu/base/6_final.v
 HANDOFF_grade_DEPS    ?= grade-gds
 HANDOFF_grade_SDC     ?= constraints/pcu_900_
+HANDOFF_grade_PINS    ?= --same-pins $(HANDOFF)/base/pcu.lef
+
+HANDOFF_compact_ODB     ?= $(COMPACT_BUILD)/final.odb
+HANDOFF_compact_DEF     ?= $(COMPACT_BUILD)/final.def
+HANDOFF_compact_GDS     ?= $(COMPACT_BUILD)/final.gds
+HANDOFF_compact_NETLIST ?= $(COMPACT_BUILD)/results/asap7/pcu/base/6_final.v
+HANDOFF_compact_DEPS    ?= compact-gds
+HANDOFF_compact_SDC     ?= constraints/pcu_compact_
+HANDOFF_compact_PINS    ?= --pin-order $(HANDOFF)/base/pcu.lef
 
 HANDOFF_MODES  = func shift
-HANDOFF_SDC    = $(foreach prefix,constraints/pcu_ constraints/pcu_900_,$(foreach mode,$(HANDOFF_MODES),$(prefix)$(mode).sdc))
+HANDOFF_SDC    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$(1)_SDC)$(mode).sdc)
 HANDOFF_INPUTS = flow/views.tcl scripts/check_views.py $(HANDOFF_SDC)
 
 # Steps of one revision: $(call handoff_views,REVISION)
@@ -43,8 +57,7 @@ HANDOFF_INPUTS = flow/views.tcl scripts/check_views.py $(HANDOFF_SDC)
 # of its own, once with the working and once with the hand-off constraints.
 # The two are compared without the credit for clock paths that a port's
 # register shares with the reference pin, since that credit depends on
-# which register is the reference. The check reads every view last. A revision other than the base must keep
-# the base's pins and outline.
+# which register is the reference. The check reads every view last.
 handoff_out  = $(HANDOFF)/$(1)
 handoff_work = $(HANDOFF_WORK)/$(1)
 handoff_orfs = VIEW_ODB=$(HANDOFF_$(1)_ODB) VIEW_DIR=$(handoff_out) \
@@ -86,11 +99,11 @@ define handoff_views
 	    cp $(HANDOFF_$(1)_NETLIST) $(handoff_out)/pcu.v && \
 	    python3 scripts/check_views.py --views $(handoff_out) --def $(HANDOFF_$(1)_DEF) --liberty $(SLOW_LIBS) \
 	        --ports $(handoff_work)/no_crpr/ports_*_*.tsv --ports-handoff $(handoff_work)/handoff/no_crpr/ports_*_*.tsv \
-	        $(if $(filter-out base,$(1)),--same-pins $(HANDOFF)/base/pcu.lef) | tee $(handoff_work)/check_views.txt && \
+	        $(HANDOFF_$(1)_PINS) | tee $(handoff_work)/check_views.txt && \
 	    ls -l $(handoff_out))
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-bad handoff-sdc-bad
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-compact handoff-bad handoff-sdc-bad
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -102,6 +115,9 @@ handoff-eco: handoff-base $(HANDOFF_eco_DEPS)
 
 handoff-grade: handoff-base $(HANDOFF_grade_DEPS)
 	$(call handoff_views,grade)
+
+handoff-compact: handoff-base $(HANDOFF_compact_DEPS)
+	$(call handoff_views,compact)
 
 # The view check must fail on a fast view that carries the slow numbers and
 # on an abstract with fill_valid on the east edge, which is then also not the
