@@ -14,6 +14,7 @@ CHAIN_COUNT = 8
 TOLERANCE = 0.05
 # A pin's location is the centre of its shape, 42 nm inside the die edge.
 PIN_EDGE_TOLERANCE = 0.1
+EDGES = ("west", "east", "south", "north")
 
 
 # Settings
@@ -212,11 +213,13 @@ def text_box(rect):
     return " ".join(f"{value:.3f}" for value in rect) if rect else "none"
 
 
-def check_outline(report, design, settings, core, keepout, label):
+def check_outline(report, design, settings, core, keepout, label, slot=None):
     """Die, core and keep-out of a DEF against the fixed outline."""
     die = numbers(settings["DIE_AREA"])
     report.check(same_box(design["die"], die),
                  f"{label}: die {text_box(design['die'])} um (fixed {text_box(die)})")
+    if slot:
+        check_slot(report, design["die"], slot, f"{label}: die")
     rows = rows_box(design)
     report.check(same_box(rows, core), f"{label}: core of the rows {text_box(rows)} um (fixed {text_box(core)})")
     obstructions = {blockage["layer"]: blockage["rect"] for blockage in design["blockages"]
@@ -224,6 +227,23 @@ def check_outline(report, design, settings, core, keepout, label):
     moved = sorted(layer for layer in SIGNAL_LAYERS if not same_box(obstructions.get(layer), keepout))
     report.check(not moved, f"{label}: keep-out {text_box(keepout)} um on M1 to M7 "
                  f"(elsewhere or missing: {', '.join(moved) or 'none'})")
+
+
+def slot_limits(settings):
+    """Least and largest die area of the slot, or None where the settings give none."""
+    if "SLOT_AREA" not in settings:
+        return None
+    try:
+        limits = numbers(settings["SLOT_AREA"])
+    except ValueError:
+        limits = []
+    return limits if len(limits) == 2 and 0 < limits[0] < limits[1] else []
+
+
+def check_slot(report, die, slot, label):
+    die_area = area(die)
+    report.check(slot[0] <= die_area <= slot[1],
+                 f"{label} area {die_area:.1f} um2 in the slot ({slot[0]:.0f} to {slot[1]:.0f} um2)")
 
 
 def box(component, masters):
@@ -248,7 +268,7 @@ def is_physical(master):
     return master.startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
-def check_utilization(report, design, masters, settings, core, keepout, label):
+def check_utilization(report, design, masters, core, keepout, label):
     cell_area = 0.0
     macro_area = 0.0
     for component in design["components"].values():
@@ -261,11 +281,85 @@ def check_utilization(report, design, masters, settings, core, keepout, label):
     free_area = core_area - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
     free = 100 * (cell_area + macro_area) / free_area
     whole = 100 * (cell_area + macro_area) / core_area
-    target = float(settings["FREE_AREA_UTILIZATION"])
     report.figure(f"{label}: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core "
                   f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
     report.figure(f"{label}: utilization {free:.1f}% outside the keep-out, {whole:.1f}% over the whole core")
-    return free, target
+    return free
+
+
+def union_area(rects):
+    """Area covered by a set of boxes, each counted once where they overlap."""
+    edges = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    total = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered = 0.0
+        low = high = None
+        for bottom, top in spans:
+            if high is None or bottom > high:
+                if high is not None:
+                    covered += high - low
+                low, high = bottom, top
+            else:
+                high = max(high, top)
+        if high is not None:
+            covered += high - low
+        total += covered * (right - left)
+    return total
+
+
+def clipped(rects, window):
+    inner = [(max(rect[0], window[0]), max(rect[1], window[1]), min(rect[2], window[2]), min(rect[3], window[3]))
+             for rect in rects]
+    return [rect for rect in inner if rect[2] - rect[0] > 0.001 and rect[3] - rect[1] > 0.001]
+
+
+def check_row_fill(report, design, masters, label, ceiling=None):
+    """Cells over the rows that logic can use: the DEF's rows less the parts
+    under soft placement blockages (channel rows between facing macros) and
+    hard ones (keep-out, narrow strips). The cells are those of the
+    utilization, without taps, fillers and decaps, and count whether placed
+    or not, so a buffer that the resizer put on a channel row still counts."""
+    if not design["rows"]:
+        report.check(False, f"{label}: rows found for the usable-row fill (none in the DEF)")
+        return
+    row_height = grid(design)[1]
+    rows = [(x, y, x + columns * step, y + row_height) for x, y, columns, step in design["rows"]]
+    soft = [blockage["rect"] for blockage in design["blockages"] if blockage["kind"] == "placement" and blockage["soft"]]
+    hard = [blockage["rect"] for blockage in design["blockages"]
+            if blockage["kind"] == "placement" and not blockage["soft"]]
+    row_area = sum(area(row) for row in rows)
+    soft_area = sum(union_area(clipped(soft, row)) for row in rows)
+    hard_area = sum(union_area(clipped(hard, row)) for row in rows)
+    usable = row_area - sum(union_area(clipped(soft + hard, row)) for row in rows)
+
+    # Blocked parts of the rows, by row
+    bottom = min(row[1] for row in rows)
+    blocked_rows = defaultdict(list)
+    for row in rows:
+        blocked_rows[round((row[1] - bottom) / row_height)] += clipped(soft + hard, row)
+
+    cell_area = 0.0
+    blocked_cells = 0.0
+    for component in design["components"].values():
+        if is_macro(component, masters) or is_physical(component["master"]):
+            continue
+        width, height = masters[component["master"]]["size"]
+        cell_area += width * height
+        if component["status"] != "UNPLACED":
+            rect = box(component, masters)
+            for index in range(round((rect[1] - bottom) / row_height), round((rect[3] - bottom) / row_height)):
+                blocked_cells += sum(overlap(rect, piece) for piece in blocked_rows.get(index, []))
+    if usable <= 0:
+        report.check(False, f"{label}: usable rows found for the fill ({usable:.1f} um2)")
+        return
+    fill = 100 * cell_area / usable
+    report.figure(f"{label}: usable rows {usable:.1f} um2 of {row_area:.1f} um2 ({soft_area:.1f} under soft, "
+                  f"{hard_area:.1f} under hard placement blockages)")
+    report.figure(f"{label}: cells fill {fill:.1f}% of the usable rows ({blocked_cells:.1f} um2 of them on blocked rows)")
+    if ceiling is not None:
+        report.check(fill <= 100 * ceiling, f"{label}: usable-row fill {fill:.1f}% at most the global placement "
+                     f"density {ceiling:.2f}")
 
 
 def check_keepout(report, design, masters, keepout):
@@ -286,27 +380,27 @@ def area(rect):
     return (rect[2] - rect[0]) * (rect[3] - rect[1])
 
 
-def check_pins(report, design, die, keepout, macro_row_bottom):
+def pin_edge(pin, die):
     die_x0, die_y0, die_x1, die_y1 = die
+    if pin["x"] is None:
+        return "unplaced"
+    if abs(pin["x"] - die_x0) < PIN_EDGE_TOLERANCE:
+        return "west"
+    if abs(pin["x"] - die_x1) < PIN_EDGE_TOLERANCE:
+        return "east"
+    if abs(pin["y"] - die_y0) < PIN_EDGE_TOLERANCE:
+        return "south"
+    if abs(pin["y"] - die_y1) < PIN_EDGE_TOLERANCE:
+        return "north"
+    return "off the edges"
 
-    def edge(pin):
-        if pin["x"] is None:
-            return "unplaced"
-        if abs(pin["x"] - die_x0) < PIN_EDGE_TOLERANCE:
-            return "west"
-        if abs(pin["x"] - die_x1) < PIN_EDGE_TOLERANCE:
-            return "east"
-        if abs(pin["y"] - die_y0) < PIN_EDGE_TOLERANCE:
-            return "south"
-        if abs(pin["y"] - die_y1) < PIN_EDGE_TOLERANCE:
-            return "north"
-        return "off the edges"
 
+def check_pins(report, design, die, keepout, macro_row_bottom):
     wrong = []
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        side = edge(pin)
+        side = pin_edge(pin, die)
         if name.startswith("fill_"):
             ok = side == "west" and pin["y"] < macro_row_bottom
             where = "west, below the macro row"
@@ -332,6 +426,55 @@ def check_pins(report, design, die, keepout, macro_row_bottom):
         if pin["use"] in ("POWER", "GROUND"):
             supply |= pin["layers"]
     report.check(supply == {"M9"}, f"supply pins on M9 ({', '.join(sorted(supply)) or 'none'})")
+
+
+def check_pin_order(report, design, die, reference, label):
+    """Every signal pin of the reference on the same edge of the fixed die,
+    and each edge's pins in the reference's order. The reference's edges are
+    those of its own die. The order runs from the south end of the west and
+    east edges and from the west end of the others. Only pins on the same
+    edge in both layouts are ordered, so that a pin on the wrong edge is
+    counted once."""
+    ours = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    theirs = {name: pin for name, pin in reference["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    moved = []
+    sides = {}
+    for name, pin in sorted(theirs.items()):
+        wanted = pin_edge(pin, reference["die"])
+        side = pin_edge(ours[name], die) if name in ours else "missing"
+        if wanted not in EDGES:
+            moved.append(f"{name} is {wanted} in the reference")
+        elif side != wanted:
+            moved.append(f"{name} is {side}, {wanted} in the reference")
+        else:
+            sides.setdefault(side, []).append(name)
+    extra = sorted(set(ours) - set(theirs))
+    for line in moved[:5] + [f"{name} is not in the reference" for name in extra[:5]]:
+        report.figure(f"{label}: {line}")
+    report.check(not moved and not extra and bool(theirs),
+                 f"{label}: signal pins on the reference's edges ({len(theirs)} in it, "
+                 f"{len(moved)} on another edge or missing, {len(extra)} not in it)")
+
+    out_of_place = {}
+    mismatches = []
+    for side in EDGES:
+        names = sides.get(side, [])
+        along = (lambda pin: pin["y"]) if side in ("west", "east") else (lambda pin: pin["x"])
+        wanted = sorted(names, key=lambda name: (along(theirs[name]), name))
+        found = sorted(names, key=lambda name: (along(ours[name]), name))
+        places = [(place, here, there) for place, (here, there) in enumerate(zip(found, wanted)) if here != there]
+        out_of_place[side] = len(places)
+        mismatches += [f"{side} edge, place {place + 1}: {here} (the reference has {there})"
+                       for place, here, there in places]
+        on_edge = sum(1 for pin in ours.values() if pin_edge(pin, die) == side)
+        on_reference_edge = sum(1 for pin in theirs.values() if pin_edge(pin, reference["die"]) == side)
+        report.figure(f"{label}: {side} edge {on_edge} signal pins ({on_reference_edge} in the reference), "
+                      f"{len(names)} ordered, {len(places)} out of place")
+    for line in mismatches[:5]:
+        report.figure(f"{label}: {line}")
+    counts = ", ".join(f"{side} {out_of_place[side]}" for side in EDGES)
+    report.check(not mismatches, f"{label}: signal pins in the reference's order along each edge "
+                 f"({len(mismatches)} out of place: {counts})")
 
 
 def bank_macros(design, kind):
@@ -568,6 +711,63 @@ def peak_density(design, masters, core, bin_size=10.0):
     return max(bins.values()) / (bin_size * bin_size) if bins else 0.0
 
 
+def unit_of(name):
+    """Top-level unit of an instance, with the multiply-add units apart from the rest of the projection."""
+    parts = re.split(r"[/.]", name.replace("\\", ""), maxsplit=2)
+    if parts[0] == "u_proj" and len(parts) > 1 and parts[1].startswith("g_fma"):
+        return "u_proj/g_fma"
+    return parts[0] if parts[0].startswith("u_") else "(top)"
+
+
+def density_by_unit(report, design, masters, core, label, bin_size=10.0):
+    """Placed density map by unit: the fill of 10 um bins over their usable
+    rows, as each unit's cells see it (weighted by cell area), and the fullest
+    bin that holds any of its cells."""
+    row_height = grid(design)[1]
+    rows = [(x, y, x + columns * step, y + row_height) for x, y, columns, step in design["rows"]]
+    blocked = [blockage["rect"] for blockage in design["blockages"] if blockage["kind"] == "placement"]
+    capacity = defaultdict(float)
+    for row in rows:
+        free = [row]
+        for piece in clipped(blocked, row):
+            free = [part for rect in free for part in (
+                (rect[0], rect[1], min(rect[2], piece[0]), rect[3]),
+                (max(rect[0], piece[2]), rect[1], rect[2], rect[3])) if part[2] - part[0] > 0.001]
+        for rect in free:
+            column = int((rect[0] - core[0]) // bin_size)
+            while core[0] + column * bin_size < rect[2]:
+                window = (core[0] + column * bin_size, rect[1], core[0] + (column + 1) * bin_size, rect[3])
+                capacity[(column, int((rect[1] - core[1]) // bin_size))] += overlap(rect, window)
+                column += 1
+    cells = defaultdict(float)
+    placed = []
+    for name, component in design["components"].items():
+        if component["status"] == "UNPLACED" or is_macro(component, masters) or is_physical(component["master"]):
+            continue
+        rect = box(component, masters)
+        key = (int((rect[0] - core[0]) // bin_size), int((rect[1] - core[1]) // bin_size))
+        cells[key] += area(rect)
+        placed.append((unit_of(name), key, area(rect)))
+    # Bins with less than a quarter of their area in usable rows (channel
+    # mouths, macro edges) are left out of the fill, and their cells counted
+    # apart.
+    least = bin_size * bin_size / 4
+    fill = {key: cells[key] / capacity[key] for key in cells if capacity.get(key, 0.0) >= least}
+    units = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+    for unit, key, cell in placed:
+        units[unit][0] += cell
+        if key in fill:
+            units[unit][1] += cell * fill[key]
+            units[unit][2] = max(units[unit][2], fill[key])
+        else:
+            units[unit][3] += cell
+    report.figure(f"{label}: density by unit over the usable rows of {bin_size:.0f} um bins (cell area, mean fill "
+                  f"where its cells sit, fullest bin, area in bins under a quarter usable)")
+    for unit, (cell, weighted, peak, apart) in sorted(units.items(), key=lambda item: -item[1][0]):
+        mean = weighted / (cell - apart) if cell > apart else 0.0
+        report.figure(f"{label}:   {unit:<14} {cell:8.1f} um2 {100 * mean:5.1f}% {100 * peak:5.1f}% {apart:7.1f} um2")
+
+
 def check_layers(report, design, settings):
     report.check(settings.get("MAX_ROUTING_LAYER") == "M7" and settings.get("MIN_ROUTING_LAYER") in ("M1", "M2"),
                  f"signal routing layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
@@ -618,22 +818,42 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--base", help="final DEF of the base, which a later revision must keep")
+    parser.add_argument("--pin-order", help="DEF whose signal pins this layout keeps on each edge and in order")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
     report = Report()
-    for key, wanted in (("FREE_AREA_UTILIZATION", "46"), ("KEEPOUT_SHARE", "0.25 0.3333")):
+
+    # A slot of die areas, where the settings give one, replaces the outline
+    # rule of 46% starting utilization.
+    slot = slot_limits(settings)
+    ceiling = None
+    if slot is None:
+        rules = (("FREE_AREA_UTILIZATION", "46"), ("KEEPOUT_SHARE", "0.25 0.3333"))
+    else:
+        rules = (("KEEPOUT_SHARE", "0.25 0.3333"),)
+        report.check(bool(slot), f"setting SLOT_AREA = {settings['SLOT_AREA']} (least and largest die area in um2)")
+        try:
+            ceiling = float(settings.get("PLACE_DENSITY", ""))
+        except ValueError:
+            pass
+        report.check(ceiling is not None and 0 < ceiling <= 1,
+                     f"setting PLACE_DENSITY = {settings.get('PLACE_DENSITY')} (ceiling of the usable-row fill)")
+        if ceiling is None:
+            ceiling = 0.0
+    for key, wanted in rules:
         report.check(settings.get(key) == wanted, f"setting {key} = {settings.get(key)} (wanted {wanted})")
     outline = all(len(numbers(settings.get(key, ""))) == 4 for key in ("DIE_AREA", "CORE_AREA"))
     report.check(outline, f"fixed outline set (DIE_AREA {settings.get('DIE_AREA')}, CORE_AREA {settings.get('CORE_AREA')})")
-    if not outline:
+    if not outline or slot == []:
         print(f"{report.failures} failed")
         return 1
 
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
     base = read_def(arguments.base) if arguments.base else None
-    names = {component["master"] for design in (floorplan, placed, base) if design
+    order = read_def(arguments.pin_order) if arguments.pin_order else None
+    names = {component["master"] for design in (floorplan, placed, base, order) if design
              for component in design["components"].values()}
     masters = read_lef_masters(arguments.lef_dir, names)
     unknown = names - set(masters)
@@ -647,17 +867,28 @@ def main():
                   f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
                   f"ratio {(core[2] - core[0]) / (core[3] - core[1]):.3f}")
     report.check(abs((core[2] - core[0]) / (core[3] - core[1]) - 1.6) < 0.05, "core of about 1.6:1")
-    check_outline(report, floorplan, settings, core, keepout, "floorplan")
-    check_outline(report, placed, settings, core, keepout, "placed")
+    if slot:
+        check_slot(report, die, slot, "fixed die")
+    check_outline(report, floorplan, settings, core, keepout, "floorplan", slot)
+    check_outline(report, placed, settings, core, keepout, "placed", slot)
 
-    free, target = check_utilization(report, floorplan, masters, settings, core, keepout, "floorplan")
-    report.check(abs(free - target) < 1.0, f"floorplan utilization outside the keep-out {free:.1f}% (target {target:.0f}%)")
-    free, _ = check_utilization(report, placed, masters, settings, core, keepout, "placed")
+    free = check_utilization(report, floorplan, masters, core, keepout, "floorplan")
+    check_row_fill(report, floorplan, masters, "floorplan", ceiling)
+    if slot is None:
+        target = float(settings["FREE_AREA_UTILIZATION"])
+        report.check(abs(free - target) < 1.0,
+                     f"floorplan utilization outside the keep-out {free:.1f}% (target {target:.0f}%)")
+    check_utilization(report, placed, masters, core, keepout, "placed")
+    check_row_fill(report, placed, masters, "placed", ceiling)
     report.figure(f"placed: peak density {100 * peak_density(placed, masters, core):.0f}% in 10 um bins")
+    density_by_unit(report, placed, masters, core, "placed")
 
     check_keepout(report, placed, masters, keepout)
     macro_row_bottom = check_macros(report, placed, masters, settings, core, keepout)
     check_pins(report, placed, die, keepout, macro_row_bottom)
+    if order:
+        report.figure(f"pin order of {arguments.pin_order}")
+        check_pin_order(report, placed, die, order, "placed")
     check_chains(report, placed, masters)
     check_layers(report, placed, settings)
     if base:

@@ -16,7 +16,7 @@ results = []
 
 
 def report(passed, name, text):
-    results.append(passed)
+    results.append(bool(passed))
     print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
 
 
@@ -109,7 +109,56 @@ def inside(point, box):
     return box[0] < point[0] < box[2] and box[1] < point[1] < box[3]
 
 
-def check_lef(lef, def_path, same_pins):
+EDGES = ("west", "east", "south", "north")
+
+
+def pin_place(pin, width, height):
+    """Edge of a pin and the centre of its shapes along that edge."""
+    if not pin["shapes"]:
+        return "without shapes", 0.0
+    boxes = [box for layer, box in pin["shapes"]]
+    outline = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+               max(box[2] for box in boxes), max(box[3] for box in boxes))
+    edge = edge_of(outline, width, height)
+    if edge in ("west", "east"):
+        return edge, (outline[1] + outline[3]) / 2
+    return edge, (outline[0] + outline[2]) / 2
+
+
+def check_pin_order(signals, width, height, reference):
+    """Signal pins on the reference abstract's edges, each edge in its order.
+    The outlines may differ. Only pins on the same edge in both are ordered,
+    so that a pin on the wrong edge is counted once."""
+    (base_width, base_height), base_pins, _ = read_lef(reference)
+    base_signals = {name: pin for name, pin in base_pins.items() if pin["use"] == "SIGNAL"}
+    ours = {name: pin_place(pin, width, height) for name, pin in signals.items()}
+    theirs = {name: pin_place(pin, base_width, base_height) for name, pin in base_signals.items()}
+    moved = sorted(name for name, (edge, _) in theirs.items()
+                   if edge not in EDGES or name not in ours or ours[name][0] != edge)
+    extra = sorted(set(ours) - set(theirs))
+
+    mismatches = []
+    counts = []
+    for edge in EDGES:
+        names = [name for name in theirs if name not in moved and theirs[name][0] == edge]
+        wanted = sorted(names, key=lambda name: (theirs[name][1], name))
+        found = sorted(names, key=lambda name: (ours[name][1], name))
+        places = [f"{edge} {place + 1}: {here} where the reference has {there}"
+                  for place, (here, there) in enumerate(zip(found, wanted)) if here != there]
+        mismatches += places
+        counts.append(f"{edge} {len(places)}")
+        print(f"      {edge:<6} {sum(1 for place in ours.values() if place[0] == edge):4} signal pins, "
+              f"{len(names)} ordered against the reference")
+    passed = bool(base_signals) and not moved and not extra and not mismatches
+    report(passed, "lef/pin_order",
+           f"{len(theirs)} signal pins on the edges and in the order of {reference} "
+           f"({base_width} x {base_height} um there, {width} x {height} um here)" if passed else
+           f"{len(moved)} on another edge or missing, {len(extra)} not in the reference, "
+           f"{len(mismatches)} out of place ({', '.join(counts)})"
+           + (f"; {'; '.join((mismatches + moved + extra)[:5])}" if mismatches or moved or extra else ""))
+
+
+def check_lef(lef, def_path, same_pins, pin_order=None):
     (width, height), pins, obstructions = read_lef(lef)
     die, keepout, macros = read_def(def_path)
     report(abs(width - die[2]) < 1e-3 and abs(height - die[3]) < 1e-3, "lef/size",
@@ -168,6 +217,8 @@ def check_lef(lef, def_path, same_pins):
                  if name not in pins or name not in base_pins or pins[name]["shapes"] != base_pins[name]["shapes"]]
         report(not moved and (width, height) == (base_width, base_height), "lef/same_pins",
                f"pins and outline equal to {same_pins}" if not moved else f"{len(moved)} pins differ: {sorted(moved)[:5]}")
+    if pin_order:
+        check_pin_order(signals, width, height, pin_order)
     return signals
 
 
@@ -397,6 +448,7 @@ def main():
     parser.add_argument("--views", required=True, type=Path, help="folder of one revision's views")
     parser.add_argument("--def", dest="def_path", required=True, help="the revision's final DEF")
     parser.add_argument("--same-pins", help="abstract whose pins and outline this one must keep")
+    parser.add_argument("--pin-order", help="abstract whose signal pins this one keeps on each edge and in order")
     parser.add_argument("--sdc", nargs="+", action="extend", default=[], metavar="MODE=FILE",
                         help="constraints to read without the helper (default: the views' pcu_MODE.sdc)")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -432,7 +484,7 @@ def main():
         print(f"check_views: {'PASS' if not failed else 'FAIL'}: {len(results) - failed} of {len(results)} checks passed")
         return 1 if failed else 0
 
-    signals = check_lef(views / "pcu.lef", arguments.def_path, arguments.same_pins)
+    signals = check_lef(views / "pcu.lef", arguments.def_path, arguments.same_pins, arguments.pin_order)
     check_netlist(views / "pcu.v", signals)
     check_liberty(views / "pcu_slow.lib", views / "pcu_fast.lib")
     check_spef(views / "pcu_slow.spef", views / "pcu_fast.spef")
