@@ -198,13 +198,16 @@ $(BUILD)/final.png: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=flow/save_image.tcl > $(BUILD)/final_image.log 2>&1
 
-# Congestion map of the design at global route, drawn from a global route of
-# its DEF with the flow's layers and capacity
+# Congestion map of the design at global route, from a global route of its
+# DEF with the flow's layers and capacity, with its hot spots
 .PHONY: congestion-image
 
 congestion-image: grt
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/grt.def IMAGE_FILE=$(BUILD)/grt_congestion.png \
-	    $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/grt.def CONGESTION_CSV=$(BUILD)/grt_congestion.csv \
+	    $(ORFS) OPENROAD_EXE=$(OPENROAD) OPENROAD_ARGS="-no_init -gui" run RUN_SCRIPT=flow/congestion_map.tcl \
+	    > $(BUILD)/congestion_map.log 2>&1
+	python3 scripts/congestion_map.py --map $(BUILD)/grt_congestion.csv --def $(BUILD)/grt.def --lef-dir $(LEF_DIR) \
+	    --out $(BUILD)/grt_congestion.png | tee $(BUILD)/grt_congestion.txt
 
 # Sign-off: every stage from the checkout to the views of the base, of both
 # functional changes, of the 900 MHz grade and of the derivative, the
