@@ -17,8 +17,19 @@ export FREE_AREA_UTILIZATION =
 export PRE_FLOORPLAN_TCL = flow/slot.tcl
 
 # Power grid
-export PDN_TCL      = flow/pdn_compact.tcl
-export PDN_M8_WIDTH = 1.6
+# Each rail's M8 straps are as wide as the 1.0 um spacing of wide M8 allows
+# at their pitch, and each bumped M9 strap has a second one beside it, which
+# takes the static drop under 1.5% per rail.
+export PDN_TCL        = flow/pdn_compact.tcl
+export PDN_M8_WIDTH   = 1.76
+export PDN_M9_BETWEEN = 1
+
+# Placement
+# The band under the macro row is 15% lower than the base's. Cells swell in
+# global placement until the routes they see take 0.9 of the capacity rather
+# than all of it, which spreads the multiply-add cluster; with the default
+# the first global route left one edge over capacity there.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # Pins
 # Every signal pin keeps the base's edge and order.
