@@ -1231,6 +1231,848 @@ analysis takes 1.5 mW for each 256x128 macro and 0.6 mW for each 256x32 macro,
 power comes from the workload run's activity. The strap pitch is set to meet
 the limit in that analysis.
 
+Derivative in the smaller slot
+==============================
+
+The SoC's cost-down derivative packs its render slices closer, and the PCU's
+slot shrinks to 85% of the base's area. The derivative ``pcu_compact`` is the
+revision with both later changes, synthesized from the frozen RTL with both
+change patches applied (the source is chosen by ``GRADE_SOURCE``, as for the
+900 MHz grade), and closed at the base's clocks, uncertainty, OCV and port
+budgets in a die of at most 50,050 um2 at about 1.6:1. The slot replaces the
+base's outline rule of 46% starting utilization. Everything else of the base
+holds: the keep-out by the same rule, every signal pin on its edge and in the
+base's order along it, the macro arrangement, the routing layers and the
+grid's layer plan. The derivative is a new layout, with its own pins, scan
+chains, clock trees and hand-off views.
+
+Outline and keep-out
+--------------------
+
+The core is 5,120 sites by 80 eight-row groups, and a 2.16 um margin on every
+side makes the die, as in the base.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 280.800, 177.120
+     - 280.800 x 177.120 (49,735 um2)
+   * - Core
+     - 2.160, 2.160
+     - 278.640, 174.960
+     - 276.480 x 172.800 (1.60:1)
+   * - Keep-out
+     - 209.520, 117.180
+     - 278.640, 174.960
+     - 69.120 x 57.780
+
+The keep-out is a quarter of the core width (1,280 sites) by a third of its
+height rounded up to whole rows (214 rows). West of it the core is 207.36 um
+wide, and the north row of eight 256x128 macros in facing pairs across 18 um
+channels is 8 x 16.72 + 4 x 18 = 205.76 um long, so the row ends 1.60 um
+short of the keep-out, and that strip gets a hard blockage. The band under
+the 84 um row is 88.80 um high (103.92 um in the base), and the east region
+under the keep-out is 69.12 by 115.02 um (75.49 by 125.28 um). The macros keep
+the base's places measured from the core's southwest corner, so the 256x32
+pairs stand under the Gaussian pairs as before and end at x = 199.56 um.
+
+With the scan-inserted netlist of both changes at the floorplan, cells and
+macros fill 54.6% of the core outside the keep-out and 50.1% of the whole
+core (11,286 um2 of cells, flops counted at their scan twin's size, and
+12,640 um2 of macros). The fill that matters for placement is that of the
+rows that logic can use, without the 14 um channel rows under soft blockages
+(5,858 um2 of the 27,953 um2 of rows): 51.1% at the floorplan and 54.0% in
+the routed design of pass c2 (run r24), against 37.6% and 40.2% in the base (run s4).
+Both stay under the global placement density of 0.60. The floorplan check
+holds the derivative to this outline and keep-out, to the slot's area and to
+that ceiling.
+
+Pins
+----
+
+Every signal pin keeps the base's edge, layer and shape, and the base's order
+along its edge. Each edge is scaled piecewise between points that both layouts
+share, and a pin then takes the nearest track, or the next free one if its
+neighbour is closer than the base's least pitch of 0.096 um.
+
+.. list-table:: Pin edges of the derivative
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Scale points, base to derivative (um)
+     - Span (um)
+   * - West (fill)
+     - 131
+     - 0 to 0, macro row bottom 106.08 to 90.96
+     - 25.1 to 87.7
+   * - East (splat)
+     - 194
+     - 0 to 0, keep-out bottom 127.45 to 117.37
+     - 4.6 to 23.2
+   * - South (AXI4-Lite, clocks, resets, scan)
+     - 128
+     - unchanged up to the 256x32 macros' east end (199.56), then die edge
+       306.29 to 280.80
+     - 5.0 to 269.2
+
+The AXI4-Lite, clock and reset pins keep their places, because they lie west
+of the 256x32 macros, whose places are the base's. The scan pins move west by
+up to 22 um.
+
+Horizontal tracks under the macro row
+-------------------------------------
+
+In the derivative (``pcu_compact``) the north macro row stays 84 um tall and
+flush with the core's west and north edges, so the band of logic under it is
+88.80 um high instead of 103.92 um, and the east region under the keep-out
+is 115.02 um high instead of 125.28 um. Every wire that crosses the band from
+west to east runs on M2, M4 or M6, because M3, M5 and M7 run north to south.
+We count the horizontal tracks across vertical cuts through the band of the
+routed base (run s4), set them against the wires that cross there, and scale
+the tracks to the derivative's band.
+
+The cuts are placed where the units meet in the base's placement.
+
+.. list-table:: Cuts through the band
+   :header-rows: 1
+
+   * - Cut
+     - x (um)
+     - Where it crosses
+   * - fill
+     - 10.26
+     - Between the fill pins on the west edge and the fill stage, traversal
+       and reorder buffer. It carries the fill port.
+   * - reorder
+     - 53.46
+     - The east side of the reorder buffer and traversal (cells at x = 22 to
+       63 um), where node records go on to the node test (54 to 110 um) and
+       the Gaussian fetch.
+   * - inputs_macro
+     - 145.26
+     - The projection inputs over the 256x32 macro of bank 1, where the
+       Gaussian read registers (x = 129 to 202 um) meet the input chains. The
+       macro takes 42 um of M2 and M4 here.
+   * - inputs_gap
+     - 161.46
+     - The projection inputs between the two pairs of 256x32 macros, where
+       the band is open on every layer.
+   * - multiply_add
+     - 199.26
+     - The multiply-add cluster next to (198, 70) um, over the 256x32 macro
+       of bank 3.
+   * - row_end
+     - 204.66
+     - The east end of the macro row, where M6 is busiest, 3 um west of the
+       tile that global route of the base finds tightest, (207.5, 75.2) to
+       (209.8, 77.5) um.
+   * - east
+     - 231.66
+     - The east region under the keep-out, through the multiply-add units,
+       the projection's result chains and the splat stage.
+
+A track counts when it lies between the core's bottom edge and the row's
+bottom edge (the keep-out's for the east cut). It is taken when a wire on it
+would break the platform's spacing, the wide-metal spacing included, to a
+macro obstruction or to supply copper at the cut. The 256x32 macros obstruct
+M1 to M4 over their whole 42 um. The supply takes the M2 rail of each row,
+7 or 8 M6 tracks for each strap, and on M4 the via stacks that join the M5
+straps to the rails. These stacks stand in columns 5.4 um apart and block the
+M4 track beside every rail of one supply, so each cut sits on such a column,
+where the M4 capacity near it is smallest. Routed gives the tracks that signal
+wires, clock nets included, take across the cut in the band, and Above gives
+the wires that cross the cut over the macro row instead. The row Nets across
+gives the nets with pins on both sides of the cut within the band, which the
+three layers must carry together. For the derivative the free tracks are
+scaled by (88.80 - h) / (103.92 - h), where h is the height that a macro
+takes from that layer at the cut (42 um on M2 and M4 over a 256x32 macro,
+zero elsewhere), and by 115.02 / 125.28 at the east cut. The routed tracks and
+the nets stay as in the base. A share across the whole band hides the hot
+spots, so the second table gives the highest share in any window along the
+cut that is at least half free, of 10.8 um (one strap of each supply on M6)
+and of 2.28 um (four tiles of the global router). It gives the lower edge of
+the base's window (y) and scales the share in the same way. The flow holds
+back 0.25 of M2 and 0.10 of M4 to M7 for the detailed router, so a share
+above 0.75 on M2 or 0.90 on M4 and M6 is short.
+
+The budget assumes that the cuts keep their x in the derivative, because the
+row is flush west and unchanged, and that the nets and wires across each cut
+keep their count. The grid keeps a rail on every row, and its M5 and M6
+straps keep the base's 10.8 um pitch for each supply, so supply copper takes
+the same share of the band. The east region becomes 69.12 by 115.02 um
+instead of 75.49 by 125.28 um, and only its height enters the east cut.
+
+The two tables that follow are generated by ``scripts/track_budget.py`` from
+the routed DEF of run s4 (SHA-256 ``c5c4af3b...``).
+
+.. list-table:: Horizontal tracks across the cuts, in the band
+   :header-rows: 1
+
+   * - Cut (x, um)
+     - Layer
+     - Tracks
+     - Macros
+     - Supply
+     - Free
+     - Routed
+     - Above
+     - Base
+     - Derivative free
+     - Derivative
+   * - fill (10.26)
+     - M2
+     - 2,695
+     - 1
+     - 378
+     - 2,316
+     - 2
+     - 0
+     - 0.00
+     - 1,979
+     - 0.00
+   * -
+     - M4
+     - 2,165
+     - 1
+     - 378
+     - 1,786
+     - 71
+     - 0
+     - 0.04
+     - 1,526
+     - 0.05
+   * -
+     - M6
+     - 1,624
+     - 0
+     - 138
+     - 1,486
+     - 58
+     - 0
+     - 0.04
+     - 1,270
+     - 0.05
+   * -
+     - Sum
+     - 6,484
+     - 2
+     - 894
+     - 5,588
+     - 131
+     - 0
+     - 0.02
+     - 4,775
+     - 0.03
+   * -
+     - Nets across
+     -
+     -
+     -
+     -
+     - 131
+     -
+     - 0.02
+     -
+     - 0.03
+   * - reorder (53.46)
+     - M2
+     - 2,695
+     - 1
+     - 378
+     - 2,316
+     - 337
+     - 0
+     - 0.15
+     - 1,979
+     - 0.17
+   * -
+     - M4
+     - 2,165
+     - 1
+     - 378
+     - 1,786
+     - 464
+     - 0
+     - 0.26
+     - 1,526
+     - 0.30
+   * -
+     - M6
+     - 1,624
+     - 0
+     - 138
+     - 1,486
+     - 259
+     - 222
+     - 0.17
+     - 1,270
+     - 0.20
+   * -
+     - Sum
+     - 6,484
+     - 2
+     - 894
+     - 5,588
+     - 1,060
+     - 222
+     - 0.19
+     - 4,775
+     - 0.22
+   * -
+     - Nets across
+     -
+     -
+     -
+     -
+     - 805
+     -
+     - 0.14
+     -
+     - 0.17
+   * - inputs_macro (145.26)
+     - M2
+     - 2,695
+     - 1,091
+     - 215
+     - 1,389
+     - 244
+     - 0
+     - 0.18
+     - 1,050
+     - 0.23
+   * -
+     - M4
+     - 2,165
+     - 878
+     - 188
+     - 1,099
+     - 379
+     - 0
+     - 0.34
+     - 831
+     - 0.46
+   * -
+     - M6
+     - 1,624
+     - 0
+     - 138
+     - 1,486
+     - 353
+     - 294
+     - 0.24
+     - 1,270
+     - 0.28
+   * -
+     - Sum
+     - 6,484
+     - 1,969
+     - 541
+     - 3,974
+     - 976
+     - 294
+     - 0.25
+     - 3,150
+     - 0.31
+   * -
+     - Nets across
+     -
+     -
+     -
+     -
+     - 931
+     -
+     - 0.23
+     -
+     - 0.30
+   * - inputs_gap (161.46)
+     - M2
+     - 2,695
+     - 1
+     - 215
+     - 2,479
+     - 257
+     - 0
+     - 0.10
+     - 2,118
+     - 0.12
+   * -
+     - M4
+     - 2,165
+     - 1
+     - 216
+     - 1,948
+     - 419
+     - 0
+     - 0.22
+     - 1,665
+     - 0.25
+   * -
+     - M6
+     - 1,624
+     - 0
+     - 138
+     - 1,486
+     - 321
+     - 205
+     - 0.22
+     - 1,270
+     - 0.25
+   * -
+     - Sum
+     - 6,484
+     - 2
+     - 569
+     - 5,913
+     - 997
+     - 205
+     - 0.17
+     - 5,053
+     - 0.20
+   * -
+     - Nets across
+     -
+     -
+     -
+     -
+     - 948
+     -
+     - 0.16
+     -
+     - 0.19
+   * - multiply_add (199.26)
+     - M2
+     - 2,695
+     - 1,091
+     - 215
+     - 1,389
+     - 318
+     - 0
+     - 0.23
+     - 1,050
+     - 0.30
+   * -
+     - M4
+     - 2,165
+     - 878
+     - 188
+     - 1,099
+     - 384
+     - 0
+     - 0.35
+     - 831
+     - 0.46
+   * -
+     - M6
+     - 1,624
+     - 0
+     - 138
+     - 1,486
+     - 442
+     - 1
+     - 0.30
+     - 1,270
+     - 0.35
+   * -
+     - Sum
+     - 6,484
+     - 1,969
+     - 541
+     - 3,974
+     - 1,144
+     - 1
+     - 0.29
+     - 3,150
+     - 0.36
+   * -
+     - Nets across
+     -
+     -
+     -
+     -
+     - 1,117
+     -
+     - 0.28
+     -
+     - 0.35
+   * - row_end (204.66)
+     - M2
+     - 2,695
+     - 1
+     - 378
+     - 2,316
+     - 563
+     - 0
+     - 0.24
+     - 1,979
+     - 0.28
+   * -
+     - M4
+     - 2,165
+     - 1
+     - 378
+     - 1,786
+     - 615
+     - 0
+     - 0.34
+     - 1,526
+     - 0.40
+   * -
+     - M6
+     - 1,624
+     - 0
+     - 138
+     - 1,486
+     - 442
+     - 4
+     - 0.30
+     - 1,270
+     - 0.35
+   * -
+     - Sum
+     - 6,484
+     - 2
+     - 894
+     - 5,588
+     - 1,620
+     - 4
+     - 0.29
+     - 4,775
+     - 0.34
+   * -
+     - Nets across
+     -
+     -
+     -
+     -
+     - 1,421
+     -
+     - 0.25
+     -
+     - 0.30
+   * - east (231.66)
+     - M2
+     - 3,248
+     - 0
+     - 464
+     - 2,784
+     - 484
+     - 0
+     - 0.17
+     - 2,556
+     - 0.19
+   * -
+     - M4
+     - 2,610
+     - 1
+     - 405
+     - 2,204
+     - 599
+     - 0
+     - 0.27
+     - 2,024
+     - 0.30
+   * -
+     - M6
+     - 1,957
+     - 1
+     - 167
+     - 1,789
+     - 330
+     - 0
+     - 0.18
+     - 1,642
+     - 0.20
+   * -
+     - Sum
+     - 7,815
+     - 2
+     - 1,036
+     - 6,777
+     - 1,413
+     - 0
+     - 0.21
+     - 6,222
+     - 0.23
+   * -
+     - Nets across
+     -
+     -
+     -
+     -
+     - 1,195
+     -
+     - 0.18
+     -
+     - 0.19
+
+.. list-table:: Highest share of free tracks taken in a window along the cut
+   :header-rows: 1
+
+   * - Cut (x, um)
+     - Layer
+     - Base, 10.8 um (y, um)
+     - Derivative, 10.8 um
+     - Base, 2.28 um (y, um)
+     - Derivative, 2.28 um
+   * - fill (10.26)
+     - M2
+     - 0.00 at 79.9
+     - 0.00
+     - 0.02 at 79.9
+     - 0.02
+   * -
+     - M4
+     - 0.26 at 90.5
+     - 0.30
+     - 0.36 at 98.8
+     - 0.42
+   * -
+     - M6
+     - 0.26 at 90.2
+     - 0.31
+     - 0.33 at 97.7
+     - 0.39
+   * - reorder (53.46)
+     - M2
+     - 0.28 at 72.6
+     - 0.32
+     - 0.39 at 80.5
+     - 0.46
+   * -
+     - M4
+     - 0.55 at 73.7
+     - 0.64
+     - 0.72 at 81.5
+     - 0.84
+   * -
+     - M6
+     - 0.59 at 91.0
+     - 0.69
+     - 0.72 at 95.8
+     - 0.85
+   * - inputs_macro (145.26)
+     - M2
+     - 0.33 at 56.7
+     - 0.43
+     - 0.45 at 75.3
+     - 0.60
+   * -
+     - M4
+     - 0.66 at 57.5
+     - 0.87
+     - 0.77 at 59.4
+     - 1.02
+   * -
+     - M6
+     - 0.62 at 54.5
+     - 0.72
+     - 0.75 at 2.2
+     - 0.88
+   * - inputs_gap (161.46)
+     - M2
+     - 0.33 at 57.2
+     - 0.39
+     - 0.47 at 101.0
+     - 0.55
+   * -
+     - M4
+     - 0.69 at 58.6
+     - 0.81
+     - 0.82 at 59.7
+     - 0.96
+   * -
+     - M6
+     - 0.63 at 57.5
+     - 0.74
+     - 0.86 at 58.3
+     - 1.00
+   * - multiply_add (199.26)
+     - M2
+     - 0.42 at 65.3
+     - 0.56
+     - 0.51 at 74.0
+     - 0.67
+   * -
+     - M4
+     - 0.69 at 65.6
+     - 0.91
+     - 0.85 at 71.8
+     - 1.12
+   * -
+     - M6
+     - 0.64 at 63.7
+     - 0.75
+     - 0.82 at 57.8
+     - 0.96
+   * - row_end (204.66)
+     - M2
+     - 0.53 at 67.5
+     - 0.62
+     - 0.67 at 75.6
+     - 0.78
+   * -
+     - M4
+     - 0.75 at 65.3
+     - 0.88
+     - 0.84 at 71.0
+     - 0.99
+   * -
+     - M6
+     - 0.81 at 68.3
+     - 0.95
+     - 0.89 at 76.7
+     - 1.04
+   * - east (231.66)
+     - M2
+     - 0.36 at 55.4
+     - 0.39
+     - 0.55 at 55.9
+     - 0.60
+   * -
+     - M4
+     - 0.61 at 60.8
+     - 0.66
+     - 0.72 at 61.0
+     - 0.79
+   * -
+     - M6
+     - 0.55 at 58.0
+     - 0.59
+     - 0.67 at 60.8
+     - 0.73
+
+
+No cut runs short as a whole. In the derivative the three layers together
+take at most 0.36 of their free tracks (at the multiply-add cut, 0.29 in the
+base), no single layer takes more than 0.46, and the nets across a cut need
+at most 0.35 of the free tracks. The shortages are local and a few um tall,
+in two places. M4 runs short over and beside the 256x32 macros from the
+projection inputs to the multiply-add cluster, because the macros keep their
+42 um and M2 and M4 lose 24% of their free tracks there instead of 15%. It
+reaches 1.02 in the 2.28 um window at x = 145.26 um and 1.12 at 199.26 um.
+M6 runs short at the east end of the row, with 0.95 and 1.04 at 204.66 um
+(y = 68 to 79 um). The base's M6 demand near (198, 70) um, 0.85 to 0.90 of
+capacity by run r04's global route, is borne out by the routed wires of run
+s4 only as a local figure about 5 um further east, and near (198, 70) um the
+same wires make M4 the tighter layer.
+
+The means are taken in order of cost. Placement density and padding in the
+cluster, with spreading into the east region, would have to move about a
+fifth of the M4 wires and a seventh of the M6 wires out of the worst 2.28 um
+windows, and the multiply-add and row-end cuts as a whole hold at most 0.46
+on M4 and 0.35 on M6, so there is room nearby. Holding back 0.05 instead of
+0.10 of M4 and M6 covers the 10.8 um peaks but not the 2.28 um ones. Moving
+the M6 straps in the band to M8 frees 118 M6 tracks at each cut (1,270
+become 1,388) and nothing on M4. The channel and halo widths change no
+horizontal track in the band, whose height is set by the core and the 84 um
+macros.
+
+The budget has limits. The routed tracks are what the router chose in a band
+with room to spare, and it also crossed over the macro row (up to 294 M6
+wires at the projection inputs), so they record the base and are not the
+least that the derivative needs. Nets across is a lower bound that leaves
+out detours and nets that cross twice. The scaling assumes that the wires
+across a cut close up with the band, which a hot spot tied to its cells may
+not do. Capacity counts whole tracks and leaves out vias, pin access and
+end-of-line rules, for which the held-back share stands in. The base's open
+column between the row's east end and the keep-out (x = 207.92 to 228.64 um)
+has no counterpart in the derivative, whose keep-out begins 1.60 um east of
+the row, and no cut covers it.
+
+First global route
+~~~~~~~~~~~~~~~~~~
+
+The first placement of the derivative (pass c1, run r24), with the base's
+placement density, padding, capacity and channels on the base's strap
+widths, routed globally with no overflow on any layer. The grid that the
+drop then asked for (see Power grid) moved the placement, and its first
+global route left one M2 edge a track over capacity at (182.4, 55.9) um, in
+the multiply-add cluster. We took the first of the means. Padding the 24,868
+cells of the multiply-add units by one site left the edge over. Global
+placement that swells cells until the routes it sees take 0.9 of the
+capacity, rather than all of it, cleared it, and it is the derivative's
+setting (pass c2).
+
+.. list-table:: Global route of the derivative beside the base's
+   :header-rows: 1
+
+   * - Figure
+     - Base (run s4)
+     - Derivative, pass c2
+   * - Usage of M2 / M4 / M6
+     - 10.9% / 20.3% / 16.3%
+     - 14.8% / 26.6% / 21.5%
+   * - Overflow
+     - 0 on every layer
+     - 0 on every layer
+   * - Open tiles over 90% and 80% of capacity (congestion map)
+     - 173 and 2,395 of 126,696
+     - 178 and 2,351 of 100,566
+
+The congestion map (``make compact-congestion-image``,
+``doc/images/pcu_compact_congestion.png``) puts the crowded tiles where the
+budget has them: above the 256x32 macros from the projection inputs to the
+multiply-add cluster and at the row's east end (x = 150 to 215 um, y = 45 to
+60 um), with no open tile over capacity.
+
+
+Power grid
+----------
+
+The grid keeps the base's layer plan: M1 and M2 rails, straps on M5, M6 and
+M7 at the base's widths and 10.8 um pitch, and the main straps on M8 and M9,
+with the supply pins on M9. The M8 and M9 straps are re-pitched to the bumps
+that the SoC puts over the slot. These stand 46.8 um apart in x (six a rail,
+alternating 23.4 um apart) and 44.28 um apart in y, in four rows centred on
+the die (y = 22.14, 66.42, 110.70 and 154.98 um), so a bump feeds 2,072 um2,
+as in the base (43.2 by 48 um). Every bump sits on an M9 strap of its rail,
+and each rail has eight M8 straps between two bump rows (a pitch of
+5.535 um), one of them 1.38 um from each row.
+
+The macros keep their 14.4 mW, while the logic's power moves into about a
+quarter less row area. On the base's strap widths (M8 1.6 um, one 2.0 um M9
+strap a bump column) the drop came to 1.55% on each rail (pass c1, run r24),
+with the worst points at the top of the 256x32 macros, midway between two
+bump rows and under a ``VDD`` or ``VSS`` strap. The current there runs along
+the straps in y to the bump rows, so M8, which runs in x, helps little:
+widening it to 2.0 um gave 1.53%, and broke the 1.0 um spacing that wide M8
+needs at this pitch. A second 2.0 um M9 strap of each rail, 11.7 um east of
+each bumped one, gave 1.46% on ``VDD`` and 1.48% on ``VSS``. The grid keeps
+both: M8 straps of 1.76 um, the widest that the spacing rule allows, and the
+second M9 straps.
+
+.. list-table:: M9 straps of the derivative
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rail
+     - Strap centres, x (um)
+   * - ``VDD``
+     - 35.10 and 46.80, 81.90 and 93.60, 128.70 and 140.40, 175.50 and
+       187.20, 222.30 and 234.00, 269.10
+   * - ``VSS``
+     - 11.70 and 23.40, 58.50 and 70.20, 105.30 and 117.00, 152.10 and
+       163.80, 198.90 and 210.60, 245.70 and 257.40
+
+The first strap of each pair carries the bumps. The drop analysis takes the
+24 bump points of each rail as its sources.
+
+Clock trees
+-----------
+
+The trees are built as in the base, from one buffer size with the SRAM clock
+pins off the net while they are built. As in the 900 MHz grade, ``axi_clk``
+is balanced to arrive 60 ps after ``core_clk`` at the slow corner, so that
+the wire paths from the shadow configuration lanes into the active copy need
+no hold buffers. The timing budget is the base's.
+
 Later functional changes
 ========================
 

@@ -714,9 +714,11 @@ def peak_density(design, masters, core, bin_size=10.0):
 def unit_of(name):
     """Top-level unit of an instance, with the multiply-add units apart from the rest of the projection."""
     parts = re.split(r"[/.]", name.replace("\\", ""), maxsplit=2)
-    if parts[0] == "u_proj" and len(parts) > 1 and parts[1].startswith("g_fma"):
+    if len(parts) == 1:
+        return "(top)"
+    if parts[0] == "u_proj" and parts[1].startswith("g_fma"):
         return "u_proj/g_fma"
-    return parts[0] if parts[0].startswith("u_") else "(top)"
+    return parts[0]
 
 
 def density_by_unit(report, design, masters, core, label, bin_size=10.0):
