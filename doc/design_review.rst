@@ -653,3 +653,99 @@ The grade's closure and sign-off are in run r22.
        loop has one spare cycle. ``make grade-loop-bad`` delays the node
        test's outputs by two cycles and fails the 11 strict runs on the loop
        check alone.
+
+Derivative in a smaller slot
+----------------------------
+
+The plan's section on the derivative in the smaller slot (level
+``pcu_compact``) was read against its budgets by a reader who had no part in
+it, working cases by hand from the macro views, the platform's track pitches
+and the base's run records, without running a flow. Rows D1 to D5 are its
+findings. The derivative's floorplan, closure and sign-off are in run r24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 25 7 25 25 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - The row fill counted the 14 um channel rows, which the soft blockages
+       keep free of logic. Over the rows that logic can use, an 80% slot's
+       cells filled 56 to 61% at the floorplan and 60 to 65% routed, at or
+       over the global placement density of 0.60, so padding had no free
+       area to work with.
+     - medium
+     - The fill is stated over the rows that logic can use: about 51% at the
+       floorplan and 55% routed in the 85% slot, against the base's 37.6%
+       and 40.5%.
+     - The floorplan check's usable-row fill beside both utilization
+       figures, and the placed density map by unit
+     - closed: run r24. The floorplan check reads 51.1% of the usable rows
+       at the floorplan and 54.1% routed (pass c2), under the density of
+       0.60 that it holds the derivative to. By unit, the cells sit in 10 um
+       bins filled 53.6 to 59.0% on average, the multiply-add units 57.3%,
+       and no bin holds more than 69% (the base: 38.1 to 58.2%, up to 76%).
+   * - D2
+     - With channels narrowed to 16.4 um, an 80% slot's band fell to
+       82.3 um, and the base's M6 demand of 0.85 to 0.90 of capacity near
+       (198, 70) um became 1.07 to 1.14.
+     - high
+     - The slot is 85% (band 88.8 um). The specification derives a budget of
+       horizontal tracks across vertical cuts through the band, checked at
+       the first global route, and the means are taken in the plan's order.
+     - Global route overflow by layer and its congestion map at the first
+       placement, and the routed design with no overflow
+     - closed: run r24. The budget finds no cut short as a whole and local
+       peaks on M4 over the 256x32 macros and on M6 at the row's end. The
+       first placement (pass c1) routed globally with no overflow. On the
+       final grid (pass c2) one M2 edge in the multiply-add cluster was a
+       track over. Padding the multiply-add cells left it, and a
+       routability target of 0.9 in global placement cleared it, with no
+       overflow on any layer and no detailed route violation.
+   * - D3
+     - The second arrangement (six macros in the north row, one Gaussian
+       pair with its 256x32 pair stacked on the south edge) is taller than
+       the rows under the keep-out and splits the logic rows in two.
+     - high
+     - Dropped. The base's arrangement carries over.
+     - Macro placement and the floorplan check
+     - closed: run r24. The base's north row, 205.76 um long, ends 1.60 um
+       short of the keep-out, and the floorplan check passes the macro
+       positions and orientations.
+   * - D4
+     - On the base's grid the derivative's drop comes to about 2.0 to 2.2%,
+       and with the top's 1.51% from the base's integration notes the pair
+       passes 3%.
+     - medium
+     - The block aims at 1.5% or less, with added copper on M8 and M9 only,
+       or else the integration notes state the new split with both figures.
+     - The derivative's sign-off drop at its workload activity beside the
+       base's
+     - closed: run r24, by the second fix. On the base's strap widths the
+       drop was 1.55% on each rail (pass c1). A second M9 strap of each rail
+       between the bumps and wider M8 straps took a trial to 1.46% and
+       1.48%, but the final placement puts a macro's clock buffer and repair
+       buffers in the top row of a north channel, 20 um above the last bump
+       row, and sign-off run s13 reads 1.46% on VDD and 1.55% on VSS (the
+       base: 1.49% and 1.46%). The integration notes state the split: on
+       VSS 1.55% for the block and 1.45% for the top, on VDD 1.46% and
+       1.54%.
+   * - D5
+     - The base's outline rule of 46% starting utilization cannot hold in a
+       die of 85% of its area, and the floorplan check's target would fail
+       the derivative.
+     - medium
+     - The slot replaces the outline rule. The limits hold the die area
+       (48,500 to 50,050 um2), and the floorplan check holds the derivative
+       to its own outline, keep-out and pin edges.
+     - The derivative's floorplan check, also shown failing on a bad input,
+       and sign-off's die area goal
+     - closed: run r24. The die is 49,735 um2, which the floorplan check
+       and the die area goal pass, and ``make compact-floorplan-bad`` fails
+       the check on a die 40 sites wider (50,118 um2) with two pins out of
+       order.
