@@ -1287,7 +1287,7 @@ macros fill 54.6% of the core outside the keep-out and 50.1% of the whole
 core (11,286 um2 of cells, flops counted at their scan twin's size, and
 12,640 um2 of macros). The fill that matters for placement is that of the
 rows that logic can use, without the 14 um channel rows under soft blockages
-(5,858 um2 of the 27,953 um2 of rows): 51.1% at the floorplan and 54.0% in
+(5,858 um2 of the 27,953 um2 of rows): 51.1% at the floorplan and 54.1% in
 the routed design of pass c2 (run r24), against 37.6% and 40.2% in the base (run s4).
 Both stay under the global placement density of 0.60. The floorplan check
 holds the derivative to this outline and keep-out, to the slot's area and to
@@ -2044,9 +2044,14 @@ bump rows and under a ``VDD`` or ``VSS`` strap. The current there runs along
 the straps in y to the bump rows, so M8, which runs in x, helps little:
 widening it to 2.0 um gave 1.53%, and broke the 1.0 um spacing that wide M8
 needs at this pitch. A second 2.0 um M9 strap of each rail, 11.7 um east of
-each bumped one, gave 1.46% on ``VDD`` and 1.48% on ``VSS``. The grid keeps
-both: M8 straps of 1.76 um, the widest that the spacing rule allows, and the
-second M9 straps.
+each bumped one, with the 2.0 um M8 straps, gave 1.46% on ``VDD`` and 1.48%
+on ``VSS``. The grid keeps both: M8 straps of 1.76 um, the widest that the
+spacing rule allows, and the second M9 straps. On the final placement the
+drop is 1.46% on ``VDD`` and 1.55% on ``VSS`` (run s13). The ``VSS`` worst
+point moved to the top row of the channel between the west pair of Gaussian
+macros, 20 um above the last bump row, where a macro's clock buffer and
+repair buffers sit, so the block misses its 1.5% aim there by 0.05 points
+and the integration notes give the top the rest of the 3%.
 
 .. list-table:: M9 straps of the derivative
    :header-rows: 1
