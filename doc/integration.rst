@@ -650,3 +650,111 @@ These items differ from the 800 MHz block:
      - 10.3 / 10.3 mV (1.63% of 0.63 V on each)
    * - Power, workload at SS
      - 70.6 mW
+
+Derivative in the smaller slot
+==============================
+
+The SoC's cost-down derivative gives the block a slot of 85% of the base's
+area, and takes the derivative ``pcu_compact`` there. It has the function of
+the ECO revision, since it is synthesized from the base's RTL with both
+change patches applied, and it runs at the base's clocks with the base's
+port budgets. It is a new layout, so its abstract, pins, grid, clock trees
+and scan chains are its own. Chip integration takes ``build/handoff/compact``,
+which holds the same files under the same names as the other revisions'.
+The derivative was signed off in run s13, and again with the release bars in
+run s15 (see Runs, records r24 and r25).
+
+These items differ from the 800 MHz block:
+
+* Outline. The die is 280.800 by 177.120 um (49,735 um2), the core 2.160 um
+  inside every edge. The keep-out covers x = 209.520 to 278.640 um and
+  y = 117.180 to 174.960 um, and the abstract opens it out to the north and
+  east die edges (x from 209.520 to 280.800 um, y from 117.180 to
+  177.120 um) on M1 to M7 and on the threshold-voltage layers.
+* Pin positions. Every signal pin is on the base's edge and layer, in the
+  base's order along the edge, and its positions are the base's scaled to
+  the new edges. The views check holds the abstract to the base's abstract
+  in edge and order.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 10 8 48
+
+     * - Ports
+       - Edge
+       - Layer
+       - Position along the edge (um)
+     * - ``fill_*``
+       - West
+       - M4
+       - y = 25.104 to 87.720, below the macro row
+     * - ``splat_*``
+       - East
+       - M4
+       - y = 4.608 to 23.256, below the keep-out
+     * - ``s_axi_*``, ``irq``, ``core_clk``
+       - South
+       - M5
+       - x = 4.992 to 93.408, as in the base
+     * - ``core_rst_n``, ``axi_rst_n``, ``axi_clk``
+       - South
+       - M5
+       - x = 111.168, 111.264, 111.360, as in the base
+     * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+       - South
+       - M5
+       - x = 201.120 to 269.256, east of the 256x32 macros
+
+* Supply. ``VDD`` has eleven M9 straps and ``VSS`` twelve, 2 um wide, in
+  pairs 11.7 um apart. The first strap of each pair lies under the SoC's
+  bumps, which the drop analysis takes 46.8 um apart in x and 44.28 um apart
+  in y (y = 22.14, 66.42, 110.70 and 154.98 um), 24 points per rail. ``VDD``
+  straps are at x = 35.10, 46.80, 81.90, 93.60, 128.70, 140.40, 175.50,
+  187.20, 222.30, 234.00 and 269.10 um, ``VSS`` straps at x = 11.70, 23.40,
+  58.50, 70.20, 105.30, 117.00, 152.10, 163.80, 198.90, 210.60, 245.70 and
+  257.40 um.
+* Clock insertion. The ``axi_clk`` tree is balanced to arrive after
+  ``core_clk``'s, as in the 900 MHz grade, so that the wire paths from the
+  shadow configuration lanes into the active copy need no hold buffers. The
+  mean arrivals at SS, TT and FF are 231.7, 172.7 and 140.3 ps for
+  ``core_clk`` and 297.2, 222.2 and 180.1 ps for ``axi_clk``. The top still delivers both clocks
+  with their rising edges aligned at the block's pins.
+* Shift mode. The AXI4-Lite ports and ``irq`` are budgeted against
+  ``axi_clk`` in the derivative's shift constraints.
+* Drop and the top's share. The block's static drop is 9.19 mV (1.46%) on
+  ``VDD`` and 9.73 mV (1.55%) on ``VSS`` at 0.63 V (run s13), against the
+  base's 1.49% and 1.46%. Of the 3% per rail, the top's grid and bumps
+  therefore keep 9.71 mV (1.54%) on ``VDD`` and 9.17 mV (1.45%) on ``VSS``,
+  delivered at the bump points above. The worst points lie at the 256x32
+  macros on the south edge for ``VDD`` (x = 169.0 um) and in the top row of
+  the channel between the west pair of Gaussian macros for ``VSS``
+  (x = 124.4 um, 20 um above the last bump row).
+* Power. The workload draws 63.5 mW at SS, as in the base (63.5 mW). By
+  group it is 41.8 mW in the macros (41.8), 9.5 mW in combinational logic
+  (9.3), 8.5 mW in registers (8.4) and 3.7 mW in the clock trees (3.9), with
+  the base's figures of run s11 in brackets.
+
+.. list-table:: Figures of the derivative (run s13)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Derivative
+   * - Database (DEF, SHA-256 prefix)
+     - ``bb661e9e``
+   * - Cells as routed, hold buffers
+     - 79,373, 952
+   * - Setup slack, SS
+     - +35.8 ps
+   * - Hold slack, FF (SS)
+     - +4.2 ps (+26.8 ps)
+   * - Shift mode setup / hold slack
+     - +1,186 / +4.2 ps
+   * - SLVT share
+     - 8.6%
+   * - Static drop, VDD / VSS
+     - 9.19 / 9.73 mV (1.46% / 1.55% of 0.63 V)
+   * - Power, workload at SS
+     - 63.5 mW
+   * - Scan chain lengths (scan shift check)
+     - 1,123 and 7 of 1,798 to 1,799

@@ -263,3 +263,21 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows
      - DEFs equal to release 1.0.1's and to run s9's
+   * - `r24 <r24-derivative-compact.rst>`_
+     - Derivative in the smaller slot, passes c1 and c2, sign-off runs s12 (record only failed) and s13, SIGNOFF PASS
+     - dbffd1e
+     - +35.8 (c1 +40.2)
+     - 0
+     - +4.2 (c1 +10.1)
+     - 0
+     - pass on 105 of 522 windows
+     - 79,373 cells, 952 hold buffers, 49,735 um2 die (c1 79,035 and 819)
+   * - `r25 <r25-release-runs-s11-s14.rst>`_
+     - Release run s11 of the four released configurations, the derivative's run s15 with the release bars, and release run s14 of all five on a clean checkout
+     - de66fef, dbffd1e
+     - +59.1 (grade +38.7, derivative +35.8)
+     - 0
+     - +9.1 (grade +9.4, derivative +4.2)
+     - 0
+     - pass
+     - DEFs equal to release 1.1's and to run s13's
