@@ -77,9 +77,20 @@ the readiness measures, the moved-macro and bad-slot checks failing as they
 must, the bad-input runs of the views check, the loop checks of the grade and
 the derivative on their sources (40 runs each), the equivalence proofs of
 their final netlists (equivalent) and the derivative's bad floorplan and bad
-pin order failing as they must. The per-revision parts, the own checks and
-the whole sign-off of each configuration in turn, were still running when
-this record was written, and their results are not recorded here.
+pin order failing as they must. The per-revision parts then ran in turn. The own checks (four-state reset,
+scan shift over whole chains, SLVT share and the floorplan check) passed on
+the base, both changes and the grade, and the sign-off of each gave
+``SIGNOFF PASS`` with the release bars::
+
+    SIGNOFF PASS pcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcu-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcu-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The derivative's part, its own checks and sign-off in the clean checkout,
+was still running when this record was written, and its result is not
+recorded here. Run s15 signed off the same derivative DEF with the release
+bars, and run s13's own checks passed on it.
 
 CI (``.ci/run``, empty HOME) passed on a clean checkout of dbffd1e in
 1,476 s, while runs s14 and s15 used most of the other cores.
