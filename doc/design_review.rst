@@ -749,3 +749,92 @@ findings. The derivative's floorplan, closure and sign-off are in run r24.
        and the die area goal pass, and ``make compact-floorplan-bad`` fails
        the check on a die 40 sites wider (50,118 um2) with two pins out of
        order.
+
+Spare cells and a metal-only change
+-----------------------------------
+
+The plan's section on spare cells in the derivative and a first metal-only
+change on it (level ``pcu_compact-eco_c``, the near-drop interrupt) was read
+by a reader who had no part in it, hunting faults in ordinary operation. It
+worked the change gate by gate through the spare mix, and the flow's steps
+and the change script with spares present, from the register file's RTL, the
+near-depth cull's patch, the derivative's flow settings and run record, the
+kit's cell views and the sign-off command's notes, without running a flow.
+Rows E1 to E4 are its findings. None of the runs that must show them has been
+made yet, so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 25 7 25 25 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - The plan mapped the change's synthesized cones onto spares. The
+       read-back changes the bit-3 read data, and that register's cone is
+       the whole bit-3 read mux (43 terms: 35 shadow words, five counters,
+       ``STATUS[3]`` and the two new bits), against about nine AO22 in the
+       clusters over the register file. Built by hand from the mix, with
+       the flops' inverted outputs, the change needs 24 to 26 gates rather
+       than twelve, and more if a write strobe has to be decoded again.
+     - high
+     - The change is a hand patch on named nets (the write strobes of
+       ``IRQ_ENABLE`` and ``IRQ_STATUS``, ``write_data[3]``, the near-drop
+       event where it enters the register file, and the bit-3 read data net
+       ahead of its register), estimated at five flops and 25 to 45 gates.
+       Every cluster gains an AND4, an OR4 and an AO21, and the clusters
+       over the register file a second AO22 and four flops. The patched RTL
+       is synthesized only as the reference for the proof.
+     - The change script's list of spares used by type beside the estimate,
+       and sign-off's equivalence of the final netlist with the RTL carrying
+       all three patches
+     - open, the change has not been built
+   * - E2
+     - Spares created after global placement, in the derivative's
+       post-placement hook, would come after the scan stitch, which follows
+       the first global placement made without the I/O pins. The restitch only reorders flops
+       that it traces from a scan input, so the spare flops would keep their
+       scan input and enable unconnected and stay out of every chain with
+       no error, and a spare that the change uses would be untested.
+     - medium
+     - The clusters are placed and fixed on their grid points before the
+       stitch, which then takes the spare flops into the chains with their
+       scan enable on ``scan_en``.
+     - The spare check's report of the chain of every spare flop, and the
+       scan shift simulation over whole chains on the derivative with spares
+       and on the changed revision
+     - open, the derivative with spares has not been built
+   * - E3
+     - The new ``core_clk`` to ``axi_clk`` crossing, from the stretch flop
+       to the event flop in one cluster, launches about 60 ps before it
+       captures, because ``axi_clk`` is balanced 60 ps after ``core_clk``.
+       At the fast corner the data arrives in about 39 ps against about
+       46 ps required, about -7 ps before OCV and 17 ps short of the flow's
+       hold margin, while a spare buffer gives 11 to 13 ps and a cluster held
+       only one.
+     - medium
+     - Every cluster carries two buffers. The crossing is budgeted by name
+       and may take buffers from a neighbouring cluster.
+     - Hold at FF and SS in the changed revision's sign-off, and the
+       crossing's path before and after the hold fix in the change note
+     - open, the change has not been built
+   * - E4
+     - The near-drop event's net runs from the output stage (x of 209 um
+       and more) to the register file (x of 113 um and less) across the
+       256x32 macros, where only M6 crosses. Routing it again whole when it
+       gains a load removes its V5 and M6 wiring and breaks the held layers,
+       and a new link from a spare flop in the output stage would be over
+       135 um long, past the flop's slew limit.
+     - medium
+     - A net that gains a load keeps its wiring, and only the new branch is
+       routed, from a point of the net on M1 to M5 inside the register
+       file. Before any edit the script lists the layers of every net it
+       will touch and stops if a held layer would change.
+     - The frozen check of the held layers (V5 to V9 and M6 to M9) in the
+       changed revision's sign-off, and the change note's list of layers
+       that differ
+     - open, the change has not been built

@@ -238,7 +238,7 @@ low until it has been released.
      - axi
      - 1,250 ps
      - None, the reset raises no event
-     - Low
+     - Low from the first ``axi_clk`` edge after the reset takes hold
    * - ``scan_en``
      - in
      - 1
@@ -333,15 +333,18 @@ returns the shadow value, never the active copy.
      - ``STATUS``
      - read, bit 3 W1C
      - [0] ACTIVE_VALID, [1] COMMIT_PENDING, [2] BUSY, [3] ABORTED, [4]
-       reserved for the near-depth flag, reads 0
+       near-depth flag (W1C) in the revisions with the near-depth cull,
+       otherwise reserved and read as 0 (see Near-drop interrupt)
    * - 0x008
      - ``IRQ_ENABLE``
      - read/write
-     - [0] CHUNK_DONE, [1] CHUNK_ERROR, [2] COMMIT_TAKEN
+     - [0] CHUNK_DONE, [1] CHUNK_ERROR, [2] COMMIT_TAKEN, [3] NEAR_DROP in
+       ``pcu_compact-eco_c`` only
    * - 0x00C
      - ``IRQ_STATUS``
      - read, W1C
-     - [0] CHUNK_DONE, [1] CHUNK_ERROR, [2] COMMIT_TAKEN, sticky
+     - [0] CHUNK_DONE, [1] CHUNK_ERROR, [2] COMMIT_TAKEN, [3] NEAR_DROP in
+       ``pcu_compact-eco_c`` only, sticky
    * - 0x010
      - ``VIEWPORT``
      - shadow
@@ -464,12 +467,15 @@ core reset only.
 Interrupt
 ---------
 
-``IRQ_STATUS`` collects three events as sticky bits:
+``IRQ_STATUS`` collects three events as sticky bits, and a fourth in the
+revision ``pcu_compact-eco_c``:
 
 * CHUNK_DONE, when a chunk is done,
 * CHUNK_ERROR, together with CHUNK_DONE, when the chunk had aborted,
 * COMMIT_TAKEN, when the AXI side sees the core's acknowledge of a commit
-  (see Commit).
+  (see Commit),
+* NEAR_DROP, in ``pcu_compact-eco_c`` only, when a near-depth drop sets
+  ``STATUS[4]`` (see Near-drop interrupt).
 
 ``irq`` is a registered level, the OR of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, and
 follows a change of either register one ``axi_clk`` cycle later.
@@ -546,6 +552,12 @@ under either reset, apart from ``cfg_req``, which only an AXI reset clears.
      - Pulses of two core cycles into the sticky ``IRQ_STATUS`` bits
      - Cleared, and no event is raised
      - Lost while the AXI side is in reset
+   * - Near-drop event (``pcu_compact-eco_c`` only)
+     - core to AXI
+     - Pulse of two core cycles into ``IRQ_STATUS[3]``
+     - Cleared. A drop that set ``STATUS[4]`` before the reset took hold is
+       still recorded (see Near-drop interrupt)
+     - Lost while the AXI side is in reset
    * - Clear of the sticky ``STATUS`` bits
      - AXI to core
      - High for one AXI cycle, from core edge 2 after the write is accepted.
@@ -584,13 +596,13 @@ Resets
    * - Active copy (not readable)
      - Invalid until the next commit
      - Unchanged and in use
-   * - ``STATUS`` ACTIVE_VALID, BUSY, ABORTED
+   * - ``STATUS`` ACTIVE_VALID, BUSY, ABORTED and the near-depth flag
      - Reset to zero
      - Unchanged
    * - ``STATUS`` COMMIT_PENDING
      - Unchanged
      - Reset to zero
-   * - ``IRQ_ENABLE``, ``IRQ_STATUS``
+   * - ``IRQ_ENABLE``, ``IRQ_STATUS``, NEAR_DROP included
      - Unchanged
      - Reset to zero
    * - Counters
@@ -606,6 +618,152 @@ that occur while the AXI side is in reset are lost from ``IRQ_STATUS``, but
 1, the core takes the locked set at once. If COMMIT_PENDING reads 0 after a core
 reset, ACTIVE_VALID is 0 and the host must commit again, even when it saw
 COMMIT_TAKEN just before the reset.
+
+Near-drop interrupt
+===================
+
+The revision ``pcu_compact-eco_c`` raises an interrupt for near-depth drops,
+so that the driver no longer has to poll ``STATUS[4]``. NEAR_DROP is bit 3 of
+``IRQ_STATUS`` (sticky, W1C) and of ``IRQ_ENABLE`` (read/write), and ``irq``
+is the registered OR of the four enabled bits. In every other revision (the
+base, ``pcu-eco_a``, ``pcu-eco_b``, ``pcu_900`` and ``pcu_compact``) bit 3 of
+both registers reads 0 and ignores writes. ``STATUS[4]`` holds the near-depth
+flag in the revisions with the near-depth cull (``pcu-eco_b``, ``pcu_900``,
+``pcu_compact`` and ``pcu_compact-eco_c``) and reads 0 in the base and
+``pcu-eco_a``. Both new bits reset with the AXI side, like the other bits of
+their registers.
+
+A dropped splat reaches the register file as a pulse of one core cycle from
+the splat output. The register file sets ``STATUS[4]`` from it and carries it
+to the AXI side like chunk done and chunk error. The pulse is held for two
+core cycles, the next ``axi_clk`` edge takes it, and ``IRQ_STATUS[3]`` is set
+at the ``axi_clk`` edge after that. We count core edges from edge 0, the core
+edge at which the drop sets ``STATUS[4]`` (or would set it, when the flag is
+already 1). Since ``axi_clk`` rises on every other core edge, edge 0 is either
+an ``axi_clk`` edge or falls between two of them, and the table gives both
+cases. A read or write "accepted at edge n" has its AR or AW and W handshake
+at that ``axi_clk`` edge.
+
+.. list-table:: From a near-depth drop to ``IRQ_STATUS[3]`` and ``irq``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event
+     - Edge 0 between ``axi_clk`` edges
+     - Edge 0 on an ``axi_clk`` edge
+   * - The drop sets ``STATUS[4]``, and its held pulse rises.
+     - 0
+     - 0
+   * - First edge at which a read of ``STATUS`` can be accepted and return
+       bit 4 set. A read accepted two core edges earlier returns the old
+       value.
+     - -1
+     - 0
+   * - The AXI side takes the held pulse. A W1C of ``IRQ_STATUS[3]``
+       accepted at this edge or earlier leaves the bit set.
+     - 1
+     - 2
+   * - ``IRQ_STATUS[3]`` is set. A read accepted at this edge or later
+       returns bit 3 set, and one accepted two core edges earlier returns
+       the old value. A W1C accepted at this edge or later clears the bit.
+     - 3
+     - 4
+   * - ``irq`` rises, when ``IRQ_ENABLE[3]`` holds 1 from the previous
+       row's edge on and no other enabled bit was set.
+     - 5
+     - 6
+
+For example, with ``IRQ_ENABLE[3]`` set and a drop whose edge 0 falls between
+``axi_clk`` edges, a read of ``IRQ_STATUS`` accepted at edge 1 returns bit 3
+clear, one accepted at edge 3 returns it set, and ``irq`` rises just after
+edge 5. ``IRQ_ENABLE[3]`` is 1 in time for the last row when the write that
+sets it is accepted at edge 1 (or 2 in the other case) or earlier. A later
+write of ``IRQ_ENABLE`` takes effect at the ``axi_clk`` edge after its
+acceptance, and ``irq`` follows one ``axi_clk`` cycle after that, as for the
+other bits. A W1C of bit 3 accepted at edge w likewise clears the bit at edge
+w + 2 and lets ``irq`` fall at edge w + 4, unless another enabled bit is set.
+
+A drop and a W1C clear of bit 3 can meet in one ``axi_clk`` cycle, when the
+clear is accepted at the edge at which the AXI side takes the held pulse. The
+clear acts at the next ``axi_clk`` edge, where the pulse sets the bit, and the
+bit stays set, as for the other bits of ``IRQ_STATUS``. A second drop whose
+held pulse reaches the same ``axi_clk`` edge as the first sets the bit once.
+
+Under one reset
+---------------
+
+Each reset takes hold and releases as the Cerulean-PCU specification gives in
+section Resets. The synchronized reset rises at the second edge of its clock
+after the input falls, and the flops of its domain clear one edge of that
+clock later. It falls again at the second edge of its clock after the input
+rises, which is the edge at which the reset is released.
+
+.. list-table:: The near-drop interrupt under one reset
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Core reset alone
+     - AXI reset alone
+   * - ``IRQ_STATUS[3]``, ``IRQ_ENABLE[3]``
+     - Unchanged
+     - Cleared at the first ``axi_clk`` edge after the reset takes hold,
+       and held at 0 until it is released
+   * - ``irq``
+     - Unchanged, still following both registers
+     - Low from the first ``axi_clk`` edge after the reset takes hold
+   * - ``STATUS[4]``
+     - Cleared one core edge after the reset takes hold, and read as 0
+       while the core is in reset
+     - Unchanged, and still set by drops
+   * - A drop before the reset takes hold
+     - Recorded in ``IRQ_STATUS[3]`` as in the table above. A drop at the
+       edge at which the reset takes hold is recorded only when that edge
+       falls between ``axi_clk`` edges
+     - Cleared from ``IRQ_STATUS[3]`` with the rest of the register
+   * - A drop during the reset
+     - None can occur, because the reset clears the splat output and the
+       splat is lost with its chunk
+     - Lost from ``IRQ_STATUS``, but ``STATUS[4]`` is still set
+   * - Access in the first cycle after the reset ends
+     - As at any other time. Bit 3 of both registers reads as before the
+       reset (``IRQ_STATUS[3]`` also set by a drop recorded across it), and
+       ``STATUS[4]`` reads 0
+     - ``IRQ_ENABLE[3]`` reads 0. ``IRQ_STATUS[3]`` reads 0 unless a drop
+       after the release has already set it. A write takes effect at the
+       ``axi_clk`` edge after its acceptance
+
+A core reset alone leaves the AXI side running. Let edge h be the core edge at
+which the core reset takes hold. A drop whose edge 0 comes before edge h has
+its held pulse carried in full and is recorded in ``IRQ_STATUS[3]`` at edge 3
+or 4 as in the table, although the core is already in reset by then. A drop
+whose edge 0 is edge h itself sets ``STATUS[4]`` for one core cycle, and its
+held pulse is cleared at edge h + 1. It is still recorded when edge h falls
+between ``axi_clk`` edges, because the ``axi_clk`` edge h + 1 samples the
+pulse as it is cleared, and it is lost when edge h is an ``axi_clk`` edge. While the reset lasts no drop
+has its edge 0 after edge h. The AXI side sees the synchronized core reset at
+its next edge and ignores the near-drop crossing from the ``axi_clk`` edge
+after that until one ``axi_clk`` cycle after it has seen the release. That
+ends long before a splat of a new chunk can reach the splat output.
+
+An AXI reset alone leaves the core running, so splats are still dropped and
+still set ``STATUS[4]``. A drop is recorded in ``IRQ_STATUS[3]`` only when its
+edge 0 is at or after the ``axi_clk`` edge at which the synchronized AXI reset
+falls, and it then follows the table. Drops before that edge are lost from
+``IRQ_STATUS``. The host must write ``IRQ_ENABLE[3]`` again before ``irq`` can
+rise for a drop.
+
+An access may be offered in the first cycle after either reset ends. After an
+AXI reset, a read of ``IRQ_ENABLE`` returns 0 in bit 3. A read of
+``IRQ_STATUS`` returns bit 3 set only when a drop with its edge 0 at or after
+the release has set the bit by the edge at which the read is accepted (edge 3
+or 4 of that drop). A write offered in that cycle is accepted as usual and
+takes effect at the next ``axi_clk`` edge, so a write of 1 to
+``IRQ_ENABLE[3]`` enables the interrupt from then on and a W1C clears
+``IRQ_STATUS[3]``. A read accepted at the same edge as that write returns the
+value from before it. After a core reset, ``IRQ_STATUS`` and ``IRQ_ENABLE``
+are read and written as during and before the reset, and a read of ``STATUS``
+returns 0 in bit 4 until the next drop.
 
 Where requests meet
 ===================
@@ -653,6 +811,14 @@ Where requests meet
      - The sticky bit is set once. ``CHUNKS_DONE`` counts every chunk.
    * - An event and a W1C clear of its ``IRQ_STATUS`` bit in one cycle
      - The bit stays set.
+   * - Two near-depth drops in one AXI cycle (``pcu_compact-eco_c``)
+     - ``IRQ_STATUS[3]`` is set once, and so is ``STATUS[4]``.
+   * - A near-depth drop and a W1C clear of ``IRQ_STATUS[3]`` in one AXI
+       cycle (``pcu_compact-eco_c``)
+     - The bit stays set. Counted from the drop's edge 0, a clear accepted
+       at edge 1 or 2 (the one that is an ``axi_clk`` edge) or earlier
+       leaves it set, and one accepted at edge 3 or 4 or later clears it
+       (see Near-drop interrupt).
    * - A chunk abort and a W1C clear of ABORTED close together
      - ABORTED stays set when the abort sets it at core edge 4 after the write
        is accepted or later, and is cleared when the abort set it earlier (see
