@@ -41,7 +41,7 @@ WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -no_init -exit $(FLOW_HOME)/sc
 FLOW_SETTINGS     = $(FLOW_CONFIG) $(shell sed -n 's/^include *//p' $(FLOW_CONFIG))
 PIN_PLACEMENT_DEF = $(shell sed -n 's/^export PIN_\(PLACEMENT\|ORDER\)_DEF *= *//p' $(FLOW_CONFIG))
 FLOORPLAN_HOOKS  = $(shell sed -n 's/^export \(PRE_FLOORPLAN_TCL\|PDN_TCL\) *= *//p' $(FLOW_CONFIG))
-PLACE_HOOKS      = $(shell sed -n 's/^export \(PRE_IO_PLACEMENT_TCL\|POST_GLOBAL_PLACE_TCL\) *= *//p' $(FLOW_CONFIG))
+PLACE_HOOKS      = $(shell sed -n 's/^export \(PRE_IO_PLACEMENT_TCL\|POST_GLOBAL_PLACE_TCL\|POST_GLOBAL_PLACE_SKIP_IO_TCL\|SPARE_TCL\) *= *//p' $(FLOW_CONFIG))
 RTL_FILES        = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl \

@@ -2078,6 +2078,267 @@ is balanced to arrive 60 ps after ``core_clk`` at the slow corner, so that
 the wire paths from the shadow configuration lanes into the active copy need
 no hold buffers. The timing budget is the base's.
 
+Spare cells
+-----------
+
+The derivative is the next layout to go to tapeout, and a change asked for
+after its base layers are made must be done in metal alone. So the layout
+carries clusters of spare cells that such a change can wire up. Every input
+of a spare gate is tied low and every output is left open. The spare flops
+sit on clock leaves and in the scan chains from the start, so a used spare
+needs no new cell, tree branch or chain.
+
+The mix follows what a register change takes when it is built by hand from
+flops with inverting outputs. Set-or-hold terms with a write-one-to-clear
+take AO21, AOI22 and OAI22, a read-back term or a write strobe decoded again
+takes AND4, OR4 and AO22, synchronous resets take NAND2, NOR2 and inverters,
+a compare or a toggle takes the XOR2, and a short new path takes the buffers
+as hold delay. The near-drop interrupt,
+for example, is estimated at five flops and 25 to 45 gates, and its new
+``core_clk`` to ``axi_clk`` crossing needs about two buffers of hold delay at
+the fast corner. Every cell is an x1 size or larger, since the platform bars
+the xp sizes, and LVT, the flow's first threshold voltage, so the spares do
+not raise the SLVT share. The flops are the scan flops that the scan swap
+makes.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+
+   * - Type in the name
+     - Cell
+     - Plain cluster
+     - Register file cluster
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 2
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 2
+   * - ``and4``
+     - ``AND4x1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - ``or4``
+     - ``OR4x1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 2
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 2
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 4
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - Total
+     -
+     - 18 cells, 2.25 um2
+     - 21 cells, 3.11 um2
+
+Grid and density
+~~~~~~~~~~~~~~~~
+
+The core is cut into squares of about 30 um (9 by 6 squares of 30.72 by
+28.80 um), and each square gets a cluster at its centre, moved to the nearest
+free sites within a quarter of the pitch (7.5 um). A square whose centre has
+no free rows that close, because it lies over a macro, a macro channel or the
+keep-out, gets no cluster. A cluster stacks its cells in one row for each of
+its flops, on the rows' sites and in their orientation, clear of taps, halos
+and every placement blockage, and all its cells are fixed. A point of a
+square is at most 21 um from the square's centre, and 28 um from a cluster
+that had to move, so every logic cell outside the macro channels must have a
+cluster within 30 um. The channels hold no spares, and the SRAM input flops
+and hold buffers there are up to about 100 um from a cluster.
+
+The control logic that late changes touch gets twice that density. A square
+over it holds two clusters on its diagonal, a quarter of the pitch either
+side of the centre (or at the other corner on the same side when that spot
+is blocked). The squares are found from where the first global placement,
+which runs before the pins are placed, puts the cells of four groups:
+
+- the register file and AXI4-Lite slave, every cell of ``u_regs``
+- the traversal's decide-and-push registers (``depth``, ``top_*``,
+  ``stack_ctx``, ``stack_used``, ``stack_live``, ``stack_abort``,
+  ``in_flight*`` and ``at_limit`` of ``u_trav``)
+- the node test's decision registers (``cmp_valid``, ``node_legal``,
+  ``mac_legal``, ``outcome_valid`` and ``wants_*`` of ``u_ntest``)
+- the output stage, every cell of ``u_out``
+
+A square is dense for a group when it holds at least a quarter as many of the
+group's cells as the group's fullest square (``SPARE_DENSE_SHARE``). A square
+that is dense for the register file gets register file clusters. Note that
+the final placement, with the pins in place, moves some of this logic. The
+output stage's splat registers settle further east next to their pins, and
+the node test's decision registers end up about 17 um from their own clusters
+and 5 um from a plain one.
+
+.. list-table:: Dense squares (run r26)
+   :header-rows: 1
+
+   * - Group
+     - Squares
+     - Clusters
+   * - Register file and AXI4-Lite slave
+     - x2y0, x3y0, x3y1, x3y2, x5y1
+     - 9 (x3y0b has no room beside the 256x32 macros)
+   * - Traversal decide-and-push
+     - x0y0, x0y1
+     - 4
+   * - Node test decision
+     - x0y1, x1y1
+     - 4
+   * - Output stage
+     - x2y0, x3y0, x6y0, x7y0
+     - 6 (x6y0a falls on a 256x32 macro)
+
+Clocks, scan and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters are placed after the first global placement and before the scan
+stitch, in the same step, so that the later placement works around them and
+the stitch takes their flops like any other. A spare flop has its data input
+on the cluster's tie net, its scan enable on ``scan_en`` and its clock pin on
+the clock net of the nearest flop that sits on a clock port's own net, not
+behind a clock gate. The tree builder then puts it on an ungated leaf of the
+clock of the logic around it. A register file cluster has two flops on
+``axi_clk`` and two on ``core_clk``, since a register change usually needs
+both. The stitch joins each spare flop to a chain of its clock, and the
+restitch after the tree keeps it there.
+
+A spare is named ``spare_<cluster>_<type>_<n>``, and its cluster's tie net
+``spare_<cluster>_tie``. A plain cluster is named after its square,
+``x<i>y<j>`` with column i from the west and row j from the south, both from
+0, and the two clusters of a dense square are ``x<i>y<j>a`` (southwest) and
+``x<i>y<j>b`` (northeast). For example, ``spare_x3y1a_ao22_1`` is the second
+AO22 of the southwest cluster in square x3y1, over the register file. The
+flow writes ``spares.tsv`` into the build folder, a generated table of every
+spare with its master, place, orientation, cluster, the cluster's groups
+(``grid`` for a plain one) and a flop's clock.
+
+Spare gates, tie cells and tie nets are set dont_touch, so repair neither
+resizes, removes nor buffers them. A change script must clear that on a cell
+and its tie net before it rewires them. Spare flops are left free, because a
+dont_touch flop stops the tree builder, so repair may resize a spare flop or
+put a hold buffer on its scan input. None was resized in run r26.
+
+The spare check (``make compact-spares``) reads the final DEF, the floorplan
+and the table, and fails unless all of these hold:
+
+- every spare has its master, place and orientation from the table
+- every cluster has its mix, every gate input and flop data input is on the
+  cluster's tie net, and no spare output drives a load
+- every spare flop is clocked from its port through buffers alone, on the
+  clock that the table gives, with two flops on each clock in a register
+  file cluster
+- every spare flop has its scan enable on ``scan_en`` and lies on a chain
+  traced from ``scan_in[k]`` through SI and QN
+- no spare touches the keep-out, a macro channel, a macro with its 2 um halo
+  or a placement blockage, and every spare stands on its row's sites without
+  overlap
+- every logic cell outside the channels is within 30 um of a cluster's centre
+
+``make compact-spares-bad`` shows it failing on the final DEF with one spare
+gate moved into the keep-out and one spare flop taken out of its chain.
+
+Figures
+~~~~~~~
+
+The derivative with spares was run through the flow to the routed design in
+run r26, and sign-off's timing and electrical checks alone
+(``--only slack,electrical``) were run on it, and passed. The whole sign-off
+of the layout with spares has not been run yet. The table gives the flow's
+figures, from its final report with extracted parasitics, and sign-off's in
+parentheses, beside release 1.2's (run s13).
+
+.. list-table:: The derivative with spares against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run s13)
+     - With spares (run r26)
+   * - Spare clusters, cells, area
+     - none
+     - 35 clusters (26 plain, 9 register file), 657 cells, 86.3 um2
+   * - Share of the cells, of the cell area
+     - \-
+     - 0.82%, 0.71%
+   * - Logic cell to nearest cluster, outside the channels
+     - \-
+     - 10.2 um median, 17.0 um at 95%, 23.9 um at most
+   * - Standard cells routed
+     - 79,373
+     - 80,044
+   * - Fill of the usable rows, floorplan / routed
+     - 51.1% / 54.1%
+     - 51.1% / 54.7% (the spares come after the floorplan)
+   * - Global route overflow by layer
+     - 0 on each
+     - 0 on each
+   * - Usage of M2 / M4 / M6 at global route
+     - 14.8% / 26.6% / 21.5%
+     - 14.6% / 26.6% / 21.2%
+   * - Wire length, detailed route
+     - 650,800 um
+     - 641,859 um
+   * - Detailed route violations
+     - 0
+     - 0
+   * - Hold buffers: SRAM inputs / SI / D inputs
+     - 325 / 60 / 567 (952)
+     - 203 / 67 / 617 (887)
+   * - Setup WNS, SS, flow (sign-off)
+     - +26.5 ps (+35.8 ps)
+     - +40.0 ps (+52.7 ps)
+   * - Hold WNS, FF, flow (sign-off)
+     - +6.4 ps (+4.2 ps)
+     - +8.8 ps (+8.8 ps)
+   * - Hold WNS, SS, flow (sign-off)
+     - +27.2 ps (+26.8 ps)
+     - +26.4 ps (+26.2 ps)
+   * - SLVT share
+     - 8.6%
+     - 10.2%
+   * - Scan chains
+     - 13,710 flops, longest 1,799
+     - 13,798 flops (88 spares), longest 1,809, every chain shifts clean
+
+The spares are LVT, so the higher SLVT share comes from repair on the new
+placement, not from the spares. The worst hold paths at FF are now scan
+paths out of two spare flops into their chain neighbours (``spare_x0y1a_flop_1``
+to ``u_trav/stack_mem[15][7]``, +8.8 ps). The worst on ``axi_clk`` runs
+between the two ``axi_clk`` spare flops of one cluster
+(``spare_x3y0a_flop_1`` to ``spare_x3y0a_flop_0``, +12.8 ps).
+
 Later functional changes
 ========================
 

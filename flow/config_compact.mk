@@ -31,6 +31,19 @@ export PDN_M9_BETWEEN = 1
 # the first global route left one edge over capacity there.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
+# Spare cells
+# Clusters of spare gates and scan flops are fixed on a grid of SPARE_PITCH
+# over the rows that logic uses, and twice as densely over the control logic
+# that late changes touch, after the first global placement and before the
+# scan stitch. A square counts as dense for a group of that logic when it
+# holds at least SPARE_DENSE_SHARE of the group's cells in its fullest
+# square. SPARE_TABLE lists the clusters.
+export SPARE_TCL                     = flow/spares.tcl
+export SPARE_PITCH                   = 30
+export SPARE_DENSE_SHARE             = 0.25
+export SPARE_TABLE                   = $(WORK_HOME)/spares.tsv
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/spares_stitch.tcl
+
 # Pins
 # Every signal pin keeps the base's edge and order.
 export PIN_ORDER_DEF       = build/flow/final.def

@@ -52,3 +52,47 @@ handoff-order-bad: handoff-base
 	grep "^PASS  lef/pin_edges" $(COMPACT_CHECK_BAD)/check_views_order.txt
 	grep "^FAIL  lef/pin_order: 0 on another edge or missing, 0 not in the reference, 2 out of place (west 2, east 0, south 0, north 0)" \
 	    $(COMPACT_CHECK_BAD)/check_views_order.txt
+
+# Spare cells of the derivative
+.PHONY: compact-spares compact-spares-bad
+
+CHECK_SPARES = python3 scripts/check_spares.py --config $(COMPACT_FLOW_CONFIG) --lef-dir $(LEF_DIR) \
+    --floorplan $(COMPACT_BUILD)/floorplan.def --table $(COMPACT_BUILD)/spares.tsv
+
+compact-spares: compact-final
+	$(CHECK_SPARES) --def $(COMPACT_BUILD)/final.def | tee $(COMPACT_BUILD)/check_spares.txt
+
+# The spare check must fail on the final DEF with one spare gate moved 20 um
+# inside the die's northeast corner, into the keep-out, and one spare flop
+# taken out of its chain: the net into its SI pin takes over the loads of its
+# QN net, so the chain runs on past it.
+compact-spares-bad: compact-final
+	mkdir -p $(COMPACT_CHECK_BAD)
+	gate=$$(awk -F'\t' '$$1 ~ /_inv_0$$/ {print $$1; exit}' $(COMPACT_BUILD)/spares.tsv); \
+	flop=$$(awk -F'\t' '$$1 ~ /_flop_1$$/ {print $$1; exit}' $(COMPACT_BUILD)/spares.tsv); \
+	test -n "$$gate" && test -n "$$flop"; \
+	awk -v gate="$$gate" -v flop="$$flop" ' \
+	    function cut(text, part,   at) { at = index(text, part); \
+	        return at ? substr(text, 1, at - 1) substr(text, at + length(part)) : text } \
+	    FNR == 1 { pass++ } \
+	    /^DIEAREA/ { die_x = $$7; die_y = $$8 } \
+	    /^NETS / { nets = 1 } \
+	    /^END NETS/ { nets = 0 } \
+	    pass == 1 && nets && index($$0, "( " flop " QN )") { \
+	        loads = cut($$0, "( " flop " QN )"); sub(/^ *- [^ ]+ /, "", loads); sub(/ *[+;].*$$/, "", loads) } \
+	    pass == 2 && $$1 == "-" && $$2 == gate { \
+	        sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " (die_x - 20000) " " (die_y - 20000) " )") } \
+	    pass == 2 && nets && index($$0, "( " flop " SI )") { \
+	        $$0 = cut($$0, "( " flop " SI )"); sub(/ [+;]/, " " loads "&"); found_si = 1 } \
+	    pass == 2 && nets && index($$0, "( " flop " QN )") { \
+	        tail = $$0; sub(/^[^+;]*/, "", tail); \
+	        $$0 = "    - " $$2 " ( " flop " QN ) " tail; found_qn = 1 } \
+	    pass == 2 { print } \
+	    END { if (!found_si || !found_qn || loads == "") exit 1 }' \
+	    $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/final.def > $(COMPACT_CHECK_BAD)/bad_spares.def; \
+	echo "moved $$gate into the keep-out, took $$flop out of its chain"; \
+	if $(CHECK_SPARES) --def $(COMPACT_CHECK_BAD)/bad_spares.def > $(COMPACT_CHECK_BAD)/check_spares_bad.txt; then \
+	    echo "check_spares passed a spare in the keep-out and a spare flop on no chain"; exit 1; fi; \
+	grep "^FAIL  no spare in the keep-out (1)" $(COMPACT_CHECK_BAD)/check_spares_bad.txt; \
+	grep "^      $$flop is on no scan chain" $(COMPACT_CHECK_BAD)/check_spares_bad.txt; \
+	grep "^FAIL  every spare flop on a scan chain" $(COMPACT_CHECK_BAD)/check_spares_bad.txt
