@@ -2,19 +2,21 @@
 #
 # Each change has a copy of the sources under $(ECO_BUILD)/CHANGE/src with
 # its patch set applied: stack_fallback on the base, near_cull on
-# stack_fallback. A copy is made again only when the hash of its inputs
+# stack_fallback, near_irq on near_cull. A copy is made again only when the hash of its inputs
 # changes, and the base sources are only read.
 
 ECO_BUILD   ?= build/eco
 ECO_COPIED  := rtl model tb tests design.json tools/bench_four_state.sh
 ECO_PREFIXES = $(foreach change,$(ECO_CHANGES),$(ECO_BUILD)/$(change)/src)
-ECO_CHANGES := stack_fallback near_cull
+ECO_CHANGES := stack_fallback near_cull near_irq
 
 ECO_BASE_FILES = $(filter-out %.pyc,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*'))
 ECO_PATCHES    = $(sort $(wildcard eco/$(1)/*.patch))
 
 ECO_STACK_FALLBACK_INPUTS = $(ECO_BASE_FILES) $(call ECO_PATCHES,stack_fallback) mk/eco_source.mk
 ECO_NEAR_CULL_INPUTS      = $(ECO_BUILD)/stack_fallback/src.done.inputs $(call ECO_PATCHES,near_cull) \
+                            mk/eco_source.mk
+ECO_NEAR_IRQ_INPUTS       = $(ECO_BUILD)/near_cull/src.done.inputs $(call ECO_PATCHES,near_irq) \
                             mk/eco_source.mk
 
 # The bench runs from the project's root, so every path of design.json that
@@ -61,6 +63,8 @@ eco-source:
 	    $(call eco_copy,stack_fallback,) && touch $(ECO_BUILD)/stack_fallback/src.done)
 	$(call stage,$(ECO_BUILD)/near_cull/src.done,$(ECO_NEAR_CULL_INPUTS), \
 	    $(call eco_copy,near_cull,$(ECO_BUILD)/stack_fallback/src) && touch $(ECO_BUILD)/near_cull/src.done)
+	$(call stage,$(ECO_BUILD)/near_irq/src.done,$(ECO_NEAR_IRQ_INPUTS), \
+	    $(call eco_copy,near_irq,$(ECO_BUILD)/near_cull/src) && touch $(ECO_BUILD)/near_irq/src.done)
 
 eco-source-clean:
 	rm -rf $(ECO_PREFIXES) $(addsuffix .done,$(ECO_PREFIXES)) $(addsuffix .done.inputs,$(ECO_PREFIXES))
