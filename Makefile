@@ -216,25 +216,29 @@ congestion-image: grt
 # the target fails if any of them did. The grade's and the derivative's checks
 # run in their own build folders, with their flow settings and design
 # descriptions.
-SIGNOFF_REVISIONS            = pcu pcu_eco_a pcu_eco_b pcu_900 pcu_compact
+SIGNOFF_REVISIONS            = pcu pcu_eco_a pcu_eco_b pcu_900 pcu_compact pcu_compact_eco_c
 SIGNOFF_pcu_LAYOUT           = $(BUILD)
 SIGNOFF_pcu_eco_a_LAYOUT     = build/eco/stack_fallback/layout
 SIGNOFF_pcu_eco_b_LAYOUT     = build/eco/near_cull/layout
 SIGNOFF_pcu_900_LAYOUT       = $(GRADE_BUILD)
 SIGNOFF_pcu_compact_LAYOUT   = $(COMPACT_BUILD)
+SIGNOFF_pcu_compact_eco_c_LAYOUT = $(METAL_BUILD)/layout
 SIGNOFF_MAKE                 = $(or $(SIGNOFF_$(1)_MAKE),$(MAKE) --no-print-directory)
 SIGNOFF_pcu_900_MAKE         = $(GRADE_MAKE) XSIM_DESIGN=$(GRADE_BUILD)/design.json
 SIGNOFF_pcu_compact_MAKE     = $(COMPACT_MAKE) XSIM_DESIGN=$(COMPACT_BUILD)/design.json
+SIGNOFF_pcu_compact_eco_c_MAKE = $(COMPACT_MAKE) VERILOG_FILES="$$(echo $(METAL_BUILD)/src/rtl/*.sv)" \
+    XSIM_DESIGN=$(METAL_BUILD)/design.json
 SIGNOFF_FLOORPLAN            = python3 scripts/check_floorplan.py --lef-dir $(LEF_DIR) \
     $(or $(SIGNOFF_$(1)_FLOORPLAN),--config $(FLOW_CONFIG) --floorplan $(BUILD)/floorplan.def)
 SIGNOFF_pcu_900_FLOORPLAN    = --config $(GRADE_FLOW_CONFIG) --floorplan $(GRADE_BUILD)/floorplan.def
 SIGNOFF_pcu_compact_FLOORPLAN = --config $(COMPACT_FLOW_CONFIG) --floorplan $(COMPACT_BUILD)/floorplan.def \
     --pin-order $(BUILD)/final.def
+SIGNOFF_pcu_compact_eco_c_FLOORPLAN = $(SIGNOFF_pcu_compact_FLOORPLAN)
 # The revisions that keep the base's slot are held to its final layout.
 SIGNOFF_SAME_SLOT            = pcu_eco_a pcu_eco_b pcu_900
 FINAL_CHECKS = xsim scan-sim vt-share
 
-signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-views compact-final-image
+signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-views compact-final-image metal
 	mkdir -p build/signoff; failed=""; \
 	$(MAKE) --no-print-directory readiness || failed="$$failed readiness"; \
 	$(MAKE) --no-print-directory check-revision-bad || failed="$$failed check-revision-bad"; \
@@ -247,6 +251,9 @@ signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-
 	$(MAKE) --no-print-directory compact-equiv-final || failed="$$failed pcu_compact:equiv"; \
 	$(MAKE) --no-print-directory compact-floorplan-bad || failed="$$failed pcu_compact:floorplan-bad"; \
 	$(MAKE) --no-print-directory handoff-order-bad || failed="$$failed pcu_compact:handoff-order-bad"; \
+	$(MAKE) --no-print-directory compact-spares || failed="$$failed pcu_compact:spares"; \
+	$(MAKE) --no-print-directory compact-spares-bad || failed="$$failed pcu_compact:spares-bad"; \
+	$(MAKE) --no-print-directory metal-equiv || failed="$$failed pcu_compact_eco_c:equiv"; \
 	$(foreach revision,$(SIGNOFF_REVISIONS), \
 	    layout=$(SIGNOFF_$(revision)_LAYOUT); \
 	    for check in $(FINAL_CHECKS); do \
@@ -368,6 +375,9 @@ ci:
 	signoff run signoff/pcu_900.toml --only lock,design,bench --out build/signoff-ci-pcu_900 -j 8
 	$(MAKE) --no-print-directory compact-source
 	signoff run signoff/pcu_compact.toml --only lock,design,bench --out build/signoff-ci-pcu_compact -j 8
+	$(MAKE) --no-print-directory metal-design
+	signoff run signoff/pcu_compact_eco_c.toml --only lock,design,bench --out build/signoff-ci-pcu_compact_eco_c -j 8
+	$(MAKE) --no-print-directory compact-spares-bad SPARES_STAGE=place
 	$(MAKE) --no-print-directory grade-loop-bad
 	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad

@@ -59,14 +59,19 @@ handoff-order-bad: handoff-base
 CHECK_SPARES = python3 scripts/check_spares.py --config $(COMPACT_FLOW_CONFIG) --lef-dir $(LEF_DIR) \
     --floorplan $(COMPACT_BUILD)/floorplan.def --table $(COMPACT_BUILD)/spares.tsv
 
-compact-spares: compact-final
-	$(CHECK_SPARES) --def $(COMPACT_BUILD)/final.def | tee $(COMPACT_BUILD)/check_spares.txt
+# The checks read the final DEF, or the placed one with SPARES_STAGE=place,
+# which CI uses.
+SPARES_STAGE ?= final
+SPARES_DEF    = $(COMPACT_BUILD)/$(if $(filter place,$(SPARES_STAGE)),placed,final).def
+
+compact-spares: compact-$(SPARES_STAGE)
+	$(CHECK_SPARES) --def $(SPARES_DEF) | tee $(COMPACT_BUILD)/check_spares.txt
 
 # The spare check must fail on the final DEF with one spare gate moved 20 um
 # inside the die's northeast corner, into the keep-out, and one spare flop
 # taken out of its chain: the net into its SI pin takes over the loads of its
 # QN net, so the chain runs on past it.
-compact-spares-bad: compact-final
+compact-spares-bad: compact-$(SPARES_STAGE)
 	mkdir -p $(COMPACT_CHECK_BAD)
 	gate=$$(awk -F'\t' '$$1 ~ /_inv_0$$/ {print $$1; exit}' $(COMPACT_BUILD)/spares.tsv); \
 	flop=$$(awk -F'\t' '$$1 ~ /_flop_1$$/ {print $$1; exit}' $(COMPACT_BUILD)/spares.tsv); \
@@ -89,7 +94,7 @@ compact-spares-bad: compact-final
 	        $$0 = "    - " $$2 " ( " flop " QN ) " tail; found_qn = 1 } \
 	    pass == 2 { print } \
 	    END { if (!found_si || !found_qn || loads == "") exit 1 }' \
-	    $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/final.def > $(COMPACT_CHECK_BAD)/bad_spares.def; \
+	    $(SPARES_DEF) $(SPARES_DEF) > $(COMPACT_CHECK_BAD)/bad_spares.def; \
 	echo "moved $$gate into the keep-out, took $$flop out of its chain"; \
 	if $(CHECK_SPARES) --def $(COMPACT_CHECK_BAD)/bad_spares.def > $(COMPACT_CHECK_BAD)/check_spares_bad.txt; then \
 	    echo "check_spares passed a spare in the keep-out and a spare flop on no chain"; exit 1; fi; \
