@@ -1,7 +1,8 @@
 # Metal-only change on a routed layout, built from its spare cells
 # Environment: ECO_START (routed database), ECO_NETLIST (the change's hand
 # patch), ECO_REPORT (summary file), ECO_HELD_LAYERS (routing layers whose
-# wires and vias must stay, such as "M6 M7 M8 M9"), ECO_HOLD_MARGIN (ps)
+# wires and vias must stay, such as "M6 M7 M8 M9"), ECO_HOLD_MARGIN (ps),
+# ECO_LAYERS_TCL (keep_net_layers LAYERS NETS)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -358,7 +359,8 @@ proc move_pin {iterm net} {
 }
 
 # Routing layers of the new wires: the flow's lowest up to the one below the
-# first held layer
+# first held layer, kept per net by ECO_LAYERS_TCL
+source $::env(ECO_LAYERS_TCL)
 regexp {([0-9]+)$} [lindex [lsort -dictionary $held_layers] 0] -> first_held
 set free_layers $::env(MIN_ROUTING_LAYER)-M[expr {$first_held - 1}]
 
@@ -391,7 +393,7 @@ proc apply_plan {plan stage} {
             lappend kept_low $name
         }
     }
-    set_net_routing -layers $::free_layers [get_nets [lsort -unique $kept_low]]
+    keep_net_layers $::free_layers [get_nets [lsort -unique $kept_low]]
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$stage.rpt -verbose 1
     set ::plan {}

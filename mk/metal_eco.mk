@@ -30,7 +30,7 @@ metal-synth: metal-design
 # with spare buffers up to the flow's own margin.
 METAL_HELD_LAYERS = M6 M7 M8 M9
 METAL_HOLD_MARGIN = 10
-METAL_SCRIPTS     = flow/eco_metal.tcl flow/eco_edit.tcl eco/$(METAL_CHANGE)/netlist.tcl \
+METAL_SCRIPTS     = flow/eco_metal.tcl flow/eco_edit.tcl eco/$(METAL_CHANGE)/netlist.tcl tools/net_layers.tcl \
                     flow/config.mk $(COMPACT_FLOW_CONFIG) $(COMPACT_FUNC_SDC) tools/tools.mk
 METAL_MAKE        = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD)/layout THREADS=$(COMPACT_THREADS) \
                     FLOW_CONFIG=$(COMPACT_FLOW_CONFIG) FUNC_SDC=$(COMPACT_FUNC_SDC) SHIFT_SDC=$(COMPACT_SHIFT_SDC)
@@ -48,7 +48,7 @@ metal-layout:
 	    mkdir -p $(RESULTS) && \
 	    ECO_START=$(COMPACT_BUILD)/final.odb ECO_NETLIST=eco/$(METAL_CHANGE)/netlist.tcl \
 	    ECO_REPORT=$(BUILD)/eco_report.txt ECO_HELD_LAYERS="$(METAL_HELD_LAYERS)" \
-	    ECO_HOLD_MARGIN=$(METAL_HOLD_MARGIN) \
+	    ECO_HOLD_MARGIN=$(METAL_HOLD_MARGIN) ECO_LAYERS_TCL=tools/net_layers.tcl \
 	        $(ORFS) run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=eco > $(BUILD)/eco.log 2>&1 && \
 	    cp $(RESULTS)/6_final.odb $(BUILD)/final.odb && \
 	    $(call WRITE_DEF,$(RESULTS)/6_final.odb,$(BUILD)/final.def) && \
