@@ -758,3 +758,40 @@ These items differ from the 800 MHz block:
      - 63.5 mW
    * - Scan chain lengths (scan shift check)
      - 1,123 and 7 of 1,798 to 1,799
+
+Spare cells and the near-drop interrupt
+=======================================
+
+The derivative now carries 657 spare cells in 35 clusters (see the
+specification, Spare cells), so that a change asked for after its base layers
+are made can be done in metal alone. The spares are part of the netlist,
+the LEF, the GDS and the Liberty views, and they count in power, LVS and DRC.
+Their inputs are tied low and their outputs drive nothing, except that every
+spare flop sits in a scan chain, so the chain lengths of the derivative grew
+by the 88 spare flops. The derivative with spares was signed off again in run
+s16 (see Runs, record r26).
+
+The revision ``pcu_compact-eco_c`` is the derivative with the near-drop
+interrupt, made from spares on the derivative's routed layout. Its cells and
+fill, its pins, outline and clock tree, and its wires and vias on V5 and above
+are the derivative's, so only the masks of M1 to M5 and V1 to V4 differ. Its
+views are in ``build/eco/near_irq/layout/views`` under the same names. It
+was signed off in run s17 (see Runs, record r27).
+
+.. list-table:: Bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` by revision
+   :header-rows: 1
+
+   * - Revision
+     - Bit 3
+   * - ``pcu_compact-eco_c``
+     - ``NEAR_DROP``: set by a near-depth drop, W1C in ``IRQ_STATUS``,
+       read/write in ``IRQ_ENABLE``, and ORed into ``irq`` when enabled
+   * - ``pcu``, ``pcu-eco_a``, ``pcu-eco_b``, ``pcu_900``, ``pcu_compact``
+     - Reads 0 and ignores writes in both registers. A driver polls
+       ``STATUS[4]`` for drops in the revisions that have the near-depth cull
+       (``pcu-eco_b``, ``pcu_900`` and ``pcu_compact``)
+
+A driver written for the changed revision that clears ``IRQ_STATUS`` with
+0xF works on every revision, because bit 3 ignores writes where it does not
+exist. A driver that enables bit 3 must not expect ``irq`` from drops on the
+other revisions.
