@@ -60,3 +60,14 @@ metal-layout:
 # carries all three patches, by the project's own rule
 metal-equiv:
 	$(METAL_MAKE) SYNTH_DIR=$(METAL_BUILD)/synth VERILOG_FILES="$$(echo $(METAL_BUILD)/src/rtl/*.sv)" eco-equiv
+
+.PHONY: metal-spares
+
+# The spare check on the changed derivative: the spares that the change used,
+# as its report lists them, are exempt from the tie rule and counted by
+# cluster, and what is left is counted by region.
+metal-spares:
+	awk '/^spares used/ {listed = 1; next} listed && /^  spare_/ {print $$1} /^cells:/ {listed = 0}' \
+	    $(METAL_BUILD)/layout/eco_report.txt > $(METAL_BUILD)/layout/spares_used.txt
+	$(CHECK_SPARES) --def $(METAL_BUILD)/layout/final.def --used $(METAL_BUILD)/layout/spares_used.txt \
+	    | tee $(METAL_BUILD)/layout/check_spares.txt

@@ -95,6 +95,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan (rows, macros, blockages)")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF to check")
     parser.add_argument("--table", required=True, help="table of the spares as they were placed")
+    parser.add_argument("--used", help="file of the spares that a change wired up, one name a line; "
+                        "they are exempt from the tie rule and counted by cluster")
     parser.add_argument("--halo", type=float, default=2.0, help="row halo around each macro, um")
     parser.add_argument("--reach", type=float, help="largest distance from a logic cell to a cluster, um "
                         "(default: the grid pitch SPARE_PITCH)")
@@ -169,6 +171,13 @@ def main():
         report.figure(f"region {group}: {len(by_region[group])} clusters ({' '.join(sorted(by_region[group]))})")
 
     # Mix, ties and clocks
+    used = set()
+    if arguments.used:
+        used = {line.strip() for line in open(arguments.used) if line.strip()}
+        unknown = sorted(name for name in used if name not in table)
+        report.check(not unknown and used, f"spares that the change used are spares ({len(used)} listed, "
+                     f"{len(unknown)} unknown{': ' + ' '.join(unknown[:5]) if unknown else ''})")
+    used_by_cluster = Counter()
     mix_problems = []
     tie_problems = []
     clock_problems = []
@@ -194,8 +203,10 @@ def main():
             pins = masters[components[name]["master"]]["pins"]
             kind = NAME.match(name).group(2)
             inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+            if name in used:
+                used_by_cluster[cluster] += 1
             if kind == "flop":
-                if pin_nets.get((name, "D")) != tie_net:
+                if pin_nets.get((name, "D")) != tie_net and name not in used:
                     tie_problems.append(f"{name}: D not on the tie net")
                 port, blocker = trace_clock(design, masters, pin_nets.get((name, "CLK")))
                 flop_clock[name] = port
@@ -206,6 +217,8 @@ def main():
                 enable, blocker = trace_clock(design, masters, pin_nets.get((name, "SE")))
                 if enable != "scan_en":
                     scan_enable_problems.append(f"{name}: SE from {enable or blocker}")
+                continue
+            if name in used:
                 continue
             loose = [pin for pin in inputs if pin_nets.get((name, pin)) != tie_net]
             if loose:
@@ -218,6 +231,11 @@ def main():
             clocks = Counter(flop_clock.get(name) for name in members if NAME.match(name).group(2) == "flop")
             if clocks != Counter({"axi_clk": 2, "core_clk": 2}):
                 clock_problems.append(f"{cluster}: register file cluster with flop clocks {dict(clocks)}")
+    if arguments.used:
+        report.figure("used by cluster: " + ", ".join(f"{cluster} {count}" for cluster, count in sorted(used_by_cluster.items())))
+        for group in sorted(by_region):
+            members_left = sum(len(clusters[cluster]) - used_by_cluster[cluster] for cluster in by_region[group])
+            report.figure(f"left in region {group}: {members_left} spares")
     for line in mix_problems[:5] + tie_problems[:5] + clock_problems[:5] + scan_enable_problems[:5]:
         report.figure(line)
     report.check(not mix_problems, f"cluster mix ({len(mix_problems)} clusters off)")
