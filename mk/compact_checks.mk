@@ -65,7 +65,8 @@ SPARES_STAGE ?= final
 SPARES_DEF    = $(COMPACT_BUILD)/$(if $(filter place,$(SPARES_STAGE)),placed,final).def
 
 compact-spares: compact-$(SPARES_STAGE)
-	$(CHECK_SPARES) --def $(SPARES_DEF) | tee $(COMPACT_BUILD)/check_spares.txt
+	$(CHECK_SPARES) --def $(SPARES_DEF) > $(COMPACT_BUILD)/check_spares.txt; \
+	    status=$$?; cat $(COMPACT_BUILD)/check_spares.txt; exit $$status
 
 # The spare check must fail on the final DEF with one spare gate moved 20 um
 # inside the die's northeast corner, into the keep-out, and one spare flop

@@ -70,4 +70,4 @@ metal-spares:
 	awk '/^spares used/ {listed = 1; next} listed && /^  spare_/ {print $$1} /^cells:/ {listed = 0}' \
 	    $(METAL_BUILD)/layout/eco_report.txt > $(METAL_BUILD)/layout/spares_used.txt
 	$(CHECK_SPARES) --def $(METAL_BUILD)/layout/final.def --used $(METAL_BUILD)/layout/spares_used.txt \
-	    | tee $(METAL_BUILD)/layout/check_spares.txt
+	    > $(METAL_BUILD)/layout/check_spares.txt; status=$$?; cat $(METAL_BUILD)/layout/check_spares.txt; exit $$status
