@@ -226,8 +226,9 @@ SIGNOFF_pcu_compact_eco_c_LAYOUT = $(METAL_BUILD)/layout
 SIGNOFF_MAKE                 = $(or $(SIGNOFF_$(1)_MAKE),$(MAKE) --no-print-directory)
 SIGNOFF_pcu_900_MAKE         = $(GRADE_MAKE) XSIM_DESIGN=$(GRADE_BUILD)/design.json
 SIGNOFF_pcu_compact_MAKE     = $(COMPACT_MAKE) XSIM_DESIGN=$(COMPACT_BUILD)/design.json
-SIGNOFF_pcu_compact_eco_c_MAKE = $(COMPACT_MAKE) VERILOG_FILES="$$(echo $(METAL_BUILD)/src/rtl/*.sv)" \
-    XSIM_DESIGN=$(METAL_BUILD)/design.json
+# The changed derivative's checks run in the derivative's folder, whose
+# stages they must not rebuild, with the changed RTL's design description.
+SIGNOFF_pcu_compact_eco_c_MAKE = $(COMPACT_MAKE) XSIM_DESIGN=$(METAL_BUILD)/design.json
 SIGNOFF_FLOORPLAN            = python3 scripts/check_floorplan.py --lef-dir $(LEF_DIR) \
     $(or $(SIGNOFF_$(1)_FLOORPLAN),--config $(FLOW_CONFIG) --floorplan $(BUILD)/floorplan.def)
 SIGNOFF_pcu_900_FLOORPLAN    = --config $(GRADE_FLOW_CONFIG) --floorplan $(GRADE_BUILD)/floorplan.def
