@@ -281,3 +281,12 @@ produce the figure.
      - 0
      - pass
      - DEFs equal to release 1.1's and to run s13's
+   * - `r26 <r26-derivative-spares.rst>`_
+     - Spare cells in the derivative (35 clusters, 657 cells), sign-off run s16, SIGNOFF PASS
+     - 4a018e9
+     - +52.7
+     - 0
+     - +8.8
+     - 0
+     - pass on 105 of 522 windows
+     - 80,044 cells, 12,078 um2 of cells, 887 hold buffers, 49,735 um2 die

@@ -75,17 +75,17 @@ pcu_compact,bench_cycles,27843
 pcu_compact,bench_gaussian_interval,11
 pcu_compact,bench_mac_units,6
 pcu_compact,bench_node_interval,3
-pcu_compact,cell_area_um2,11959.2
+pcu_compact,cell_area_um2,12078.3
 pcu_compact,core_area_um2,47775.7
 pcu_compact,die_area_um2,49735.3
 pcu_compact,excepted_endpoints,8
 pcu_compact,exceptions,6
 pcu_compact,gaussian_interval_over_target,0
-pcu_compact,hold_slack_ns,0.004196
+pcu_compact,hold_slack_ns,0.008778
 pcu_compact,max_delays_ns,1.25
 pcu_compact,period_ns,1.25
-pcu_compact,power_mw,63.4645
-pcu_compact,setup_slack_ns,0.035774
+pcu_compact,power_mw,64.0402
+pcu_compact,setup_slack_ns,0.052668
 pcu_compact,synth_cells,72593
-pcu_compact,timed_endpoints,58146
-pcu_compact,wire_length_um,650800
+pcu_compact,timed_endpoints,58322
+pcu_compact,wire_length_um,641997
