@@ -760,8 +760,7 @@ worked the change gate by gate through the spare mix, and the flow's steps
 and the change script with spares present, from the register file's RTL, the
 near-depth cull's patch, the derivative's flow settings and run record, the
 kit's cell views and the sign-off command's notes, without running a flow.
-Rows E1 to E4 are its findings. None of the runs that must show them has been
-made yet, so every row is open.
+Rows E1 to E4 are its findings, each closed by the run it names.
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +791,7 @@ made yet, so every row is open.
      - The change script's list of spares used by type beside the estimate,
        and sign-off's equivalence of the final netlist with the RTL carrying
        all three patches
-     - open, the change has not been built
+     - closed: the change took 15 gates, five flops and four buffers, listed by type beside the estimate in its change note (run r27), and sign-off's equivalence check proved the final netlist equal to the RTL with all three patches (run s17)
    * - E2
      - Spares created after global placement, in the derivative's
        post-placement hook, would come after the scan stitch, which follows
@@ -807,7 +806,7 @@ made yet, so every row is open.
      - The spare check's report of the chain of every spare flop, and the
        scan shift simulation over whole chains on the derivative with spares
        and on the changed revision
-     - open, the derivative with spares has not been built
+     - closed: the spare check found all 88 spare flops on scan chains with their scan enable on ``scan_en`` (run r26), and the scan shift simulation returned every bit through whole chains on the derivative with spares and on the changed revision (run r27)
    * - E3
      - The new ``core_clk`` to ``axi_clk`` crossing, from the stretch flop
        to the event flop in one cluster, launches about 60 ps before it
@@ -821,7 +820,7 @@ made yet, so every row is open.
        and may take buffers from a neighbouring cluster.
      - Hold at FF and SS in the changed revision's sign-off, and the
        crossing's path before and after the hold fix in the change note
-     - open, the change has not been built
+     - closed: the crossing missed hold at FF by 42.2 ps in the flow before the fix, four spare buffers from two clusters met the 10 ps margin, and the changed revision's sign-off passed hold at FF and SS (run s17); the path before and after is in the change note
    * - E4
      - The near-drop event's net runs from the output stage (x of 209 um
        and more) to the register file (x of 113 um and less) across the
@@ -837,4 +836,4 @@ made yet, so every row is open.
      - The frozen check of the held layers (V5 to V9 and M6 to M9) in the
        changed revision's sign-off, and the change note's list of layers
        that differ
-     - open, the change has not been built
+     - closed: the change script checked every touched net's layers before the edit, the 40 nets with new wiring differ on M2 to M5 and V1 to V4 alone, and sign-off's frozen check held V5 to V9 and M6 to M9 (run s17)

@@ -290,3 +290,12 @@ produce the figure.
      - 0
      - pass on 105 of 522 windows
      - 80,044 cells, 12,078 um2 of cells, 887 hold buffers, 49,735 um2 die
+   * - `r27 <r27-metal-near-irq.rst>`_
+     - Near-drop interrupt in metal alone on the derivative with spares (24 spares, 40 nets), sign-off run s17 SIGNOFF PASS, the derivative's release-bar run s18 SIGNOFF PASS
+     - 982338a
+     - +52.7
+     - 0
+     - +8.8
+     - 0
+     - pass on 105 of 522 windows
+     - 0 cells added, removed, moved or resized; 40 nets rerouted; V5 to M9 unchanged
