@@ -1,5 +1,5 @@
 r27: the near-drop interrupt in metal alone, sign-off runs s17, s18 and s19
-==========================================================================
+===========================================================================
 
 The near-drop interrupt (``eco/near_irq``) was made on the derivative's
 routed layout of run r26 by ``make metal`` (``flow/eco_metal.tcl`` with the
