@@ -292,7 +292,7 @@ produce the figure.
      - 80,044 cells, 12,078 um2 of cells, 887 hold buffers, 49,735 um2 die
    * - `r27 <r27-metal-near-irq.rst>`_
      - Near-drop interrupt in metal alone on the derivative with spares (24 spares, 40 nets), sign-off run s17 SIGNOFF PASS, the derivative's release-bar run s18 SIGNOFF PASS
-     - 982338a
+     - cedc57b
      - +52.7
      - 0
      - +8.8
