@@ -118,7 +118,14 @@ Misses and what was not run
   patch touches. The bench patch was seen to fail on three hand-made faults
   of those lines (bit 3 not cleared by a write of 1, ``irq`` without bit 3,
   and a clear winning over an event in the same cycle). A draw with another
-  seed (``--seed 7``) was started for the new lines.
+  seed (``signoff run signoff/pcu_compact_eco_c.toml --only mutants --seed 7``)
+  also put none on the new lines, and it caught only 20 of 30 mutants over
+  all modules (at least 26 needed) and 19 of 20 in control logic. Its
+  survivors lie in the fill, the multiply-add units, the reciprocal unit, the
+  node test and the response buffer's skid register, lines that no change
+  touched, so the default draw's 28 of 30 overstates the bench's strength
+  there. They are listed in the draw's ``mutants.csv`` and have no better
+  test yet.
 * A checkout of this state passed CI in 2,748 s while two sign-off runs used
   most of the cores; CI now also builds the base to its routed DEF and the
   derivative to placement for the spare check's bad input.
