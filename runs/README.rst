@@ -291,7 +291,7 @@ produce the figure.
      - pass on 105 of 522 windows
      - 80,044 cells, 12,078 um2 of cells, 887 hold buffers, 49,735 um2 die
    * - `r27 <r27-metal-near-irq.rst>`_
-     - Near-drop interrupt in metal alone on the derivative with spares (24 spares, 40 nets), sign-off run s17 SIGNOFF PASS, the derivative's release-bar run s18 SIGNOFF PASS
+     - Near-drop interrupt in metal alone on the derivative with spares (24 spares, 40 nets), sign-off run s17 SIGNOFF PASS, release-bar runs s18 (derivative) and s19 (changed revision) SIGNOFF PASS
      - cedc57b
      - +52.7
      - 0

@@ -91,8 +91,13 @@ cells), with the five spare flops paired with the new registers.
      - 28 of 30, 20 of 20
 
 The derivative's release-bar run s18 (``--release``) gave ``SIGNOFF PASS``
-(29 passed). The changed revision's release-bar run is s19; its result is
-in the runs table.
+(29 passed). The changed revision's release-bar run s19 (``--release``)
+gave ``SIGNOFF PASS`` with its figures equal to run s17's record:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pcu_compact-eco_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Own checks
 ----------
