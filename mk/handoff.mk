@@ -9,8 +9,9 @@ HANDOFF_WORK ?= build/handoff-work
 # changes, and so do the 900 MHz grade and the derivative. Each revision
 # also names the abstract that its pins are held to: the grade and the ECO
 # revision keep the base's pins and outline, and the derivative keeps the
-# base's pins on their edges and in their order.
-HANDOFF_REVISIONS = base eco grade compact
+# base's pins on their edges and in their order. The changed derivative,
+# made in metal alone, keeps the derivative's pins, pin order and outline.
+HANDOFF_REVISIONS = base eco grade compact compact_eco_c
 
 HANDOFF_base_ODB     ?= $(BUILD)/final.odb
 HANDOFF_base_DEF     ?= $(BUILD)/final.def
@@ -44,6 +45,14 @@ HANDOFF_compact_NETLIST ?= $(COMPACT_BUILD)/results/asap7/pcu/base/6_final.v
 HANDOFF_compact_DEPS    ?= compact-gds
 HANDOFF_compact_SDC     ?= constraints/pcu_compact_
 HANDOFF_compact_PINS    ?= --pin-order $(HANDOFF)/base/pcu.lef
+
+HANDOFF_compact_eco_c_ODB     ?= $(METAL_BUILD)/layout/final.odb
+HANDOFF_compact_eco_c_DEF     ?= $(METAL_BUILD)/layout/final.def
+HANDOFF_compact_eco_c_GDS     ?= $(METAL_BUILD)/layout/final.gds
+HANDOFF_compact_eco_c_NETLIST ?= $(METAL_BUILD)/layout/results/asap7/pcu/base/6_final.v
+HANDOFF_compact_eco_c_DEPS    ?= metal
+HANDOFF_compact_eco_c_SDC     ?= constraints/pcu_compact_
+HANDOFF_compact_eco_c_PINS    ?= --same-pins $(HANDOFF)/compact/pcu.lef --pin-order $(HANDOFF)/base/pcu.lef
 
 HANDOFF_MODES  = func shift
 HANDOFF_SDC    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$(1)_SDC)$(mode).sdc)
@@ -103,7 +112,7 @@ define handoff_views
 	    ls -l $(handoff_out))
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-compact handoff-bad handoff-sdc-bad
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-compact handoff-compact_eco_c handoff-bad handoff-sdc-bad
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -118,6 +127,9 @@ handoff-grade: handoff-base $(HANDOFF_grade_DEPS)
 
 handoff-compact: handoff-base $(HANDOFF_compact_DEPS)
 	$(call handoff_views,compact)
+
+handoff-compact_eco_c: handoff-base handoff-compact $(HANDOFF_compact_eco_c_DEPS)
+	$(call handoff_views,compact_eco_c)
 
 # The view check must fail on a fast view that carries the slow numbers and
 # on an abstract with fill_valid on the east edge, which is then also not the
