@@ -255,6 +255,7 @@ signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-
 	$(MAKE) --no-print-directory compact-spares || failed="$$failed pcu_compact:spares"; \
 	$(MAKE) --no-print-directory compact-spares-bad || failed="$$failed pcu_compact:spares-bad"; \
 	$(MAKE) --no-print-directory metal-equiv || failed="$$failed pcu_compact_eco_c:equiv"; \
+	$(MAKE) --no-print-directory metal-equiv-bad || failed="$$failed pcu_compact_eco_c:equiv-bad"; \
 	$(MAKE) --no-print-directory metal-spares || failed="$$failed pcu_compact_eco_c:spares"; \
 	$(foreach revision,$(SIGNOFF_REVISIONS), \
 	    layout=$(SIGNOFF_$(revision)_LAYOUT); \

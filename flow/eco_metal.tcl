@@ -2,7 +2,8 @@
 # Environment: ECO_START (routed database), ECO_NETLIST (the change's hand
 # patch), ECO_REPORT (summary file), ECO_HELD_LAYERS (routing layers whose
 # wires and vias must stay, such as "M6 M7 M8 M9"), ECO_HOLD_MARGIN (ps),
-# ECO_LAYERS_TCL (keep_net_layers LAYERS NETS)
+# ECO_LAYERS_TCL (keep_net_layers LAYERS NETS), ECO_REGISTERS (list of the
+# spare flops taken and the RTL register that each became, written at the end)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -192,11 +193,13 @@ proc spare_free {inst} {
 }
 
 # Nearest free spare of FUNCTION (such as NOR2, or SDFH for a flop) to
-# NEAR, a cell or a point; a flop must be on CLOCK's tree
+# NEAR, a cell or a point; a flop must be on CLOCK's tree and name the RTL
+# REGISTER that it becomes
 set taken {}
 set new_registers {}
+set register_names {}
 
-proc spare_take {function near {clock ""}} {
+proc spare_take {function near {clock ""} {register ""}} {
     set best ""
     foreach inst $::spares {
         if {[master_function $inst] ne $function || ![spare_free $inst]} continue
@@ -211,7 +214,16 @@ proc spare_take {function near {clock ""}} {
     set um [expr {[distance $best $near] / double($::dbu)}]
     dict set ::taken $best [list $function $um]
     if {[$best findITerm CLK] ne "NULL"} {
+        if {$register eq ""} {
+            fail "spare flop [$best getName] taken without the RTL register that it becomes"
+        }
+        if {$register in [dict values $::register_names]} {
+            fail "two spare flops become $register"
+        }
         lappend ::new_registers $best
+        dict set ::register_names $best $register
+    } elseif {$register ne ""} {
+        fail "[$best getName] is no flop and cannot become register $register"
     }
     return $best
 }
@@ -481,6 +493,17 @@ dict for {inst entry} $taken {
     say [format "  %-30s %-6s %-20s %5.1f um from its anchor, %6.1f um of output wire" [$inst getName] \
         $function [[$inst getMaster] getName] $um [wire_length [$output getNet]]]
 }
+
+# Spare flops and the RTL registers that they became, one line each, for the
+# equivalence proof, which pairs registers by name
+say "registers made: [dict size $register_names]"
+set registers_file [open $::env(ECO_REGISTERS) w]
+puts $registers_file "# spare_flop\trtl_register (written by the metal-only change's layout edit)"
+dict for {inst register} $register_names {
+    say [format "  %-30s becomes %s" [$inst getName] $register]
+    puts $registers_file "[$inst getName]\t$register"
+}
+close $registers_file
 
 # Cells and wires against the start
 set end_cells [cell_state]

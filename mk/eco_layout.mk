@@ -58,7 +58,9 @@ eco-layout:
 	    cat $(BUILD)/eco_report.txt)
 
 # Equivalence of a change's routed netlist with its patched RTL, by the
-# project's own rule
+# project's own rule. With EQ_PAIRS, a list of spare flops and the RTL
+# registers that they became, the spares take their registers' names in the
+# proof's copy of the netlist.
 eco-a-equiv eco-b-equiv: eco-%-equiv:
 	change=$(if $(filter a,$*),stack_fallback,near_cull); \
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD)/$$change/layout SYNTH_DIR=$(ECO_BUILD)/$$change/synth \
@@ -67,7 +69,8 @@ eco-a-equiv eco-b-equiv: eco-%-equiv:
 eco-equiv:
 	test -f $(RESULTS)/6_final_equiv.v && rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1
-	cp $(RESULTS)/6_final_equiv.v $(EQ_DIR)/in/pcu.v
+	$(if $(EQ_PAIRS),python3 scripts/pair_registers.py --netlist $(RESULTS)/6_final_equiv.v --list $(EQ_PAIRS) \
+	    --out $(EQ_DIR)/in/pcu.v | tee $(EQ_DIR)/pairs.log,cp $(RESULTS)/6_final_equiv.v $(EQ_DIR)/in/pcu.v)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(EQ_JOB) > $(EQ_DIR)/job.yaml
 	$(EQ_CMD) 2>&1 | tee $(EQ_DIR)/equiv.log | tail -3

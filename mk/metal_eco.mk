@@ -48,18 +48,41 @@ metal-layout:
 	    mkdir -p $(RESULTS) && \
 	    ECO_START=$(COMPACT_BUILD)/final.odb ECO_NETLIST=eco/$(METAL_CHANGE)/netlist.tcl \
 	    ECO_REPORT=$(BUILD)/eco_report.txt ECO_HELD_LAYERS="$(METAL_HELD_LAYERS)" \
-	    ECO_HOLD_MARGIN=$(METAL_HOLD_MARGIN) ECO_LAYERS_TCL=tools/net_layers.tcl \
+	    ECO_HOLD_MARGIN=$(METAL_HOLD_MARGIN) ECO_LAYERS_TCL=tools/net_layers.tcl ECO_REGISTERS=$(BUILD)/registers.tsv \
 	        $(ORFS) run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=eco > $(BUILD)/eco.log 2>&1 && \
 	    cp $(RESULTS)/6_final.odb $(BUILD)/final.odb && \
 	    $(call WRITE_DEF,$(RESULTS)/6_final.odb,$(BUILD)/final.def) && \
 	    cat $(BUILD)/eco_report.txt)
 
-.PHONY: metal-equiv
+.PHONY: metal-equiv metal-equiv-bad
 
 # Equivalence of the changed derivative's final netlist with the RTL that
-# carries all three patches, by the project's own rule
+# carries all three patches, by the project's own rule. The new registers
+# keep their spare cells' names in the layout; the proof pairs each with its
+# RTL register from the list that the layout edit writes.
+METAL_REGISTERS = $(METAL_BUILD)/layout/registers.tsv
+METAL_EQUIV     = $(METAL_MAKE) SYNTH_DIR=$(METAL_BUILD)/synth VERILOG_FILES="$$(echo $(METAL_BUILD)/src/rtl/*.sv)"
+
 metal-equiv:
-	$(METAL_MAKE) SYNTH_DIR=$(METAL_BUILD)/synth VERILOG_FILES="$$(echo $(METAL_BUILD)/src/rtl/*.sv)" eco-equiv
+	test -s $(METAL_REGISTERS)
+	$(METAL_EQUIV) EQ_PAIRS=$(METAL_REGISTERS) eco-equiv
+
+# The proof must fail when two entries of the list are swapped: the last two
+# registers (IRQ_STATUS[3] and IRQ_ENABLE[3]) trade spare flops. Only a pass
+# counts, so an undecided end fails too.
+METAL_EQUIV_BAD = $(abspath $(METAL_BUILD))/equiv-swapped
+
+metal-equiv-bad:
+	test -s $(METAL_REGISTERS)
+	rm -rf $(METAL_EQUIV_BAD) && mkdir -p $(METAL_EQUIV_BAD)/list
+	awk -F'\t' 'BEGIN {OFS = "\t"} /^#/ {print; next} {spare[++n] = $$1; register[n] = $$2} \
+	    END {swap = register[n]; register[n] = register[n - 1]; register[n - 1] = swap; \
+	         for (i = 1; i <= n; i++) print spare[i], register[i]}' \
+	    $(METAL_REGISTERS) > $(METAL_EQUIV_BAD)/list/registers.tsv
+	diff $(METAL_REGISTERS) $(METAL_EQUIV_BAD)/list/registers.tsv || true
+	if $(METAL_EQUIV) EQ_PAIRS=$(METAL_EQUIV_BAD)/list/registers.tsv EQ_DIR=$(METAL_EQUIV_BAD)/proof eco-equiv; then \
+	    echo "the proof passed with two registers swapped"; exit 1; fi
+	echo "the proof failed with two registers swapped, as it must"
 
 .PHONY: metal-spares
 

@@ -128,12 +128,14 @@ foreach pin {A B} {
 }
 set irq_terms_n [eco_pin_net $irq_gate $irq_pin]
 
-# New registers, from spare flops on the clock of the registers they join
-set near_prev [spare_take SDFH $event_prev core_clk]
-set near_stretched [spare_take SDFH $event_prev core_clk]
-set near_at_axi [spare_take SDFH $event_at_axi axi_clk]
-set status_3 [spare_take SDFH $status_0 axi_clk]
-set enable_3 [spare_take SDFH $enable_0 axi_clk]
+# New registers, from spare flops on the clock of the registers they join,
+# each named with the register of the patched RTL that it becomes (the
+# near-drop event is event 2 of the register file)
+set near_prev [spare_take SDFH $event_prev core_clk {u_regs/event_prev[2]}]
+set near_stretched [spare_take SDFH $event_prev core_clk {u_regs/event_stretched[2]}]
+set near_at_axi [spare_take SDFH $event_at_axi axi_clk {u_regs/events_at_axi[2]}]
+set status_3 [spare_take SDFH $status_0 axi_clk {u_regs/irq_status[3]}]
+set enable_3 [spare_take SDFH $enable_0 axi_clk {u_regs/irq_enable[3]}]
 set near_prev_n [eco_pin_net $near_prev QN]
 set near_stretched_n [eco_pin_net $near_stretched QN]
 set near_at_axi_n [eco_pin_net $near_at_axi QN]
