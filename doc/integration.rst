@@ -540,6 +540,28 @@ them (runs s4 and s6b). The power figure is at the slow corner, and 41.8 mW
 of its 63.5 mW is the fakeram models' own power. Its activity comes from a
 simulation without cell delays, so glitch power is left out.
 
+Power by unit
+=============
+
+The base's workload draws 63.5 mW at SS (run s20, the base's part of the
+release run of release 1.3, on the same routed DEF as run s4). The tables
+below split it by unit and by group. They are made by ``make power-units POWER_RUN=s20``
+(``scripts/power_by_unit.py``) from the instance table and the group figures
+that the sign-off power step writes. The twelve macros dominate, and within
+the logic the projection unit draws the most, since its six multiply-add
+units and their registers switch on every Gaussian. Clock-tree cells at the
+top of the hierarchy are a row of their own, and so are the port and repair
+buffers.
+
+Note that the power step's macro group (41.8 mW) is 14.4 mW above the sum of
+the macros' rows in its own instance table (27.4 mW). The other groups agree
+with the table within 0.01 mW, and the script stops if they do not. The
+difference lies in no instance of the table, so it is not split by unit here,
+and its cause was not found. Both figures rest on the fakeram models, so they
+are estimates.
+
+.. include:: power_units.rst
+
 Figures by revision
 ===================
 
