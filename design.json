@@ -64,6 +64,10 @@
       "+test=trees",
       "+test=config",
       "+test=resets",
+      "+test=arith +case=more_flow",
+      "+test=random +seed=1 +case=more_round_sticky",
+      "+test=random +seed=1 +case=more_cancel_rcp",
+      "+test=random +seed=1 +case=more_inf_near",
       "+test=arith",
       "+test=stalls",
       "+test=conflicts",

@@ -27,6 +27,13 @@ ECO_JSON_BARE = def bare: ltrimstr($$old + "/"); \
     .files |= map(bare) | .inc |= map(bare) | .model |= (if . then bare else . end) \
     | .bench.files |= map(bare) | .bench.inc |= map(bare) | .bench.data |= map(bare) \
     | .bench.plusargs |= map(split(" +case_dir=")[0])
+# Sign-off takes at most twelve bench runs, so a copy whose change adds runs
+# keeps only as many of the more_ case runs as fit, the last ones going first.
+BENCH_RUNS_MAX = 12
+ECO_JSON_TRIM = .bench.plusargs |= (. as $$runs | ([$$runs[] | select(test("[+]case=more_"))]) as $$more \
+    | ([($$runs | length) - $(BENCH_RUNS_MAX), 0] | max) as $$over \
+    | ($$more[($$more | length) - $$over:]) as $$dropped \
+    | map(select(. as $$run | $$dropped | any(. == $$run) | not)))
 ECO_JSON_PREFIX = def here: if test("^(rtl|model|tb|tests)/") then $$prefix + "/" + . else . end; \
     .files |= map(here) | .inc |= map(here) | .model |= (if . then here else . end) \
     | .bench.files |= map(here) | .bench.inc |= map(here) | .bench.data |= map(here) \
@@ -34,8 +41,9 @@ ECO_JSON_PREFIX = def here: if test("^(rtl|model|tb|tests)/") then $$prefix + "/
 
 # $(call eco_copy,CHANGE,SOURCE): copies SOURCE (the base when empty), applies
 # the change's patches in name order and writes the test cases anew from the
-# copy's model. The copy is built beside its place and moved in at the end, so
-# that a bench reading the old copy loses its files only for that moment.
+# copy's model, the first sets and the more_ sets both. The copy is built
+# beside its place and moved in at the end, so that a bench reading the old
+# copy loses its files only for that moment.
 define eco_copy
 dest=$(ECO_BUILD)/$(1)/src && work=$$dest.new.$$$$$$$$ && trap 'rm -rf $$work' EXIT && \
     rm -rf $$work && mkdir -p $$work && \
@@ -49,9 +57,10 @@ dest=$(ECO_BUILD)/$(1)/src && work=$$dest.new.$$$$$$$$ && trap 'rm -rf $$work' E
     done && \
     rm -f $$work/tests/cases/*.hex && \
     ( cd $$work && python3 model/gen_cases.py > gen_cases.log && python3 model/gen_cases.py --check >> gen_cases.log ) && \
+    ( cd $$work && python3 model/gen_more_cases.py >> gen_cases.log && python3 model/gen_more_cases.py --check >> gen_cases.log ) && \
     tail -1 $$work/gen_cases.log && \
     find $$work -name __pycache__ -prune -exec rm -rf {} + && \
-    jq --arg prefix $$dest '$(ECO_JSON_PREFIX)' $$work/design.json > $$work/design.json.new && \
+    jq --arg prefix $$dest '$(ECO_JSON_TRIM) | $(ECO_JSON_PREFIX)' $$work/design.json > $$work/design.json.new && \
     mv $$work/design.json.new $$work/design.json && \
     rm -rf $$dest && mv $$work $$dest
 endef
