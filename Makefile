@@ -385,4 +385,5 @@ ci:
 	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad
 	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory more-cases-check more-cases-bad
 	$(MAKE) --no-print-directory bench-stack-rules
