@@ -1,8 +1,12 @@
-# Backing of the two mutants that the mutants check lists as equivalent survivors, outside CI
+# Backing of the mutants that the mutants check lists as survivors but that
+# change no output, outside CI
 #
 # formal-mutants proves, for mutant 18, that the fill never writes one bank's
 # node macro in two consecutive cycles and that entry 1 of every node read
-# queue then stays empty, on the base RTL and on the copy with both changes.
+# queue then stays empty, and for draw 7's mutant 98 that the node test's
+# radius register holds the same value in every compare cycle whether it
+# loads on the last multiply phase or on every other, on the base RTL and on
+# the copy with both changes.
 # Each proof has the budget in its .sby file, and a proof that fails, times
 # out or ends unknown fails the target. The bad-input variants must fail, and
 # the reach tasks show that the rules leave the cases of interest reachable.
@@ -13,9 +17,9 @@
 BUILD_FORMAL_MUTANTS ?= build/formal-mutants
 
 FORMAL_MUTANTS_SRC     = $(BUILD_FORMAL_MUTANTS)/both
-FORMAL_MUTANTS_PROOFS  = fill:base fill:both queue:base queue:both
-FORMAL_MUTANTS_BAD     = fill:gap_two queue:back_to_back
-FORMAL_MUTANTS_REACH   = fill:reach queue:reach
+FORMAL_MUTANTS_PROOFS  = fill:base fill:both queue:base queue:both radius:base radius:both
+FORMAL_MUTANTS_BAD     = fill:gap_two queue:back_to_back radius:load_when_idle
+FORMAL_MUTANTS_REACH   = fill:reach queue:reach radius:reach
 FORMAL_MUTANTS_RESULTS = $(BUILD_FORMAL_MUTANTS)/results.txt
 
 formal-mutants:
