@@ -299,3 +299,21 @@ produce the figure.
      - 0
      - pass on 105 of 522 windows
      - 0 cells added, removed, moved or resized; 40 nets rerouted; V5 to M9 unchanged
+   * - `r28 <r28-release-run-s20.rst>`_
+     - Release run s20 of commit 4a8fb30 (release 1.3): all six revisions rebuilt from a clean checkout, SIGNOFF PASS with the release bars on all six; the changed revision's own proof equivalent
+     - 4a8fb30
+     - +59.1 (base)
+     - 0
+     - +9.1 (base)
+     - 0
+     - pass on 124 of 620 windows (base)
+     - DEFs equal to release 1.2's and to runs s16 and s17
+   * - `r29 <r29-mutant-draws.rst>`_
+     - Mutant draws 7, 8 and 9 on the base before and after four more bench runs: 20, 21, 25 of 30 caught over all modules before, 27, 24, 27 after; the default draw 28 of 30 on all six configurations
+     - fc29bd6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
