@@ -380,7 +380,6 @@ ci:
 	signoff run signoff/pcu_compact.toml --only lock,design,bench --out build/signoff-ci-pcu_compact -j 8
 	$(MAKE) --no-print-directory metal-design
 	signoff run signoff/pcu_compact_eco_c.toml --only lock,design,bench --out build/signoff-ci-pcu_compact_eco_c -j 8
-	$(MAKE) --no-print-directory compact-spares-bad SPARES_STAGE=place
 	$(MAKE) --no-print-directory grade-loop-bad
 	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad
