@@ -88,8 +88,8 @@ byte for byte those signed off:
     make signoff exit 0 after 13951 s
 
 The checkout lay in ``/var/cache``, where sign-off finds no locked files, so
-each configuration's lock check reads ``there is no ../shared/lock, so
-nothing was compared`` and counts as not applicable. The locked files of
+each configuration's lock check compared nothing and counted as not
+applicable. The locked files of
 commit 4a8fb30 are those of the working checkout, and ``signoff run
 CONFIG --only lock`` passed there on all six configurations. The next
 release run should use a checkout beside the working one.
