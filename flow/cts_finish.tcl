@@ -56,11 +56,23 @@ proc register_leaves {} {
 # SRAM_CLOCK_LEVELS levels above the leaf with the nearest registers. One
 # level up left the macros 20 to 70 ps behind the registers' mean, which
 # costs hold buffers on the short paths into them (50 ps of hold time in their
-# views). From two levels up they come within about 35 ps of the mean.
+# views). From two levels up they come within about 35 ps of the mean. A
+# macro's own clock gate takes the buffer's place, beside the pin.
+proc sram_clock_parent {net} {
+    for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+    }
+    return $net
+}
+
 set leaves [register_leaves]
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BUFFER_CELL)]
 foreach entry $::sram_clock_pins {
-    lassign $entry name port
+    lassign $entry name port gate
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -77,13 +89,37 @@ foreach entry $::sram_clock_pins {
             }
         }
     }
-    set parent $best
-    for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
-        foreach iterm [$parent getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set parent [[[$iterm getInst] findITerm A] getNet]
+    set parent [sram_clock_parent $best]
+
+    # A gate may take instead the net at the same level whose driver lies
+    # nearest its pin
+    if {$gate ne "" && [info exists ::env(SRAM_GATE_NEAREST_DRIVER)]} {
+        set driver_distance ""
+        foreach leaf [dict get $leaves $port] {
+            set candidate [sram_clock_parent [lindex $leaf 0]]
+            set driver ""
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} continue
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$driver_distance eq "" || $distance < $driver_distance} {
+                set parent $candidate
+                set driver_distance $distance
             }
         }
+    }
+    if {$gate ne ""} {
+        set gate_inst [$block findInst $gate]
+        [$gate_inst findITerm CLK] connect $parent
+        $gate_inst setLocation $pin_x $pin_y
+        $gate_inst setPlacementStatus PLACED
+        puts [format "Clock tree: %s clk gated by %s from %s, %.1f um from the nearest register" $name \
+            $gate [$parent getName] [expr {$best_distance / double($dbu)}]]
+        continue
     }
     set base [string map {\\ "" [ _ ] "" . _ / _} $name]
     set buffer [odb::dbInst_create $block $buffer_master ${base}_clock_buffer]

@@ -1,0 +1,125 @@
+# Low-power revision pcu_lp: both functional changes and a clock gate on each SRAM macro
+include = "signoff/pcu_lp.limits.toml"
+name = "pcu_lp"
+design = "build/pcu_lp/design.json"
+patience = 3
+
+# The two functional clocks come from one source and are timed together
+related_clocks = [["core_clk", "axi_clk"]]
+
+[vars]
+lp = "build/pcu_lp"
+base = "build/flow"
+
+[files]
+synth = "$lp/synth/pcu.v"
+def = "$lp/final.def"
+gds = "$lp/final.gds"
+
+# The revision drops into the base's slot: its ports, pins, pin order and
+# outline are the base's, so its abstract has the base's size and pins.
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power revision replaces the 800 MHz block in the same slot, so chip integration swaps one abstract for the other"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcu_lp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcu_lp_shift.sdc"]
+
+# Port budgets that the specification sets beyond the locked ones
+[[timing.port]]
+name = "fill_ready"
+modes = ["func"]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "splat_ready"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+# Scan ports only feed unselected scan inputs in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan flops are swapped in and stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through the two-flop synchronizer of its own clock"
+
+# Response and address bits that the AXI4-Lite slave fixes or ignores, as the
+# interface document states under "AXI4-Lite slave"
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "a write answers OKAY or SLVERR, whose low bit is 0 in both, and a read always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words and the slave ignores the low two address bits"
+
+# Synthesis moves the end of the sign pipeline of the reciprocal and
+# square-root unit; the equivalence check of the placed netlist against the
+# RTL (make lp-equiv) proves the whole block equal
+[[retimed]]
+registers = ["u_proj.u_rcp_sqrt.*"]
+reason = "synthesis merges the sign pipeline's last stages of the reciprocal and square-root unit with its result register; the block-level equivalence proof covers it"
+[power]
+workload = "+test=workload +case_dir=build/eco/macro_gates/src/tests/cases"
+# The drop limit is 3% of the slow corner's 0.63 V, so power and drop are
+# taken there rather than at the typical corner
+corner = "SS"
+# The SoC feeds each rail from bumps on a grid of about 45 um, one over each
+# of the rail's M9 straps every 48 um, so the drop analysis takes those points
+# as its sources rather than the whole length of every strap.
+sources.VDD = [
+    ["M9", 34.56, 24.0], ["M9", 34.56, 72.0], ["M9", 34.56, 120.0], ["M9", 34.56, 168.0],
+    ["M9", 77.76, 24.0], ["M9", 77.76, 72.0], ["M9", 77.76, 120.0], ["M9", 77.76, 168.0],
+    ["M9", 120.96, 24.0], ["M9", 120.96, 72.0], ["M9", 120.96, 120.0], ["M9", 120.96, 168.0],
+    ["M9", 164.16, 24.0], ["M9", 164.16, 72.0], ["M9", 164.16, 120.0], ["M9", 164.16, 168.0],
+    ["M9", 207.36, 24.0], ["M9", 207.36, 72.0], ["M9", 207.36, 120.0], ["M9", 207.36, 168.0],
+    ["M9", 250.56, 24.0], ["M9", 250.56, 72.0], ["M9", 250.56, 120.0], ["M9", 250.56, 168.0],
+    ["M9", 293.76, 24.0], ["M9", 293.76, 72.0], ["M9", 293.76, 120.0], ["M9", 293.76, 168.0],
+]
+sources.VSS = [
+    ["M9", 12.96, 24.0], ["M9", 12.96, 72.0], ["M9", 12.96, 120.0], ["M9", 12.96, 168.0],
+    ["M9", 56.16, 24.0], ["M9", 56.16, 72.0], ["M9", 56.16, 120.0], ["M9", 56.16, 168.0],
+    ["M9", 99.36, 24.0], ["M9", 99.36, 72.0], ["M9", 99.36, 120.0], ["M9", 99.36, 168.0],
+    ["M9", 142.56, 24.0], ["M9", 142.56, 72.0], ["M9", 142.56, 120.0], ["M9", 142.56, 168.0],
+    ["M9", 185.76, 24.0], ["M9", 185.76, 72.0], ["M9", 185.76, 120.0], ["M9", 185.76, 168.0],
+    ["M9", 228.96, 24.0], ["M9", 228.96, 72.0], ["M9", 228.96, 120.0], ["M9", 228.96, 168.0],
+    ["M9", 272.16, 24.0], ["M9", 272.16, 72.0], ["M9", 272.16, 120.0], ["M9", 272.16, 168.0],
+]
