@@ -210,36 +210,40 @@ congestion-image: grt
 	    --out $(BUILD)/grt_congestion.png | tee $(BUILD)/grt_congestion.txt
 
 # Sign-off: every stage from the checkout to the views of the base, of both
-# functional changes, of the 900 MHz grade and of the derivative, the
-# project's own checks on each final layout, and the sign-off command on each
-# revision's configuration. Each part runs even when one before it fails, and
-# the target fails if any of them did. The grade's and the derivative's checks
-# run in their own build folders, with their flow settings and design
-# descriptions.
-SIGNOFF_REVISIONS            = pcu pcu_eco_a pcu_eco_b pcu_900 pcu_compact pcu_compact_eco_c
+# functional changes, of the 900 MHz grade, of the derivative and of the
+# low-power revision, the project's own checks on each final layout, and the
+# sign-off command on each revision's configuration. Each part runs even when
+# one before it fails, and the target fails if any of them did. The grade's,
+# the derivative's and the low-power revision's checks run in their own build
+# folders, with their flow settings and design descriptions.
+SIGNOFF_REVISIONS            = pcu pcu_eco_a pcu_eco_b pcu_900 pcu_compact pcu_compact_eco_c pcu_lp
 SIGNOFF_pcu_LAYOUT           = $(BUILD)
 SIGNOFF_pcu_eco_a_LAYOUT     = build/eco/stack_fallback/layout
 SIGNOFF_pcu_eco_b_LAYOUT     = build/eco/near_cull/layout
 SIGNOFF_pcu_900_LAYOUT       = $(GRADE_BUILD)
 SIGNOFF_pcu_compact_LAYOUT   = $(COMPACT_BUILD)
 SIGNOFF_pcu_compact_eco_c_LAYOUT = $(METAL_BUILD)/layout
+SIGNOFF_pcu_lp_LAYOUT        = $(LP_BUILD)
 SIGNOFF_MAKE                 = $(or $(SIGNOFF_$(1)_MAKE),$(MAKE) --no-print-directory)
 SIGNOFF_pcu_900_MAKE         = $(GRADE_MAKE) XSIM_DESIGN=$(GRADE_BUILD)/design.json
 SIGNOFF_pcu_compact_MAKE     = $(COMPACT_MAKE) XSIM_DESIGN=$(COMPACT_BUILD)/design.json
 # The changed derivative's checks run in the derivative's folder, whose
 # stages they must not rebuild, with the changed RTL's design description.
 SIGNOFF_pcu_compact_eco_c_MAKE = $(COMPACT_MAKE) XSIM_DESIGN=$(METAL_BUILD)/design.json
+SIGNOFF_pcu_lp_MAKE          = $(LP_MAKE) XSIM_DESIGN=$(LP_BUILD)/design.json
 SIGNOFF_FLOORPLAN            = python3 scripts/check_floorplan.py --lef-dir $(LEF_DIR) \
     $(or $(SIGNOFF_$(1)_FLOORPLAN),--config $(FLOW_CONFIG) --floorplan $(BUILD)/floorplan.def)
 SIGNOFF_pcu_900_FLOORPLAN    = --config $(GRADE_FLOW_CONFIG) --floorplan $(GRADE_BUILD)/floorplan.def
 SIGNOFF_pcu_compact_FLOORPLAN = --config $(COMPACT_FLOW_CONFIG) --floorplan $(COMPACT_BUILD)/floorplan.def \
     --pin-order $(BUILD)/final.def
 SIGNOFF_pcu_compact_eco_c_FLOORPLAN = $(SIGNOFF_pcu_compact_FLOORPLAN)
+SIGNOFF_pcu_lp_FLOORPLAN     = --config $(LP_FLOW_CONFIG) --floorplan $(LP_BUILD)/floorplan.def
 # The revisions that keep the base's slot are held to its final layout.
-SIGNOFF_SAME_SLOT            = pcu_eco_a pcu_eco_b pcu_900
+SIGNOFF_SAME_SLOT            = pcu_eco_a pcu_eco_b pcu_900 pcu_lp
 FINAL_CHECKS = xsim scan-sim vt-share
 
-signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-views compact-final-image metal
+signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-views compact-final-image metal \
+    lp-views lp-final-image
 	mkdir -p build/signoff; failed=""; \
 	$(MAKE) --no-print-directory readiness || failed="$$failed readiness"; \
 	$(MAKE) --no-print-directory check-revision-bad || failed="$$failed check-revision-bad"; \
@@ -257,6 +261,7 @@ signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-
 	$(MAKE) --no-print-directory metal-equiv || failed="$$failed pcu_compact_eco_c:equiv"; \
 	$(MAKE) --no-print-directory metal-equiv-bad || failed="$$failed pcu_compact_eco_c:equiv-bad"; \
 	$(MAKE) --no-print-directory metal-spares || failed="$$failed pcu_compact_eco_c:spares"; \
+	$(MAKE) --no-print-directory lp-equiv-final || failed="$$failed pcu_lp:equiv"; \
 	$(foreach revision,$(SIGNOFF_REVISIONS), \
 	    layout=$(SIGNOFF_$(revision)_LAYOUT); \
 	    for check in $(FINAL_CHECKS); do \
@@ -363,9 +368,9 @@ SIGNOFF_CI = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mut
 
 .PHONY: ci picture
 
-# Each functional change's patched copy runs its own bench in CI, and so does
-# the 900 MHz grade at its clock periods and the derivative; their layouts
-# run in make signoff.
+# Each functional change's patched copy runs its own bench in CI, and so do
+# the 900 MHz grade at its clock periods, the derivative and the low-power
+# revision; their layouts run in make signoff.
 ECO_CONFIGS = signoff/pcu_eco_a.toml signoff/pcu_eco_b.toml
 
 ci:
@@ -380,6 +385,8 @@ ci:
 	signoff run signoff/pcu_compact.toml --only lock,design,bench --out build/signoff-ci-pcu_compact -j 8
 	$(MAKE) --no-print-directory metal-design
 	signoff run signoff/pcu_compact_eco_c.toml --only lock,design,bench --out build/signoff-ci-pcu_compact_eco_c -j 8
+	$(MAKE) --no-print-directory lp-source
+	signoff run signoff/pcu_lp.toml --only lock,design,bench --out build/signoff-ci-pcu_lp -j 8
 	$(MAKE) --no-print-directory grade-loop-bad
 	$(MAKE) --no-print-directory ci-flow equiv early check-floorplan check-floorplan-bad check-outline-bad check-placed-bad
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad

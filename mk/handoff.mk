@@ -11,7 +11,8 @@ HANDOFF_WORK ?= build/handoff-work
 # revision keep the base's pins and outline, and the derivative keeps the
 # base's pins on their edges and in their order. The changed derivative,
 # made in metal alone, keeps the derivative's pins, pin order and outline.
-HANDOFF_REVISIONS = base eco grade compact compact_eco_c
+# The low-power revision keeps the base's pins and outline.
+HANDOFF_REVISIONS = base eco grade compact compact_eco_c lp
 
 HANDOFF_base_ODB     ?= $(BUILD)/final.odb
 HANDOFF_base_DEF     ?= $(BUILD)/final.def
@@ -53,6 +54,14 @@ HANDOFF_compact_eco_c_NETLIST ?= $(METAL_BUILD)/layout/results/asap7/pcu/base/6_
 HANDOFF_compact_eco_c_DEPS    ?= metal
 HANDOFF_compact_eco_c_SDC     ?= constraints/pcu_compact_
 HANDOFF_compact_eco_c_PINS    ?= --same-pins $(HANDOFF)/compact/pcu.lef --pin-order $(HANDOFF)/base/pcu.lef
+
+HANDOFF_lp_ODB     ?= $(LP_BUILD)/final.odb
+HANDOFF_lp_DEF     ?= $(LP_BUILD)/final.def
+HANDOFF_lp_GDS     ?= $(LP_BUILD)/final.gds
+HANDOFF_lp_NETLIST ?= $(LP_BUILD)/results/asap7/pcu/base/6_final.v
+HANDOFF_lp_DEPS    ?= lp-gds
+HANDOFF_lp_SDC     ?= constraints/pcu_lp_
+HANDOFF_lp_PINS    ?= --same-pins $(HANDOFF)/base/pcu.lef
 
 HANDOFF_MODES  = func shift
 HANDOFF_SDC    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_$(1)_SDC)$(mode).sdc)
@@ -112,7 +121,8 @@ define handoff_views
 	    ls -l $(handoff_out))
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-compact handoff-compact_eco_c handoff-bad handoff-sdc-bad
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-compact handoff-compact_eco_c handoff-lp handoff-bad \
+    handoff-sdc-bad
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -130,6 +140,9 @@ handoff-compact: handoff-base $(HANDOFF_compact_DEPS)
 
 handoff-compact_eco_c: handoff-base handoff-compact $(HANDOFF_compact_eco_c_DEPS)
 	$(call handoff_views,compact_eco_c)
+
+handoff-lp: handoff-base $(HANDOFF_lp_DEPS)
+	$(call handoff_views,lp)
 
 # The view check must fail on a fast view that carries the slow numbers and
 # on an abstract with fill_valid on the east edge, which is then also not the
