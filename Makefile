@@ -242,6 +242,12 @@ SIGNOFF_pcu_lp_FLOORPLAN     = --config $(LP_FLOW_CONFIG) --floorplan $(LP_BUILD
 SIGNOFF_SAME_SLOT            = pcu_eco_a pcu_eco_b pcu_900 pcu_lp
 FINAL_CHECKS = xsim scan-sim vt-share
 
+# The project's checks run one revision at a time, and then the sign-off
+# runs, SIGNOFF_JOBS at once with SIGNOFF_THREADS threads each (one run of
+# about 10 GB at a time by default).
+SIGNOFF_JOBS    ?= 1
+SIGNOFF_THREADS ?= $(THREADS)
+
 signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-views compact-final-image metal \
     lp-views lp-final-image
 	mkdir -p build/signoff; failed=""; \
@@ -262,6 +268,7 @@ signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-
 	$(MAKE) --no-print-directory metal-equiv-bad || failed="$$failed pcu_compact_eco_c:equiv-bad"; \
 	$(MAKE) --no-print-directory metal-spares || failed="$$failed pcu_compact_eco_c:spares"; \
 	$(MAKE) --no-print-directory lp-equiv-final || failed="$$failed pcu_lp:equiv"; \
+	$(MAKE) --no-print-directory bench-stack-rules || failed="$$failed bench-stack-rules"; \
 	$(foreach revision,$(SIGNOFF_REVISIONS), \
 	    layout=$(SIGNOFF_$(revision)_LAYOUT); \
 	    for check in $(FINAL_CHECKS); do \
@@ -271,12 +278,25 @@ signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-
 	    $(call SIGNOFF_FLOORPLAN,$(revision)) --placed $$layout/final.def \
 	        $(if $(filter $(SIGNOFF_SAME_SLOT),$(revision)),--base $(BUILD)/final.def) \
 	        > $$layout/check_floorplan_final.txt || failed="$$failed $(revision):check-floorplan"; \
-	    tail -4 $$layout/check_floorplan_final.txt; \
-	    signoff run signoff/$(revision).toml --out build/signoff/$(revision) -j $(THREADS) $(SIGNOFF_ARGS) \
-	        > build/signoff/$(revision).log 2>&1 || failed="$$failed $(revision):sign-off"; \
-	    tail -5 build/signoff/$(revision).log; \
-	    python3 scripts/endpoint_census.py build/signoff/$(revision) > build/signoff/$(revision)_census.txt \
-	        || failed="$$failed $(revision):census";) \
+	    tail -4 $$layout/check_floorplan_final.txt;) \
+	running=0; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    rm -f build/signoff/$$revision.exit; \
+	    { status=0; \
+	      signoff run signoff/$$revision.toml --out build/signoff/$$revision -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	          > build/signoff/$$revision.log 2>&1 || status=$$?; \
+	      echo $$status > build/signoff/$$revision.exit; } & \
+	    running=$$((running + 1)); \
+	    if [ $$running -ge $(SIGNOFF_JOBS) ]; then wait -n || true; running=$$((running - 1)); fi; \
+	done; \
+	wait; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    tail -5 build/signoff/$$revision.log; \
+	    [ "$$(cat build/signoff/$$revision.exit 2>/dev/null)" = 0 ] || failed="$$failed $$revision:sign-off"; \
+	    python3 scripts/endpoint_census.py build/signoff/$$revision > build/signoff/$${revision}_census.txt \
+	        || failed="$$failed $$revision:census"; \
+	done; \
+	$(MAKE) --no-print-directory power-units-lp-bad || failed="$$failed pcu_lp:power-units-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Constraints, macros and supply of the placed design, with its timing
@@ -392,4 +412,3 @@ ci:
 	$(MAKE) --no-print-directory xsim xsim-bad scan-sim scan-sim-bad vt-share vt-share-bad
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory more-cases-check more-cases-bad
-	$(MAKE) --no-print-directory bench-stack-rules
