@@ -837,3 +837,76 @@ Rows E1 to E4 are its findings, each closed by the run it names.
        changed revision's sign-off, and the change note's list of layers
        that differ
      - closed: the change script checked every touched net's layers before the edit, the 40 nets with new wiring differ on M2 to M5 and V1 to V4 alone, and sign-off's frozen check held V5 to V9 and M6 to M9 (run s17)
+
+Low-power revision
+------------------
+
+The plan's section on the low-power revision (level ``pcu_lp``, a clock gate
+on each SRAM macro) was read by a reader who had no part in it, working the
+gate's delay into the macro clock pin from the kit's Liberty files, the power
+step's instance table of run s20 and the locked limits, without running a
+flow. Rows P1 to P3 are its findings. The revision's closure and sign-off are
+in run r30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 25 7 25 25 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - The plan put the existing clock gate (``ICGx2``) where each macro's
+       clock buffer is. Into a macro clock pin (25 fF and about 2 fF of
+       wire) it takes 86 to 89 ps at SS against the ``BUFx12f``'s 31 to
+       36 ps, so the macros land 18 to 85 ps after the registers' mean, and
+       each of the 1,272 macro input pins loses 53 ps of hold at SS and
+       23 ps at FF in both modes. Left on the clock net, the gate would also
+       be balanced as a sink and clock the macro a whole gate delay late.
+     - high
+     - The macro gates are ``ICGx8DC`` (35 to 38 ps at SS, 18 to 20 ps at
+       FF) behind a wrapper of their own. Their clock pins come off the
+       clock net with the macro pins before the tree is built and hang where
+       the buffers were. The macros must arrive 35 ps before to 30 ps after
+       the registers' mean at SS, and the hold buffers on SRAM inputs stay
+       near the base's 199.
+     - The clock report's macro arrivals against the registers' mean at SS
+       and FF and the hold buffers on SRAM inputs, in the revision's
+       before-and-after table; hold at FF in both modes in sign-off
+     - closed: run s22 passed hold at FF in both modes (+8.9 ps). The macros
+       arrive 23.7 ps before to 43.4 ps after the registers' mean at SS
+       (the base: 24.1 before to 45.4 after), so three north-row Gaussian
+       macros miss the 30 ps aim by up to 13.4 ps, as in the base, and the
+       SRAM inputs carry 292 hold buffers against 199; run r30 gives the
+       passes tried
+   * - P2
+     - The draft limits named the power run ``test=workload``. The revision
+       is built from the patched copy, whose bench runs carry the copy's
+       case folder, so no run has that name: the power step stops, the drop
+       check has no power, and the 40 mW goal has no figure.
+     - high
+     - The limits fix the power corner (SS) and mode (func) only. The
+       revision's configuration names its workload run on the copy's cases,
+       as the grade's does.
+     - The revision's sign-off power and drop figures, with their run
+     - closed: the configuration names the run ``+test=workload`` on the
+       copy's cases, and run s22 gave 38.1 mW and a drop of 1.08% and
+       1.09% from it
+   * - P3
+     - The estimate counted all 27.4 mW of the macro models as clock-pin
+       power. 1.55 mW of it is leakage (128.9 uW a macro) and 0.08 mW the
+       other pins, which gating does not remove, and a Gaussian fetch reads
+       one bank, so the gated macros draw 2.73 mW and the revision about
+       38.8 mW, 1.2 mW under the goal rather than about 2 mW.
+     - medium
+     - The estimate is corrected to 38.8 mW and its margin stated. The goal
+       stays at 40 mW.
+     - Sign-off power of the revision by group and unit beside the base's,
+       with the macro models' share split into clock pin, leakage and other
+       pins
+     - closed: run s22, 38.10 mW; the macro models draw 2.69 mW (clock
+       pins 1.11, other pins 0.03, leakage 1.55), beside the base's 27.44 mW
+       in the integration notes (run r30)

@@ -554,11 +554,15 @@ top of the hierarchy are a row of their own, and so are the port and repair
 buffers.
 
 Note that the power step's macro group (41.8 mW) is 14.4 mW above the sum of
-the macros' rows in its own instance table (27.4 mW). The other groups agree
-with the table within 0.01 mW, and the script stops if they do not. The
-difference lies in no instance of the table, so it is not split by unit here,
-and its cause was not found. Both figures rest on the fakeram models, so they
-are estimates.
+the macros' rows in its own instance table (27.4 mW). The power step adds the
+drop analysis' 1.5 mW for each 256x128 macro and 0.6 mW for each 256x32
+macro to every macro instance on top of its Liberty view (8 x 1.5 + 4 x 0.6 =
+14.4 mW), and its instance table leaves them out. The table below was
+written before the script checked this, so it shows the two figures side by
+side; the low-power revision's table adds the row and checks the sum (see
+Low-power revision). The other groups agree with the table within 0.01 mW,
+and the script stops if they do not. Both figures rest on the fakeram models,
+so they are estimates.
 
 .. include:: power_units.rst
 
@@ -817,3 +821,116 @@ A driver written for the changed revision that clears ``IRQ_STATUS`` with
 0xF works on every revision, because bit 3 ignores writes where it does not
 exist. A driver that enables bit 3 must not expect ``irq`` from drops on the
 other revisions.
+
+Low-power revision
+==================
+
+The low-power revision ``pcu_lp`` has the function of the ECO revision and
+gates the clock of each SRAM macro with the macro's chip enable (see the
+specification, Low-power revision). It runs at the base's clocks and port
+budgets and drops into the base's slot: its abstract is the base's in size,
+pins, straps and keep-out, and the views check holds it to the base's
+abstract. Chip integration takes ``build/handoff/lp``, with the same files
+under the same names as the other revisions'. The revision was signed off
+in run s22 (see Runs, record r30).
+
+These items differ from the 800 MHz block:
+
+* Clock gates. The twelve macro clock pins sit behind gates (``ICGx8DC``)
+  whose test enable is ``scan_en``, so the macros see every clock edge in
+  the shift mode and only their own accesses in the functional mode. The top
+  delivers the clocks as for the base.
+* Clock insertion. The ``axi_clk`` tree is balanced to arrive after
+  ``core_clk``'s, as in the 900 MHz grade and the derivative, so that the
+  shadow-to-active paths of the register file need no hold buffers. The mean
+  arrivals at SS, TT and FF are 243.5, 183.8 and 150.7 ps for ``core_clk``
+  and 312.0, 235.2 and 192.1 ps for ``axi_clk``. The top still delivers both
+  clocks with their rising edges aligned at the block's pins.
+* Shift mode. The AXI4-Lite ports and ``irq`` are budgeted against
+  ``axi_clk`` in the revision's shift constraints.
+* Drop. The block's static drop is 6.79 mV (1.08%) on ``VDD`` and 6.88 mV
+  (1.09%) on ``VSS`` at 0.63 V (run s22), against the base's 1.49% and 1.46%,
+  since its power is lower. The base's split stands: the block within 1.5%
+  and the top's grid and bumps within the other 1.5% of each rail, which now
+  leaves the block 0.4 points in hand.
+* Power. The workload draws 38.1 mW at SS against the base's 63.5 mW.
+
+The power step adds the drop analysis' figure of 1.5 mW for each 256x128
+macro and 0.6 mW for each 256x32 macro to every macro instance, on top of
+the macro's Liberty view. That is the 14.4 mW (8 x 1.5 + 4 x 0.6) by which
+the macro group of each revision exceeds the macros' rows of the power
+step's instance table, in the base as in this revision, and the table script
+now checks it (``make power-units-lp``). Gating removes the models' clock-pin
+power, which they charge on every clock edge, and leaves the 14.4 mW, the
+models' leakage and their other pins.
+
+.. list-table:: Power on the workload at SS by group, in mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Base (run s20)
+     - Low-power revision (run s22)
+     - Change
+   * - Macros: per-macro figures of the drop analysis
+     - 14.40
+     - 14.40
+     - 0.00
+   * - Macros: models' clock pins
+     - 25.82
+     - 1.11
+     - -24.71
+   * - Macros: models' other pins
+     - 0.07
+     - 0.03
+     - -0.04
+   * - Macros: models' leakage
+     - 1.55
+     - 1.55
+     - 0.00
+   * - Registers
+     - 8.41
+     - 8.33
+     - -0.08
+   * - Clock tree
+     - 3.95
+     - 3.47
+     - -0.48
+   * - Combinational
+     - 9.28
+     - 9.22
+     - -0.06
+   * - Total
+     - 63.48
+     - 38.10
+     - -25.38
+
+The base's macro clock pins are 12 macros at 2.152 mW (1.345 pJ a
+transition, 1.6 transitions a ns), and its other pins the rest of the
+macros' rows in its instance table. The revision's by unit, its macro models by pin and each macro's
+enable duty follow.
+
+.. include:: power_units_lp.rst
+
+.. list-table:: Figures of the low-power revision (run s22)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Low-power revision
+   * - Database (DEF, SHA-256 prefix)
+     - ``9a97bcc3``
+   * - Cells as routed, hold buffers
+     - 79,266, 870
+   * - Setup slack, SS
+     - +41.2 ps
+   * - Hold slack, FF (SS)
+     - +8.9 ps (+27.9 ps)
+   * - Shift mode setup / hold slack
+     - +1,186 / +8.9 ps
+   * - SLVT share
+     - 7.4%
+   * - Static drop, VDD / VSS
+     - 6.79 / 6.88 mV (1.08% / 1.09% of 0.63 V)
+   * - Power, workload at SS
+     - 38.1 mW

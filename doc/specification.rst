@@ -2408,6 +2408,118 @@ The traversal's densest bin is within a point of the limit. The figures are
 from the slow corner's worst paths of one routed database, so a rebuild of
 the base can move them.
 
+Low-power revision
+==================
+
+The low-power revision ``pcu_lp`` is the revision with both later changes,
+with a clock gate on each SRAM macro. It draws less on the same work and
+drops into the base's slot unchanged: the same die, keep-out, pins and pin
+order, macro placement and straps, the base's clocks, budgets and limits, and
+the ports and registers of the revision with both changes. Its source is the
+copy with both change patches plus the patch in ``eco/macro_gates``, so the
+frozen base and every released layout stay as they are.
+
+Where the power goes
+--------------------
+
+On the workload run at the slow corner the base draws 63.5 mW (run s20). The
+macros take 41.8 mW of it, in two parts. 14.4 mW is the drop analysis' 1.5 mW
+per 256x128 macro and 0.6 mW per 256x32 macro, which the power step adds to
+every macro instance on top of its model (8 x 1.5 + 4 x 0.6). The other
+27.4 mW is the fakeram models' own power: 25.8 mW of clock-pin power, which
+the model charges on every clock transition whether ``ce_in`` is high or not
+(1.345 pJ a transition, 2.15 mW a macro at 800 MHz), 1.55 mW of leakage
+(128.9 uW a macro) and 0.08 mW on the other pins. In the workload a node
+macro is accessed in 1,536 of 27,843 cycles (5.5%) and a Gaussian macro in
+1,024 (3.7%), since each fetch reads one bank.
+
+Macro clock gates
+-----------------
+
+Each bank gates the clock of each of its three macros with the macro's own
+chip enable, through the wrapper ``pcu_sram_clock_gate`` (one ``ICGx8DC``
+cell). The two Gaussian macros of a bank share their enable but lie about
+100 um apart (north row and south edge), so each has its own gate, twelve
+gates in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (in each bank)
+     - Macro
+     - Enable
+     - Test enable
+   * - ``u_node_clock_gate``
+     - ``u_node`` (256x128)
+     - ``node_ce``
+     - ``scan_en``
+   * - ``u_gauss_lo_clock_gate``
+     - ``u_gauss_lo`` (256x128)
+     - ``gauss_ce``
+     - ``scan_en``
+   * - ``u_gauss_hi_clock_gate``
+     - ``u_gauss_hi`` (256x32)
+     - ``gauss_ce``
+     - ``scan_en``
+
+The enable is the signal that drives the macro's ``ce_in``, so the gate
+passes the clock edge of exactly the cycles in which the macro reads or
+writes. A macro does nothing at an edge with ``ce_in`` low, so the edges that
+the gate holds back change nothing in the array, and no access moves by a
+cycle. Each enable is the OR of the macro's write and read requests, as in
+the base, with nothing added in front of it. A read that waits behind a write
+keeps its request up, but the enable is high then for the write anyway.
+
+A gated macro keeps its output from its last access, where an idle clocked
+fakeram's output is not held. The bank takes the macro output into its read
+data register only in the cycle after a grant, so the difference is never
+seen at the ports or registers. In the shift mode ``scan_en`` opens every
+gate, so the macros see the shift clock as in the base; they are not in the
+chains.
+
+Macro clocks in the tree
+------------------------
+
+The base takes the macro clock pins off the clock net before the tree is
+built and hangs each on a buffer of its own beside the pin, two levels above
+a register leaf. The gate takes that buffer's place beside the pin, and its
+clock pin comes off the net with the macro pins, since the tree builder would
+otherwise balance the gate as a sink and clock the macro a whole gate delay
+after the registers. Each gate hangs on a net two levels above a register
+leaf, as the buffers do, and takes the one whose driving buffer lies nearest
+the macro's clock pin. The Gaussian macros of the north row lie 95 to 160 um
+from their nearest registers, so their gates get long clock wires, and a net
+whose driver lies near the pin shortens them where the tree has one.
+
+The gate must drive the macro's clock pin (25 fF and about 2 fF of wire) as
+fast as the buffer did. The ``ICGx2`` of the other clock gates takes 86 to
+89 ps there at the slow corner against the ``BUFx12f``'s 31 to 36 ps, which
+would cost each of the 1,272 macro input pins about 53 ps of hold at SS and
+23 ps at FF. ``ICGx8DC`` takes 35 to 38 ps at SS and 18 to 20 ps at FF.
+Repair cannot resize the gates, since every ICG is kept out of its choice,
+and the tree builder never sees them, so each macro keeps exactly one. The
+aim is the base's: each macro's clock 35 ps before to 30 ps after the
+registers' mean arrival at SS, and about the base's 199 hold buffers on the
+SRAM inputs.
+
+The gate's clock arrives about two buffer delays before the leaf registers'
+clock, and its enable is launched at a leaf, so the enable path loses those
+delays in setup and gains them in hold. At about 150 ps of logic and wire
+against 1.25 ns this leaves wide margin.
+
+Power estimate
+--------------
+
+Gating removes only the clock-pin part of the models' power. With 1,536
+edges at each node macro and 1,024 at each Gaussian macro in 27,843 cycles,
+the gated clock pins draw 2.152 mW x (4 x 1,536 + 8 x 1,024) / 27,843 =
+1.11 mW, the models 2.73 mW with leakage and other pins, and the twelve gates
+about 0.01 mW. The revision should read about 38.8 mW on the workload at SS,
+against a goal of 40 mW. The 1.2 mW of margin covers layout-to-layout change
+in the logic, which moved the derivative's total by 0.6 mW. Registers and
+combinational logic draw what the function needs (the six multiply-add units
+are busy 64 of every 66 slots on the workload), so nothing else is gated.
+
 Verification
 ============
 

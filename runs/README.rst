@@ -317,3 +317,12 @@ produce the figure.
      - \-
      - \-
      - \-
+   * - `r30 <r30-low-power-pcu-lp.rst>`_
+     - Low-power revision ``pcu_lp``, passes 1 to 5 of the macro gates' place in the tree and sign-off runs s21 (record missing) and s22 (SIGNOFF PASS, recorded): 38.1 mW on the workload at SS against the base's 63.5 mW
+     - 2d781e7
+     - +41.2
+     - 0
+     - +8.9
+     - 0
+     - pass on 124 of 620 windows
+     - 79,266 cells placed, 11,963 um2; the base's die

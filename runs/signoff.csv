@@ -107,3 +107,21 @@ pcu_compact-eco_c,setup_slack_ns,0.052668
 pcu_compact-eco_c,synth_cells,72884
 pcu_compact-eco_c,timed_endpoints,58332
 pcu_compact-eco_c,wire_length_um,642418
+pcu_lp,bench_cycles,27843
+pcu_lp,bench_gaussian_interval,11
+pcu_lp,bench_mac_units,6
+pcu_lp,bench_node_interval,3
+pcu_lp,cell_area_um2,11962.9
+pcu_lp,core_area_um2,56745.8
+pcu_lp,die_area_um2,58880.8
+pcu_lp,excepted_endpoints,8
+pcu_lp,exceptions,6
+pcu_lp,gaussian_interval_over_target,0
+pcu_lp,hold_slack_ns,0.008924
+pcu_lp,max_delays_ns,1.25
+pcu_lp,period_ns,1.25
+pcu_lp,power_mw,38.1019
+pcu_lp,setup_slack_ns,0.041156
+pcu_lp,synth_cells,72763
+pcu_lp,timed_endpoints,58170
+pcu_lp,wire_length_um,614593
