@@ -243,8 +243,9 @@ SIGNOFF_SAME_SLOT            = pcu_eco_a pcu_eco_b pcu_900 pcu_lp
 FINAL_CHECKS = xsim scan-sim vt-share
 
 # The project's checks run one revision at a time, and then the sign-off
-# runs, SIGNOFF_JOBS at once with SIGNOFF_THREADS threads each (one run of
-# about 10 GB at a time by default).
+# runs, SIGNOFF_JOBS at once with SIGNOFF_THREADS threads each (one at a
+# time by default). A run takes about 10 GB and 2.4 GB more for each of its
+# threads, so three runs of five threads ran out of 47 GB.
 SIGNOFF_JOBS    ?= 1
 SIGNOFF_THREADS ?= $(THREADS)
 
