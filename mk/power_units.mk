@@ -12,7 +12,8 @@ POWER_BAD      = build/power-units-bad
 .PHONY: power-units power-units-bad
 
 power-units:
-	python3 scripts/power_by_unit.py $(POWER_SIGNOFF) --run $(POWER_RUN) --out $(POWER_TABLE)
+	python3 scripts/power_by_unit.py $(POWER_SIGNOFF) --run $(POWER_RUN) --limits signoff/pcu.limits.toml \
+	    --macro-pins --out $(POWER_TABLE)
 	cat $(POWER_TABLE)
 
 # The table must not be written from an instance table with a cut line
