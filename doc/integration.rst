@@ -543,26 +543,26 @@ simulation without cell delays, so glitch power is left out.
 Power by unit
 =============
 
-The base's workload draws 63.5 mW at SS (run s20, the base's part of the
-release run of release 1.3, on the same routed DEF as run s4). The tables
-below split it by unit and by group. They are made by ``make power-units POWER_RUN=s20``
-(``scripts/power_by_unit.py``) from the instance table and the group figures
-that the sign-off power step writes. The twelve macros dominate, and within
-the logic the projection unit draws the most, since its six multiply-add
-units and their registers switch on every Gaussian. Clock-tree cells at the
-top of the hierarchy are a row of their own, and so are the port and repair
-buffers.
+The base's workload draws 63.5 mW at SS (run s23, the base's part of the
+release run of release 1.4, on the same routed DEF as runs s4 and s20). The
+tables below split it by unit and by group. They are made by ``make
+power-units POWER_RUN=s23`` (``scripts/power_by_unit.py``) from the instance
+table and the group figures that the sign-off power step writes. The twelve
+macros dominate, and within the logic the projection unit draws the most,
+since its six multiply-add units and their registers switch on every
+Gaussian. Clock-tree cells at the top of the hierarchy are a row of their
+own, and so are the port and repair buffers.
 
 Note that the power step's macro group (41.8 mW) is 14.4 mW above the sum of
 the macros' rows in its own instance table (27.4 mW). The power step adds the
 drop analysis' 1.5 mW for each 256x128 macro and 0.6 mW for each 256x32
 macro to every macro instance on top of its Liberty view (8 x 1.5 + 4 x 0.6 =
-14.4 mW), and its instance table leaves them out. The table below was
-written before the script checked this, so it shows the two figures side by
-side; the low-power revision's table adds the row and checks the sum (see
-Low-power revision). The other groups agree with the table within 0.01 mW,
-and the script stops if they do not. Both figures rest on the fakeram models,
-so they are estimates.
+14.4 mW), and its instance table leaves them out. The script adds them as a
+row of the groups table and stops unless the sum equals the check's macro
+group within 0.01 mW, as it does for the other groups. Of the models' own
+27.4 mW, 25.8 mW is clock-pin power, which the models charge on every clock
+edge, whether the macro is accessed or not. Both figures rest on the fakeram
+models, so they are estimates.
 
 .. include:: power_units.rst
 
@@ -860,7 +860,7 @@ macro and 0.6 mW for each 256x32 macro to every macro instance, on top of
 the macro's Liberty view. That is the 14.4 mW (8 x 1.5 + 4 x 0.6) by which
 the macro group of each revision exceeds the macros' rows of the power
 step's instance table, in the base as in this revision, and the table script
-now checks it (``make power-units-lp``). Gating removes the models' clock-pin
+checks it (``make power-units``, ``make power-units-lp``). Gating removes the models' clock-pin
 power, which they charge on every clock edge, and leaves the 14.4 mW, the
 models' leakage and their other pins.
 
@@ -869,7 +869,7 @@ models' leakage and their other pins.
    :widths: 40 20 20 20
 
    * - Group
-     - Base (run s20)
+     - Base (run s23)
      - Low-power revision (run s22)
      - Change
    * - Macros: per-macro figures of the drop analysis
@@ -905,10 +905,11 @@ models' leakage and their other pins.
      - 38.10
      - -25.38
 
-The base's macro clock pins are 12 macros at 2.152 mW (1.345 pJ a
-transition, 1.6 transitions a ns), and its other pins the rest of the
-macros' rows in its instance table. The revision's by unit, its macro models by pin and each macro's
-enable duty follow.
+The clock tree draws 0.47 mW less: 0.15 mW was the base's twelve macro
+clock buffers, which toggle on every edge where the gates that replace them
+toggle on few (0.02 mW for all twelve), and the rest is a tree of 76 fewer
+cells (748 against 824) in the revision's own placement. The revision's
+power by unit, its macro models by pin and each macro's enable duty follow.
 
 .. include:: power_units_lp.rst
 

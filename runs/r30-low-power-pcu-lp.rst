@@ -158,7 +158,7 @@ the per-macro figures (14.40 mW) join the macros:
    :header-rows: 1
 
    * - Group (mW)
-     - Base (run s20)
+     - Base (run s23)
      - Revision (run s22)
      - Estimate
    * - Macros: per-macro figures
@@ -189,17 +189,15 @@ the per-macro figures (14.40 mW) join the macros:
 The macros land on the estimate: the enables are high in 5.52% (node) and
 3.68% (Gaussian) of the workload's cycles, 1,536 and 1,024 edges, and the
 gated clock pins draw 1.11 mW. The 0.70 mW below the estimate lies in the
-clock tree (0.48 mW, in the top-level tree cells: 3.87 mW in the base, 3.38 mW
-here) and in registers and combinational logic (0.14 mW). The base's twelve
-macro clock buffers toggle every cycle into a 25 fF pin and its wire, and the
-gates that replace them toggle in 4 to 6% of cycles (0.02 mW for all twelve);
-at the pin's load alone each buffer drew about 9 uW of switching power
-(25 fF x (0.63 V)^2 x 0.8 GHz), so we take the buffers and their internal
-power as most of the difference, with the tree's other changes (the
-``axi_clk`` balance, the hold buffers, which are not clock cells, dropped
-from 2,110 to 870) as the rest. The base's instance table of run s20 is not
-kept, so this split is reasoned from the two group figures and not read
-row by row.
+clock tree (0.47 mW) and in registers and combinational logic (0.14 mW).
+Read row by row against the base's instance table of release run s23, the
+clock tree's share splits into the base's twelve macro clock buffers
+(0.146 mW, each toggling on every edge into a macro pin), which the gates
+replace at 0.019 mW for all twelve, and a tree of 76 fewer cells (748
+against 824: 11 fewer ``core_clk`` buffers, 11 fewer ``axi_clk`` buffers
+and 42 fewer below the design's own clock gates, the twelve macro buffers
+among them), which the revision's placement gave. The balance buffers of
+``axi_clk`` add 0.014 mW.
 
 What was not checked
 --------------------
