@@ -33,8 +33,10 @@ Results at this record's commit:
     SIGNOFF PASS pcu-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS pcu-eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS pcu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcu_compact-eco_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Each ran in about 52 minutes at four threads. The runs of ``pcu_compact``,
-``pcu_compact-eco_c`` and ``pcu_lp`` had not ended. With the lock check now
+Each ran in about 52 minutes at four threads. The run of ``pcu_lp`` had not
+ended. With the lock check now
 applied, each configuration counts one more passed check than in release run
 s20.
