@@ -327,7 +327,7 @@ produce the figure.
      - pass on 124 of 620 windows
      - 79,266 cells placed, 11,963 um2; the base's die
    * - `r31 <r31-release-run-s23.rst>`_
-     - Release run s23 of commit 406fc85: seven layouts rebuilt from a clean checkout with the signed-off DEFs; a first try of three sign-off runs at once ran out of memory; in the second, six configurations gave SIGNOFF PASS with the release bars and the lock check applied when this row was written
+     - Release run s23 of commit 406fc85 (release 1.4): seven layouts rebuilt from a clean checkout with the signed-off DEFs; a first try of three sign-off runs at once ran out of memory; the second gave SIGNOFF PASS with the release bars and the lock check applied on all seven
      - 406fc85
      - +59.1 (base)
      - 0
