@@ -10,8 +10,8 @@ its test enable. It was synthesized at 1.25 ns with the base's script
 ``axi_clk`` balanced 60 ps after ``core_clk`` as in the grade and the
 derivative, and port buffers put back after global placement. Each pass ran
 ``make lp-final`` (8 threads) from synthesis, in about 3 minutes. The base's
-routed DEF stayed ``c5c4af3b...`` after every change to the shared tree
-scripts. The locked bench, cases and model ran unchanged on the revision's
+routed DEF stayed ``c5c4af3b...`` after every change to the tree scripts
+that all revisions use. The locked bench, cases and model ran unchanged on the revision's
 RTL (16 of 16 items, 27,843 cycles, node interval 3, Gaussian interval 11).
 
 Macro clocks
