@@ -266,10 +266,10 @@ in shift mode. The chains are stitched in the layout, so in the RTL
 ``scan_out`` is driven low and ``scan_in`` is unused.
 
 A reset input is held low for at least the minimum length given in the
-specification, and the testbench changes it away from clock edges. The reset
-takes hold at the second edge of its clock after the input falls (the
-Cerulean-PCU specification, section Resets). Handshakes at the first and
-second edges complete as usual, and from the third edge on no handshake
+specification, and the testbench changes it away from clock edges. We call
+the first three edges of its clock after the input falls e1, e2 and e3. The
+reset takes hold at e2 (the Cerulean-PCU specification, section Resets).
+Handshakes at e1 and e2 complete as usual, and from e3 on no handshake
 completes on that domain's ports, because every ready and valid output is
 gated by the flopped synchronized reset. A port may be offered a transfer in
 the first cycle after its reset input rises, and the transfer completes when
@@ -280,13 +280,14 @@ Fill port
 ---------
 
 The fill port takes one 128-bit beat per cycle in the chunk format of the
-specification. After reset the first beat accepted is a header. ``fill_ready``
-is low while the fill waits for a free chunk context and a free node part of
-the chunk's half (at a header), or for the half's Gaussian part to have no
-owner (at the chunk's first Gaussian beat). A framing or header error never
-stalls the port, because the fill accepts and drops the chunk's beats up to
-and including the first beat that carries ``fill_last``, as the specification
-describes in section Records and the chunk stream.
+specification. After reset the first beat accepted is a header. Beats pass
+through a three-beat buffer, so at a header that waits for a context and node
+part, or at a first Gaussian beat that waits for the half's Gaussian part, the
+port still takes that beat and the next two before ``fill_ready`` falls. A
+framing or header error never stalls the port, because the fill accepts and
+drops the chunk's beats up to and including the first beat that carries
+``fill_last``, as the specification describes in section Records and the
+chunk stream.
 
 Splat port
 ----------
@@ -302,13 +303,16 @@ AXI4-Lite slave
 The address is 12 bits and the data 32 bits, with byte strobes and no
 protection signals. The low two address bits are ignored. The slave accepts AW
 and W together, raising ``s_axi_awready`` and ``s_axi_wready`` in the same
-cycle once both valids are high. It has at most one write and one read
-outstanding: the next write is accepted only after the previous write's B
-transfer, and the next read only after the previous read's R transfer. A read
-and a write can be accepted in the same cycle. ``s_axi_bresp`` is OKAY (0b00)
-or SLVERR (0b10), and ``s_axi_rresp`` is always OKAY. ``s_axi_bready`` and
-``s_axi_rready`` act in the cycle in which they are sampled. Response latency
-is not fixed, and the testbench waits for each handshake.
+cycle once both valids are high. It has at most two writes and two reads
+outstanding, a response counting as outstanding until the edge after its
+transfer, and answers each channel in order. A read and a write can be
+accepted in the same cycle. A read accepted at ``axi_clk`` edge n returns each
+register as it stands just before ``axi_clk`` edge n + 2: core-side fields as
+they are after core edge n + 1, and ``SPLATS_SENT`` with the transfers up to
+core edge n - 1. ``s_axi_bresp`` is OKAY (0b00) or SLVERR (0b10), and
+``s_axi_rresp`` is always OKAY. ``s_axi_bready`` and ``s_axi_rready`` act in
+the cycle in which they are sampled. Response latency is not fixed, and the
+testbench waits for each handshake.
 
 Registers
 =========
@@ -413,9 +417,10 @@ Status bits
 -----------
 
 * ACTIVE_VALID is 1 while the core's active copy is valid, from the first
-  commit taken after a core reset.
+  commit taken after a core reset. It reads 0 for two core cycles while the
+  core takes a set, when COMMIT_PENDING still reads 1.
 * COMMIT_PENDING is 1 from an accepted write of 1 to ``CTRL.COMMIT`` until the
-  core has taken the set.
+  handshake has ended.
 * BUSY is 1 while any chunk context is in use, from the header's acceptance to
   chunk done.
 * ABORTED is set when a chunk aborts, in traversal or at the fill, and stays set
@@ -484,30 +489,33 @@ Commit
 ======
 
 The host writes the shadow registers and then writes 1 to ``CTRL.COMMIT``.
-Until the core takes the set, COMMIT_PENDING reads 1 and the shadow set is
-locked. A
-write to any shadow register while the lock holds gets SLVERR and changes
-nothing, whatever its strobes. The core takes the set into its active copy when
-no chunk is live, which means no chunk has started and is not yet done. Chunks
+From then on COMMIT_PENDING reads 1 and the shadow set is locked. A write to
+any shadow register while the lock holds gets SLVERR and changes nothing,
+whatever its strobes. The core takes the set into its active copy when no
+chunk is live, which means no chunk has started and is not yet done. Chunks
 that are ready wait for the commit, so every chunk runs under one setting. If
-nothing is live, the set is taken within a few cycles. Taking the set clears
-COMMIT_PENDING and sets ``IRQ_STATUS.COMMIT_TAKEN``, and the shadow set is
-writable again.
+nothing is live, the set is taken within a few cycles. Taking the set sets
+``IRQ_STATUS.COMMIT_TAKEN``. COMMIT_PENDING and the lock end three ``axi_clk``
+cycles later, when the AXI side sees ``cfg_ack`` low, so a write issued after
+COMMIT_TAKEN is read or ``irq`` is seen finds the set writable.
 
-Taking a set also sets ACTIVE_VALID. A chunk starts only when the active copy is
-valid and no commit is pending, so after a core reset no chunk starts until a
-set has been committed. The fill still takes up to two chunks in the meantime.
+Taking a set also sets ACTIVE_VALID. A chunk starts only when the active copy
+is valid and no commit waits to be taken, so after a core reset no chunk
+starts until a set has been committed. The fill still takes up to two chunks
+and the first three beats of a third in the meantime.
 
 The commit is a level handshake between the domains. A write of 1 to
-``CTRL.COMMIT`` raises the request ``cfg_req`` (an AXI flop), which is
+``CTRL.COMMIT`` raises the request ``cfg_req`` (an AXI flop) and
 COMMIT_PENDING. The core copies the shadow set and raises the acknowledge
 ``cfg_ack``. The AXI side clears ``cfg_req`` and sets COMMIT_TAKEN at the
 same ``axi_clk`` edge, the first at which it sees the ``cfg_ack`` level, and
-the core drops ``cfg_ack`` once ``cfg_req`` is low. Because COMMIT_TAKEN comes
-from the acknowledge level, it is recorded for every commit that the AXI side
-sees taken, also when the core takes the set right after its own reset. The
-shadow set stays static while ``cfg_req`` is high, so the core never copies a
-set that is being written.
+the core drops ``cfg_ack`` once ``cfg_req`` is low. COMMIT_PENDING and the
+lock stay until the AXI side sees ``cfg_ack`` low, so that a new commit
+starts a clean handshake. Because COMMIT_TAKEN comes from the acknowledge
+level, it is recorded for every commit that the AXI side sees taken, also
+when the core takes the set right after its own reset. The shadow set stays
+static while ``cfg_req`` is high, so the core never copies a set that is
+being written.
 
 To change the setting between chunk c and chunk c + 1 with a known result, the
 testbench waits until ``CHUNKS_DONE`` counts chunk c, commits, waits for
@@ -550,8 +558,11 @@ under either reset, apart from ``cfg_req``, which only an AXI reset clears.
    * - Chunk done and chunk error events
      - core to AXI
      - Pulses of two core cycles into the sticky ``IRQ_STATUS`` bits
-     - Cleared, and no event is raised
-     - Lost while the AXI side is in reset
+     - The reset raises no event. An event before the reset takes hold is
+       still recorded, at the same edges as a near drop, edge 0 being the
+       core edge before ``CHUNKS_DONE`` counts the chunk
+     - Recorded only from the edge at which the synchronized AXI reset
+       falls, as a near drop
    * - Near-drop event (``pcu_compact-eco_c`` only)
      - core to AXI
      - Pulse of two core cycles into ``IRQ_STATUS[3]``
@@ -563,7 +574,7 @@ under either reset, apart from ``cfg_req``, which only an AXI reset clears.
      - High for one AXI cycle, from core edge 2 after the write is accepted.
        The core acts on it once, at edge 4 (see Status bits)
      - Ignored, ABORTED is cleared by the reset anyway
-     - A clear not yet seen by the core is dropped
+     - Dropped when the write is accepted at e2 (see Where requests meet)
    * - Counters, ACTIVE_VALID, BUSY, ABORTED
      - core to AXI
      - Levels, read directly
@@ -797,12 +808,13 @@ Where requests meet
      - The same on the bank's Gaussian macros. A node write never blocks a
        Gaussian read, and a Gaussian write never blocks a node read.
    * - A fill into a half that is still being read
-     - Never happens. ``fill_ready`` stays low until the half's part is
-       released. A chunk without Gaussians passes through a half whose
-       Gaussian part another chunk owns, and neither takes nor releases that
-       part.
+     - Never happens. ``fill_ready`` falls once the buffer holds the waiting
+       beat and two more, and stays low until the half's part is released.
+       A chunk without Gaussians passes through a half whose Gaussian part
+       another chunk owns, and neither takes nor releases that part.
    * - A header while all four contexts are in use
-     - ``fill_ready`` stays low until a chunk is done.
+     - ``fill_ready`` falls once the buffer holds the waiting beat and two
+       more, and stays low until a chunk is done.
    * - Splats within a chunk and across chunk boundaries
      - The order is free. The set of splats of each chunk is exact, and each
        carries its chunk tag. Chunks that are live together must have
@@ -824,14 +836,17 @@ Where requests meet
        is accepted or later, and is cleared when the abort set it earlier (see
        Status bits). The same holds for the near-depth flag.
    * - A counter read while chunks run
-     - The value is taken in one cycle of the read. The testbench compares
-       counters only when BUSY reads 0, or when ``CHUNKS_DONE`` covers the
-       chunks it checks and no later chunk has been sent.
-   * - A transfer at the first or second edge after a reset input falls
+     - Each counter is read at the edge given under AXI4-Lite slave. The
+       testbench compares counters only when BUSY reads 0, or when
+       ``CHUNKS_DONE`` covers the chunks it checks and no later chunk has
+       been sent.
+   * - A transfer at e1 or e2 of a reset
      - It completes as usual, because the ready and valid outputs fall only
-       after the second edge. A fill beat or an
-       AXI request taken then is lost with the rest of the domain's state, and
-       a splat or an AXI response taken then has reached its receiver.
+       after e2. A fill beat or an AXI request taken then is lost with the
+       rest of the domain's state, apart from a W1C of a sticky ``STATUS``
+       bit taken at e1 of an AXI reset (see An AXI reset during an AXI
+       transfer), and a splat or an AXI response taken then has reached its
+       receiver.
    * - A core reset during a fill burst
      - The partial chunk is dropped. The first beat accepted after the reset
        is taken as a header.
@@ -842,12 +857,13 @@ Where requests meet
    * - An AXI reset during an AXI transfer
      - The transfer is dropped with no response. Every AXI-side register is
        reset, so apart from a commit already taken (next row), the only write
-       whose effect can survive is a W1C of ABORTED that the core saw before
-       the reset took hold.
+       whose effect can survive is a W1C of a sticky ``STATUS`` bit accepted
+       at e1 or earlier, which still clears the bit at core edge 4.
    * - An AXI reset while a commit is pending
      - The commit is cancelled. If the core took the set before the reset took
        hold, the active copy holds it, otherwise the active copy is unchanged.
-       COMMIT_TAKEN is not recorded in either case.
+       ``IRQ_STATUS``, COMMIT_TAKEN included, reads 0 after the reset in
+       either case.
    * - An AXI reset during fill or splat traffic
      - No effect on either port.
    * - Both resets together

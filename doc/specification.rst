@@ -384,13 +384,15 @@ and released separately:
 
 A chunk with no Gaussians never owns or releases a Gaussian part, and a chunk
 aborted at the fill never starts and releases what it holds when the error is
-found. The fill takes a header only when a chunk context is free and the half's
-node part is free, and takes the chunk's first Gaussian beat only when the
-half's Gaussian part has no owner. It holds ``fill_ready`` low while it waits.
-Both halves are free after reset. A write therefore never reaches data that is
-still to be read. For example, while chunk 0 in half 0 still has Gaussians to
-read, chunk 2 with no Gaussians can pass through half 0, but the first Gaussian
-beat of chunk 4 waits until chunk 0 has issued its last Gaussian read.
+found. The fill gives a header a context only when a chunk context is free and
+the half's node part is free, and writes the chunk's first Gaussian beat only
+when the half's Gaussian part has no owner. A beat that waits is held in the
+fill's input buffer, and the interface document gives the point at which
+``fill_ready`` falls (section Fill port). Both halves are free after reset. A
+write therefore never reaches data that is still to be read. For example,
+while chunk 0 in half 0 still has Gaussians to read, chunk 2 with no Gaussians
+can pass through half 0, but the first Gaussian beat of chunk 4 waits until
+chunk 0 has issued its last Gaussian read.
 
 There are four chunk contexts, so the next chunk can be filled while earlier
 chunks still drain their Gaussians. A chunk gets a free context with its
@@ -414,13 +416,14 @@ node part is released only when its traversal ends, at most two chunks are in
 traversal, one per stack.
 
 A chunk can start once all its beats are written, nodes and Gaussians, and
-the configuration rule allows it (see Configuration). A framing error is
-therefore always found before the chunk could start, and a Gaussian read never
+the configuration rule allows it (see Configuration). Chunks start in the
+order of their headers. Because a chunk waits for all its beats, a framing
+error is always found before the chunk could start, and a Gaussian read never
 overtakes its write. Starting means pushing the root range {first 0, count 1,
-level 0}. A pop takes the next node of a top range and
-sends its read. A node's child range is ready to pop at most 11 cycles after
-the node was popped, without bank conflicts. At one node every 3 cycles about
-four nodes are in flight, and the reorder buffer holds eight.
+level 0}. A pop takes the next node of a top range and sends its read. A
+node's child range is ready to pop at most 11 cycles after the node was
+popped, without bank conflicts. At one node every 3 cycles about four nodes
+are in flight, and the reorder buffer holds eight.
 
 Pop rules:
 
@@ -492,10 +495,12 @@ An illegal node, a depth error or a node-visit error aborts its chunk. The
 rest of its traversal is dropped: its stack entries are removed and its nodes
 in flight are discarded without being counted. Gaussians already queued still
 go out. The chunk's error flag and ``STATUS.ABORTED`` are set, and at chunk
-done the chunk-error event fires with the chunk-done event. The splat set of an aborted
-chunk is a subset of the set the chunk would give if the nodes after the fault
-were culled, and its counter values are not exact. An abort at the fill
-(framing or header) behaves the same, with an empty splat set.
+done the chunk-error event fires with the chunk-done event. The splat set of
+an aborted chunk is a subset of the set that the chunk gives with its faulty
+node culled, and its counter values are not exact. Nodes popped before the
+faulty one are decided as usual and those popped after it are dropped, and the
+pop order depends on timing. An abort at the fill (framing or header) behaves
+the same, with an empty splat set.
 
 Node test
 =========
@@ -563,10 +568,10 @@ testbench compares exact records.
 * FP16 to FP32 is exact. A subnormal FP16 reads as zero of its sign, infinity
   stays infinity and NaN gives 0x7FC00000.
 * Q14.8 to FP32 is exact.
-* The conic goes to FP16 scaled: v x 1024 is rounded to nearest even into
-  FP16. A magnitude below 2^-14 after rounding becomes zero of its sign, a
-  magnitude of 65,520 or more before rounding becomes infinity of its sign, and
-  NaN gives 0x7E00.
+* The conic goes to FP16 scaled: v x 1024 is rounded to nearest even to 11
+  significant bits with an unbounded exponent, as for fma. A magnitude below
+  2^-14 after rounding becomes zero of its sign, a magnitude of 65,520 or more
+  before rounding becomes infinity of its sign, and NaN gives 0x7E00.
 * Pixel x and y go to Q16.8 as v x 256 truncated toward zero, saturated to
   [-2^23, 2^23 - 1], with NaN giving 0. A value saturates when v x 256
   truncated toward zero falls outside that range, which makes the splat not
@@ -862,7 +867,7 @@ The host writes a shadow register set over AXI4-Lite and commits it with
 ``CTRL.COMMIT``. While a commit is pending the shadow set is locked. The core
 takes a committed set into its active copy only when no chunk is live, where a
 chunk is live from its start (root push) until it is done. A chunk starts only
-when the active copy is valid and no commit is pending. When a commit is
+when the active copy is valid and no commit waits to be taken. When a commit is
 pending, ready chunks wait, the live ones finish, the core takes the set and
 the waiting chunks start under it. When nothing is live the core takes the set
 within a few cycles. A chunk is therefore tested and projected entirely under
@@ -956,8 +961,9 @@ synchronizer's first flop takes the low value at e1 and its second flop at e2,
 where the reset takes hold. In the two cycles up to e2 the domain runs
 normally, and handshakes at e1 and e2 complete as in any other cycle. A beat or
 request taken at e1 or e2 is then lost with the rest of the domain's state,
-which every flop with a reset clears at e3, and a record sent at e1 or e2 has
-reached its receiver.
+which every flop with a reset clears at e3, apart from a W1C of a sticky
+``STATUS`` bit taken at e1 of an AXI reset (interface document, section Where
+requests meet). A record sent at e1 or e2 has reached its receiver.
 
 Each domain sees the other's synchronized reset as a level through a flop in
 its own domain. The receiving and sending flops of every crossing clear under
