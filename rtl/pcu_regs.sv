@@ -665,7 +665,7 @@ module pcu_regs (
     else $error("pcu_regs: R response changed before it was taken");
 
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-    !cfg_take || cfg_pending)
+    !cfg_take || cfg_pending || axi_rst_at_core)
     else $error("pcu_regs: cfg_take without a pending commit");
 
 endmodule

@@ -574,7 +574,30 @@ module regs_tb;
   int takes = 0;
   longint take_core_cycle = -100;
 
-  assign cfg_take = take_request && cfg_pending;
+  // With take_registered set, the take comes from a flop fed by cfg_pending, as in traversal,
+  // so it can rise in the cycle after cfg_pending has fallen.
+  bit   take_registered = 1'b0;
+  logic take_flop = 1'b0;
+  logic take_sent = 1'b0;
+  int   late_takes = 0;
+
+  assign cfg_take = take_registered ? take_flop : take_request && cfg_pending;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      take_flop <= 1'b0;
+      take_sent <= 1'b0;
+    end else begin
+      take_flop <= take_registered && take_enable && cfg_pending && !take_sent && !take_flop;
+      take_sent <= cfg_pending && (take_sent || take_flop);
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (!core_rst && cfg_take && !cfg_pending) begin
+      late_takes++;
+    end
+  end
 
   always begin
     core_tick();
@@ -1260,6 +1283,7 @@ module regs_tb;
     logic [1039:0] copy;
     logic [31:0] data;
     bit done;
+    int takes_before;
     take_enable = 1'b1;
     write_all_shadow(1'b1);
     commit_and_take();
@@ -1343,6 +1367,29 @@ module regs_tb;
       read_word(ADDR_STATUS, data);
       expect_equal(data & 32'd2, 32'd0, "no commit pending after an AXI reset");
     end
+
+    // COMMIT accepted at the AXI reset's first edge
+    take_registered = 1'b1;
+    take_enable = 1'b1;
+    write_all_shadow(1'b1);
+    copy = copy_now;
+    takes_before = takes;
+    late_takes = 0;
+    issue(1'b1, ADDR_CTRL, 32'd1, 4'h1, 1'b0, 12'd0, done);
+    axi_reset(8);
+    core_idle(20);
+    if (!done || late_takes != 1) begin
+      fail($sformatf("take after the dropped request seen %0d times, expected once", late_takes));
+    end
+    if (takes != takes_before || !cfg_valid || copy_now !== copy) begin
+      fail("commit dropped by the AXI reset changed the active copy");
+    end
+    read_expect(ADDR_IRQ_STATUS, 32'd0, "COMMIT_TAKEN after a commit dropped by the AXI reset");
+    read_expect(ADDR_STATUS, model_status, "STATUS after a commit dropped by the AXI reset");
+    write_all_shadow(1'b1);
+    commit_and_take();
+    take_registered = 1'b0;
+
     take_percent = 30;
     ready_percent = 100;
   endtask
