@@ -99,12 +99,11 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words and the slave ignores the low two address bits"
 
-# Synthesis moves the end of the sign pipeline of the reciprocal and
-# square-root unit; the equivalence check of the placed netlist against the
-# RTL (make equiv) proves the whole block equal
+# Synthesis folds the last stage of the sign pipeline of the reciprocal and
+# square-root unit into its result register
 [[retimed]]
-registers = ["u_proj.u_rcp_sqrt.*"]
-reason = "synthesis merges the sign pipeline's last stages of the reciprocal and square-root unit with its result register; the block-level equivalence proof covers it"
+registers = ["u_proj.u_rcp_sqrt.sign", "u_proj.u_rcp_sqrt.result[31]"]
+reason = "synthesis merges the sign pipeline's last stage with the result's sign bit, so the sign registers and result[31] have no partner register by register"
 [power]
 workload = "+test=workload +case_dir=build/eco/stack_fallback/src/tests/cases"
 # The drop limit is 3% of the slow corner's 0.63 V, so power and drop are
