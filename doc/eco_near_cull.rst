@@ -13,15 +13,13 @@ The rule
 ========
 
 A Gaussian is dropped at the splat output when its view depth w (the FP32
-depth field of the splat) is at or below zero, or when ``NEAR`` is a positive
-number and w < ``NEAR``. Subnormal values of w and ``NEAR`` read as zero of
-their sign. For example, w = +0, w = -0, a negative w and w = -infinity are
-dropped whatever ``NEAR`` holds, while w = ``NEAR`` and w = +infinity are
-kept. ``NEAR`` = +0, -0, a subnormal, a negative value or a NaN of either sign
-drops no Gaussian with w > 0, as the node test also reads a NaN ``NEAR`` as
-0. A NaN w is kept and sent as in the base design. The arithmetic only
-produces the positive NaN 0x7FC00000, and a NaN w with its sign bit set would
-be dropped like a negative w.
+depth field of the splat) is below ``NEAR`` in an ordered FP32 compare.
+Subnormal values of w and ``NEAR`` read as zero of their sign, so -0 equals
++0, and nothing is dropped when w or ``NEAR`` is a NaN. A Gaussian that is not
+below ``NEAR`` is sent as in the base design, so with ``NEAR`` = +0 a w of +0
+or -0 gives a splat that is not valid (the empty box and zero conic), while
+w = -0.5 is dropped. With ``NEAR`` = -100.0, w = -37.25 is sent and
+w = -infinity is dropped, and w = +infinity is never dropped.
 
 A dropped Gaussian is retired like an accepted one, at most two cycles after
 it reaches the output buffer: it leaves its context's count of Gaussians not

@@ -2360,8 +2360,9 @@ they use.
   changes the decide-and-push logic inside the traversal loop.
 * Near-depth cull. A Gaussian whose view depth w is below ``NEAR`` is dropped
   at the splat output instead of being sent, and the sticky flag
-  ``STATUS[4]`` records the drop. The compare is signed, so a Gaussian behind
-  the camera (w at or below zero) is dropped too. This changes the splat count
+  ``STATUS[4]`` records the drop. The compare is an ordered FP32 compare in
+  which subnormals read as zero of their sign, so -0 equals +0 and a NaN on
+  either side drops nothing. This changes the splat count
   that the binning unit budgets for. A dropped Gaussian is retired like an
   accepted one: it leaves its context's count of Gaussians not yet accepted,
   so its chunk still completes, is counted in ``CHUNKS_DONE`` and raises its

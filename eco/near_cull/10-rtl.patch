@@ -41,8 +41,8 @@ diff -uN a/rtl/pcu_out.sv b/rtl/pcu_out.sv
  // splat_ready only enables the head load and the valid and sent flops in the cycle
  // it is sampled. The stall to the projection is registered, so it is raised as soon
  // as the buffer could fill without counting on a transfer at the port.
-+// A record whose depth is zero, negative or below NEAR never becomes valid in the
-+// buffer. It retires through sent in the first cycle without a transfer at the port.
++// A record whose depth is below NEAR never becomes valid in the buffer. It retires
++// through sent in the first cycle without a transfer at the port.
  
  module pcu_out (
      input  logic         clk,
@@ -64,31 +64,43 @@ diff -uN a/rtl/pcu_out.sv b/rtl/pcu_out.sv
  );
  
      logic         head_valid;
-@@ -32,6 +36,23 @@
+@@ -32,6 +36,35 @@
      logic head_load;
      logic skid_load;
  
 +    // Near-depth cull
 +    logic [31:0] depth;
-+    logic        near_nan;
++    logic        depth_zero;
++    logic        near_zero;
++    logic        depth_negative;
++    logic        near_negative;
++    logic        unordered;
 +    logic        below_near;
 +    logic        keep;
 +    logic        drop;
 +    logic        drop_wait;
 +
-+    assign depth      = p_splat[127:96];
-+    assign near_nan   = (cfg_near[30:23] == 8'hFF) && (cfg_near[22:0] != 23'd0);
-+    assign below_near = depth[31] || (depth[30:23] == 8'd0)
-+                        || (!cfg_near[31] && !near_nan && (depth[30:0] < cfg_near[30:0]));
-+    assign keep       = p_valid & ~below_near;
-+    assign drop       = p_valid & below_near;
++    // Ordered compare, with subnormals read as zero of their sign
++    assign depth          = p_splat[127:96];
++    assign depth_zero     = depth[30:23] == 8'd0;
++    assign near_zero      = cfg_near[30:23] == 8'd0;
++    assign depth_negative = depth[31] & ~depth_zero;
++    assign near_negative  = cfg_near[31] & ~near_zero;
++    assign unordered      = ((depth[30:23] == 8'hFF) && (depth[22:0] != 23'd0))
++                            || ((cfg_near[30:23] == 8'hFF) && (cfg_near[22:0] != 23'd0));
++    assign below_near     = ~unordered
++                            & ((depth_negative & ~near_negative)
++                               | (~depth_negative & ~near_negative & ~near_zero & (depth[30:0] < cfg_near[30:0]))
++                               | (depth_negative & near_negative & (depth[30:0] > cfg_near[30:0])));
++    assign keep           = p_valid & ~below_near;
++    assign drop           = p_valid & below_near;
 +
 +    // The data entries still load on p_valid, which keeps the compare off the clock
 +    // gate enables. A dropped record only lands in an entry that stays invalid.
      assign splat_valid = head_valid & ~rst;
      assign taken       = splat_valid & splat_ready;
      assign head_load   = (~head_valid | taken) & (skid_valid | p_valid);
-@@ -44,20 +65,26 @@
+@@ -44,20 +77,26 @@
              skid_valid <= 1'b0;
              out_stall  <= 1'b0;
              sent       <= 1'b0;
@@ -120,7 +132,7 @@ diff -uN a/rtl/pcu_out.sv b/rtl/pcu_out.sv
      end
  
      // Head entry, drives the port
-@@ -90,7 +117,7 @@
+@@ -90,7 +129,7 @@
          skid_ctx  <= p_ctx;
      end
  
@@ -129,7 +141,7 @@ diff -uN a/rtl/pcu_out.sv b/rtl/pcu_out.sv
  
      // Port and buffer checks
      property hold_until_taken;
-@@ -107,4 +134,7 @@
+@@ -107,4 +146,7 @@
      assert property (@(posedge clk) disable iff (rst !== 1'b0) p_valid && skid_valid |-> taken)
          else $error("output buffer overflow");
  

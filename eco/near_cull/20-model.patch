@@ -153,13 +153,13 @@ diff -uN a/model/pcu_model.py b/model/pcu_model.py
  
  
 +def near_culled(depth, near):
-+    # At or behind the camera plane, or below a NEAR that is a number; subnormals read as zero,
-+    # and a NaN with the sign bit set counts as negative
++    # Below NEAR as an ordered compare, so a NaN on either side drops nothing and -0 equals
++    # +0; subnormals read as zero
 +    w = pcu_fp.value32(depth)
 +    plane = pcu_fp.value32(near)
-+    if math.isnan(w):
-+        return bool(depth >> 31)
-+    return w <= 0 or (not math.isnan(plane) and w < plane)
++    if math.isnan(w) or math.isnan(plane):
++        return False
++    return w < plane
 +
 +
  def project(config, tag, index, center, fields):

@@ -344,24 +344,24 @@ diff -uN a/tb/pcu_tb_pkg.sv b/tb/pcu_tb_pkg.sv
      return 0;
    endfunction
  
-+  // Near-depth cull: w at or below zero, or below a NEAR that is a number, with subnormals
-+  // read as zero. A NaN w is dropped only with its sign bit set.
++  // Near-depth cull: w below NEAR as an ordered compare, with subnormals read as zero, so a
++  // NaN on either side drops nothing and the two zeros are equal.
 +  function automatic bit near_dropped(logic [31:0] w, logic [31:0] near);
-+    bit w_zero;
-+    bit w_nan;
-+    bit near_nan;
-+    bit near_zero;
-+    w_zero = w[30:23] == 8'h00;
-+    w_nan = w[30:23] == 8'hFF && w[22:0] != 0;
-+    near_nan = near[30:23] == 8'hFF && near[22:0] != 0;
-+    near_zero = near[30:23] == 8'h00;
-+    if (w_nan)
-+      return w[31];
-+    if (w[31] || w_zero)
-+      return 1;
-+    if (near_nan || near[31] || near_zero)
++    bit w_negative;
++    bit near_negative;
++    logic [30:0] w_magnitude;
++    logic [30:0] near_magnitude;
++    w_magnitude = w[30:23] == 8'h00 ? 31'd0 : w[30:0];
++    near_magnitude = near[30:23] == 8'h00 ? 31'd0 : near[30:0];
++    w_negative = w[31] && w_magnitude != 0;
++    near_negative = near[31] && near_magnitude != 0;
++    if ((w[30:23] == 8'hFF && w[22:0] != 0) || (near[30:23] == 8'hFF && near[22:0] != 0))
 +      return 0;
-+    return w[30:0] < near[30:0];
++    if (w_negative != near_negative)
++      return w_negative;
++    if (w_negative)
++      return w_magnitude > near_magnitude;
++    return w_magnitude < near_magnitude;
 +  endfunction
 +
    function automatic string splat_text(splat_t s);
@@ -433,19 +433,19 @@ diff -uN a/tests/unit/out_tb.sv b/tests/unit/out_tb.sv
 +    int           drop_retired = 0;
 +    int           drop_wait_seen = 0;
 +
-+    // Near-depth cull: w at or below zero, or below a NEAR that is a number, subnormals read
-+    // as zero; a NaN w is dropped only with its sign bit set
++    // Near-depth cull: w below NEAR, ordered, with subnormals read as zero
 +    function automatic bit near_dropped(logic [31:0] w, logic [31:0] near);
-+        if (w[30:23] == 8'hFF && w[22:0] != 23'd0) begin
-+            return w[31];
-+        end
-+        if (w[31] || w[30:23] == 8'h00) begin
-+            return 1'b1;
-+        end
-+        if ((near[30:23] == 8'hFF && near[22:0] != 23'd0) || near[31] || near[30:23] == 8'h00) begin
++        logic [30:0] w_magnitude;
++        logic [30:0] near_magnitude;
++        w_magnitude = w[30:23] == 8'h00 ? 31'd0 : w[30:0];
++        near_magnitude = near[30:23] == 8'h00 ? 31'd0 : near[30:0];
++        if ((w[30:23] == 8'hFF && w[22:0] != 23'd0) || (near[30:23] == 8'hFF && near[22:0] != 23'd0)) begin
 +            return 1'b0;
 +        end
-+        return w[30:0] < near[30:0];
++        if ((w[31] && w_magnitude != 0) != (near[31] && near_magnitude != 0)) begin
++            return w[31] && w_magnitude != 0;
++        end
++        return (w[31] && w_magnitude != 0) ? w_magnitude > near_magnitude : w_magnitude < near_magnitude;
 +    endfunction
 +
 +    function automatic logic [31:0] random_depth();

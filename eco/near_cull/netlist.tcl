@@ -1,5 +1,5 @@
-# Near-depth cull: a splat whose depth is zero, negative or below NEAR is
-# retired without a transfer, and the sticky flag STATUS[4] records it
+# Near-depth cull: a splat whose depth is below NEAR is retired without a
+# transfer, and the sticky flag STATUS[4] records it
 
 # Registers read by the output buffer
 # The registers have only an inverted output, so a name ending in _n
@@ -28,17 +28,92 @@ set reset_n [eco_tree_net $reset_tree 1 $head_valid u_out/cull_reset_n]
 set ready [eco_tree_net [[[ord::get_db_block] findBTerm splat_ready] getNet] 0 $head_valid u_out/cull_ready]
 set port_valid [eco_port_source splat_valid]
 
+# True depth bits
+foreach bit [array names depth_n] {
+    set depth($bit) [eco_inverse $depth_n($bit) u_out/cull_depth_$bit]
+}
+
+# Number test
+# A value is a number unless its exponent is all ones and its fraction is
+# not zero (a NaN). The test reads the inverted bits of either operand.
+proc number_test {inverted tag} {
+    upvar $inverted bits
+    set fraction_groups {}
+    foreach {group members} {0 {0 1 2 3 4} 1 {5 6 7 8 9} 2 {10 11 12 13 14} 3 {15 16 17 18} 4 {19 20 21 22}} {
+        set net [eco_new_net u_out/cull_${tag}_fraction_$group]
+        set pins {}
+        foreach pin {A B C D E} bit $members {
+            if {$bit ne ""} {
+                lappend pins $pin $bits($bit)
+            }
+        }
+        eco_cell AND[llength $members]x1_ASAP7_75t_R u_out/cull_${tag}_fraction_${group}_and [concat $pins [list Y $net]]
+        lappend fraction_groups $net
+    }
+    set fraction_zero [eco_new_net u_out/cull_${tag}_fraction_zero]
+    set exponent_clear [eco_new_net u_out/cull_${tag}_exponent_clear]
+    set number [eco_new_net u_out/cull_${tag}_number]
+    lassign $fraction_groups group_0 group_1 group_2 group_3 group_4
+    eco_cell AND5x1_ASAP7_75t_R u_out/cull_${tag}_fraction_zero_and5 \
+        [list A $group_0 B $group_1 C $group_2 D $group_3 E $group_4 Y $fraction_zero]
+    eco_cell OR5x1_ASAP7_75t_R u_out/cull_${tag}_exponent_clear_or5 \
+        [list A $bits(30) B $bits(29) C $bits(28) D $bits(27) E $bits(26) Y $exponent_clear]
+    eco_cell OR5x1_ASAP7_75t_R u_out/cull_${tag}_number_or5 \
+        [list A $fraction_zero B $exponent_clear C $bits(25) D $bits(24) E $bits(23) Y $number]
+    return $number
+}
+
+# The depth's NaN test sits beside its register, so that only its result
+# crosses to the compare
+set depth_number [number_test depth_n depth]
+
+# Signs and zeros
+# Subnormals read as zero of their sign. A depth is negative when its sign
+# is set and its exponent is not zero, and NEAR is positive when its sign is
+# clear and its exponent is not zero. The depth's test sits beside its
+# register too.
+set depth_exponent_high [eco_new_net u_out/cull_depth_exponent_high]
+set depth_exponent_low [eco_new_net u_out/cull_depth_exponent_low]
+set depth_negative [eco_new_net u_out/cull_depth_negative]
+set depth_not_negative [eco_new_net u_out/cull_depth_not_negative]
+eco_cell NAND4xp25_ASAP7_75t_R u_out/cull_depth_exponent_high_nand4 \
+    [list A $depth_n(30) B $depth_n(29) C $depth_n(28) D $depth_n(27) Y $depth_exponent_high]
+eco_cell NAND4xp25_ASAP7_75t_R u_out/cull_depth_exponent_low_nand4 \
+    [list A $depth_n(26) B $depth_n(25) C $depth_n(24) D $depth_n(23) Y $depth_exponent_low]
+eco_cell OA21x2_ASAP7_75t_R u_out/cull_depth_negative_oa21 \
+    [list A1 $depth_exponent_high A2 $depth_exponent_low B $depth(31) Y $depth_negative]
+eco_cell OAI21x1_ASAP7_75t_R u_out/cull_depth_not_negative_oai21 \
+    [list A1 $depth_exponent_high A2 $depth_exponent_low B $depth(31) Y $depth_not_negative]
+
+set compare_first [llength $::new_cells]
+set near_exponent_high [eco_new_net u_out/cull_near_exponent_high]
+set near_exponent_low [eco_new_net u_out/cull_near_exponent_low]
+set near_positive [eco_new_net u_out/cull_near_positive]
+eco_cell NAND4xp25_ASAP7_75t_R u_out/cull_near_exponent_high_nand4 \
+    [list A $near_n(30) B $near_n(29) C $near_n(28) D $near_n(27) Y $near_exponent_high]
+eco_cell NAND4xp25_ASAP7_75t_R u_out/cull_near_exponent_low_nand4 \
+    [list A $near_n(26) B $near_n(25) C $near_n(24) D $near_n(23) Y $near_exponent_low]
+eco_cell OA21x2_ASAP7_75t_R u_out/cull_near_positive_oa21 \
+    [list A1 $near_exponent_high A2 $near_exponent_low B $near_n(31) Y $near_positive]
+
 # Depth against NEAR
-# z(i) = depth[i:0] >= near[i:0] follows from z(i-1) = MAJ(depth[i], ~near[i], z(i-1)),
-# so the depth bits need their true value and NEAR only its complement. The
-# bits fall into five blocks that ripple side by side. Each upper block is
-# built for both values of its incoming z (set and clear), and the blocks are
-# joined in a tree: z = clear | (set & z below).
+# z(i) = depth[i:0] > near[i:0], or >= with a set incoming z, follows from
+# z(i-1) = MAJ(depth[i], ~near[i], z(i-1)), so the depth bits need their true
+# value and NEAR only its complement. The bits fall into five blocks that
+# ripple side by side. Each upper block is built for both values of its
+# incoming z (set and clear), and the blocks are joined in a tree:
+# z = clear | (set & z below). The lowest block starts from NEAR's sign
+# bit, so the one chain gives depth[30:0] >= near[30:0] when that bit is
+# clear and depth[30:0] > near[30:0] when it is set.
 proc ripple {first last carry tag} {
     upvar depth depth near_n near_n
     set net [eco_new_net u_out/cull_${tag}_$first]
-    eco_cell [expr {$carry ? "OR2x2_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}] u_out/cull_${tag}_${first}_gate \
-        [list A $depth($first) B $near_n($first) Y $net]
+    if {$carry in {0 1}} {
+        eco_cell [expr {$carry ? "OR2x2_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}] u_out/cull_${tag}_${first}_gate \
+            [list A $depth($first) B $near_n($first) Y $net]
+    } else {
+        eco_cell MAJx2_ASAP7_75t_R u_out/cull_${tag}_${first}_maj [list A $depth($first) B $near_n($first) C $carry Y $net]
+    }
     for {set bit [expr {$first + 1}]} {$bit <= $last} {incr bit} {
         set next [eco_new_net u_out/cull_${tag}_$bit]
         eco_cell MAJx2_ASAP7_75t_R u_out/cull_${tag}_${bit}_maj [list A $depth($bit) B $near_n($bit) C $net Y $next]
@@ -56,11 +131,7 @@ proc join_blocks {upper_set upper_clear lower_set lower_clear tag} {
     list $joined_set $joined_clear
 }
 
-foreach bit [array names depth_n] {
-    set depth($bit) [eco_inverse $depth_n($bit) u_out/cull_depth_$bit]
-}
-set compare_first [llength $::new_cells]
-set block_0 [ripple 0 5 1 block_0]
+set block_0 [ripple 0 5 $near_n(31) block_0]
 foreach {part first last} {1 6 11 2 12 17 3 18 23 4 24 30} {
     set block_set($part) [ripple $first $last 1 block_${part}_set]
     set block_clear($part) [ripple $first $last 0 block_${part}_clear]
@@ -68,75 +139,45 @@ foreach {part first last} {1 6 11 2 12 17 3 18 23 4 24 30} {
 lassign [join_blocks $block_set(2) $block_clear(2) $block_set(1) $block_clear(1) blocks_2_1] set_2_1 clear_2_1
 lassign [join_blocks $block_set(4) $block_clear(4) $block_set(3) $block_clear(3) blocks_4_3] set_4_3 clear_4_3
 set middle [eco_new_net u_out/cull_z_17]
-set not_below [eco_new_net u_out/cull_z_30]
-set below_magnitude [eco_new_net u_out/cull_below_magnitude]
+set magnitude [eco_new_net u_out/cull_z_30]
+set magnitude_n [eco_new_net u_out/cull_z_30_n]
 eco_cell AO21x1_ASAP7_75t_R u_out/cull_z_17_ao21 [list A1 $set_2_1 A2 $block_0 B $clear_2_1 Y $middle]
-eco_cell AO21x1_ASAP7_75t_R u_out/cull_z_30_ao21 [list A1 $set_4_3 A2 $middle B $clear_4_3 Y $not_below]
-eco_cell AOI21x1_ASAP7_75t_R u_out/cull_below_magnitude_aoi21 \
-    [list A1 $set_4_3 A2 $middle B $clear_4_3 Y $below_magnitude]
+eco_cell AO21x1_ASAP7_75t_R u_out/cull_z_30_ao21 [list A1 $set_4_3 A2 $middle B $clear_4_3 Y $magnitude]
+eco_cell AOI21x1_ASAP7_75t_R u_out/cull_z_30_n_aoi21 [list A1 $set_4_3 A2 $middle B $clear_4_3 Y $magnitude_n]
 
-# NEAR is a number unless its exponent is all ones and its fraction is not
-# zero (a NaN)
-set exponent_clear_high [eco_new_net u_out/cull_near_exponent_high]
-set exponent_clear_low [eco_new_net u_out/cull_near_exponent_low]
-eco_cell OR4x1_ASAP7_75t_R u_out/cull_near_exponent_high_or4 \
-    [list A $near_n(30) B $near_n(29) C $near_n(28) D $near_n(27) Y $exponent_clear_high]
-eco_cell OR4x1_ASAP7_75t_R u_out/cull_near_exponent_low_or4 \
-    [list A $near_n(26) B $near_n(25) C $near_n(24) D $near_n(23) Y $exponent_clear_low]
-set fraction_groups {}
-foreach {group bits} {0 {0 1 2 3 4} 1 {5 6 7 8 9} 2 {10 11 12 13 14} 3 {15 16 17 18} 4 {19 20 21 22}} {
-    set net [eco_new_net u_out/cull_near_fraction_$group]
-    set pins {}
-    foreach pin {A B C D E} bit $bits {
-        if {$bit ne ""} {
-            lappend pins $pin $near_n($bit)
-        }
-    }
-    eco_cell AND[llength $bits]x1_ASAP7_75t_R u_out/cull_near_fraction_${group}_and [concat $pins [list Y $net]]
-    lappend fraction_groups $net
-}
-set fraction_zero [eco_new_net u_out/cull_near_fraction_zero]
-set near_number [eco_new_net u_out/cull_near_number]
-lassign $fraction_groups group_0 group_1 group_2 group_3 group_4
-eco_cell AND5x1_ASAP7_75t_R u_out/cull_near_fraction_zero_and5 \
-    [list A $group_0 B $group_1 C $group_2 D $group_3 E $group_4 Y $fraction_zero]
-eco_cell OR3x1_ASAP7_75t_R u_out/cull_near_number_or3 \
-    [list A $fraction_zero B $exponent_clear_high C $exponent_clear_low Y $near_number]
+set near_number [number_test near_n near]
 
-# The compare and the NaN test sit beside the NEAR register. Their depth
+# The compare and the NEAR tests sit beside the NEAR register. Their depth
 # inputs then come over the long wires, from inverters that repair can size,
 # where NEAR would need buffers behind its registers' weak outputs.
 eco_anchor [lrange $::new_cells $compare_first end] [eco_register {u_regs/cfg_near[16]$*}]
 
 # Keep and drop
-#   below = depth[31] | depth exponent zero | (~near[31] & ~NaN & depth[30:0] < near[30:0])
+#   below = negative & depth_number & (near_number & ~near[31] | depth[30:0] > near[30:0])
+#           | ~negative & near_number & near_positive & depth[30:0] < near[30:0]
 #   keep  = p_valid & ~below,  drop = p_valid & below,  with p_valid = valid_splat & ~out_stall
-# The terms that do not wait for the compare are formed first, so that keep
-# and drop are one gate behind it.
-set exponent_zero_high [eco_new_net u_out/cull_depth_exponent_high]
-set exponent_zero_low [eco_new_net u_out/cull_depth_exponent_low]
-set below_early [eco_new_net u_out/cull_below_early]
-set near_limit_n [eco_new_net u_out/cull_near_limit_n]
+# The compare's result serves as > only where NEAR's sign is set, and as >=
+# only where it is clear. A NaN has the largest magnitude, so the compare
+# alone keeps a positive NaN depth, and a negative depth against a negative
+# NaN NEAR. The terms that do not wait for the compare are formed first, so
+# that drop is one gate behind it and keep two.
 set result [eco_new_net u_out/cull_result]
-set result_n [eco_new_net u_out/cull_result_n]
-set keep_early [eco_new_net u_out/cull_keep_early]
-set drop_late [eco_new_net u_out/cull_drop_late]
-set keep [eco_new_net u_out/cull_keep]
+set drop_below [eco_new_net u_out/cull_drop_below]
+set drop_above [eco_new_net u_out/cull_drop_above]
+set drop_sign [eco_new_net u_out/cull_drop_sign]
 set drop_n [eco_new_net u_out/cull_drop_n]
-eco_cell AND4x1_ASAP7_75t_R u_out/cull_depth_exponent_high_and4 \
-    [list A $depth_n(30) B $depth_n(29) C $depth_n(28) D $depth_n(27) Y $exponent_zero_high]
-eco_cell AND4x1_ASAP7_75t_R u_out/cull_depth_exponent_low_and4 \
-    [list A $depth_n(26) B $depth_n(25) C $depth_n(24) D $depth_n(23) Y $exponent_zero_low]
-eco_cell AO21x1_ASAP7_75t_R u_out/cull_below_early_ao21 \
-    [list A1 $exponent_zero_high A2 $exponent_zero_low B $depth(31) Y $below_early]
-eco_cell NAND2x1_ASAP7_75t_R u_out/cull_near_limit_n_nand2 [list A $near_n(31) B $near_number Y $near_limit_n]
+set keep [eco_new_net u_out/cull_keep]
 eco_cell AND2x2_ASAP7_75t_R u_out/cull_result_and2 [list A $result_valid B $stall_n Y $result]
-eco_cell NAND2x1_ASAP7_75t_R u_out/cull_result_n_nand2 [list A $result_valid B $stall_n Y $result_n]
-eco_cell NOR2x1_ASAP7_75t_R u_out/cull_keep_early_nor2 [list A $below_early B $result_n Y $keep_early]
-eco_cell AND3x1_ASAP7_75t_R u_out/cull_drop_late_and3 [list A $result B $near_n(31) C $near_number Y $drop_late]
-eco_cell OA21x2_ASAP7_75t_R u_out/cull_keep_oa21 [list A1 $not_below A2 $near_limit_n B $keep_early Y $keep]
-eco_cell AOI22x1_ASAP7_75t_R u_out/cull_drop_n_aoi22 \
-    [list A1 $result A2 $below_early B1 $drop_late B2 $below_magnitude Y $drop_n]
+set drop_first [llength $::new_cells]
+eco_cell AND4x1_ASAP7_75t_R u_out/cull_drop_below_and4 \
+    [list A $result B $near_number C $depth_not_negative D $near_positive Y $drop_below]
+eco_cell AND3x1_ASAP7_75t_R u_out/cull_drop_above_and3 [list A $result B $depth_number C $depth_negative Y $drop_above]
+eco_cell AND5x1_ASAP7_75t_R u_out/cull_drop_sign_and5 \
+    [list A $result B $depth_number C $near_number D $depth_negative E $near_n(31) Y $drop_sign]
+eco_cell AOI221x1_ASAP7_75t_R u_out/cull_drop_n_aoi221 \
+    [list A1 $drop_below A2 $magnitude_n B1 $drop_above B2 $magnitude C $drop_sign Y $drop_n]
+eco_anchor [lrange $::new_cells $drop_first end] [eco_register {u_regs/cfg_near[16]$*}]
+eco_cell AND2x2_ASAP7_75t_R u_out/cull_keep_and2 [list A $result B $drop_n Y $keep]
 
 # Output buffer
 #   taken  = splat_valid & splat_ready, with splat_valid = head_valid & ~rst
