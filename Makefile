@@ -222,21 +222,20 @@ SIGNOFF_pcu_eco_a_LAYOUT     = build/eco/stack_fallback/layout
 SIGNOFF_pcu_eco_b_LAYOUT     = build/eco/near_cull/layout
 SIGNOFF_pcu_900_LAYOUT       = $(GRADE_BUILD)
 SIGNOFF_pcu_compact_LAYOUT   = $(COMPACT_BUILD)
-SIGNOFF_pcu_compact_eco_c_LAYOUT = $(METAL_BUILD)/layout
+SIGNOFF_pcu_compact_eco_c_LAYOUT = $(IRQ_BUILD)
 SIGNOFF_pcu_lp_LAYOUT        = $(LP_BUILD)
 SIGNOFF_MAKE                 = $(or $(SIGNOFF_$(1)_MAKE),$(MAKE) --no-print-directory)
 SIGNOFF_pcu_900_MAKE         = $(GRADE_MAKE) XSIM_DESIGN=$(GRADE_BUILD)/design.json
 SIGNOFF_pcu_compact_MAKE     = $(COMPACT_MAKE) XSIM_DESIGN=$(COMPACT_BUILD)/design.json
-# The changed derivative's checks run in the derivative's folder, whose
-# stages they must not rebuild, with the changed RTL's design description.
-SIGNOFF_pcu_compact_eco_c_MAKE = $(COMPACT_MAKE) XSIM_DESIGN=$(METAL_BUILD)/design.json
+SIGNOFF_pcu_compact_eco_c_MAKE = $(IRQ_MAKE) XSIM_DESIGN=$(METAL_BUILD)/design.json
 SIGNOFF_pcu_lp_MAKE          = $(LP_MAKE) XSIM_DESIGN=$(LP_BUILD)/design.json
 SIGNOFF_FLOORPLAN            = python3 scripts/check_floorplan.py --lef-dir $(LEF_DIR) \
     $(or $(SIGNOFF_$(1)_FLOORPLAN),--config $(FLOW_CONFIG) --floorplan $(BUILD)/floorplan.def)
 SIGNOFF_pcu_900_FLOORPLAN    = --config $(GRADE_FLOW_CONFIG) --floorplan $(GRADE_BUILD)/floorplan.def
 SIGNOFF_pcu_compact_FLOORPLAN = --config $(COMPACT_FLOW_CONFIG) --floorplan $(COMPACT_BUILD)/floorplan.def \
     --pin-order $(BUILD)/final.def
-SIGNOFF_pcu_compact_eco_c_FLOORPLAN = $(SIGNOFF_pcu_compact_FLOORPLAN)
+SIGNOFF_pcu_compact_eco_c_FLOORPLAN = --config $(COMPACT_FLOW_CONFIG) --floorplan $(IRQ_BUILD)/floorplan.def \
+    --pin-order $(BUILD)/final.def
 SIGNOFF_pcu_lp_FLOORPLAN     = --config $(LP_FLOW_CONFIG) --floorplan $(LP_BUILD)/floorplan.def
 # The revisions that keep the base's slot are held to its final layout.
 SIGNOFF_SAME_SLOT            = pcu_eco_a pcu_eco_b pcu_900 pcu_lp
@@ -249,7 +248,7 @@ FINAL_CHECKS = xsim scan-sim vt-share
 SIGNOFF_JOBS    ?= 1
 SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-views compact-final-image metal \
+signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-views compact-final-image irq-views \
     lp-views lp-final-image
 	mkdir -p build/signoff; failed=""; \
 	$(MAKE) --no-print-directory readiness || failed="$$failed readiness"; \
@@ -265,9 +264,8 @@ signoff: views handoff $(BUILD)/final.png grade-views grade-final-image compact-
 	$(MAKE) --no-print-directory handoff-order-bad || failed="$$failed pcu_compact:handoff-order-bad"; \
 	$(MAKE) --no-print-directory compact-spares || failed="$$failed pcu_compact:spares"; \
 	$(MAKE) --no-print-directory compact-spares-bad || failed="$$failed pcu_compact:spares-bad"; \
-	$(MAKE) --no-print-directory metal-equiv || failed="$$failed pcu_compact_eco_c:equiv"; \
-	$(MAKE) --no-print-directory metal-equiv-bad || failed="$$failed pcu_compact_eco_c:equiv-bad"; \
-	$(MAKE) --no-print-directory metal-spares || failed="$$failed pcu_compact_eco_c:spares"; \
+	$(MAKE) --no-print-directory irq-equiv-final || failed="$$failed pcu_compact_eco_c:equiv"; \
+	$(MAKE) --no-print-directory irq-spares || failed="$$failed pcu_compact_eco_c:spares"; \
 	$(MAKE) --no-print-directory lp-equiv-final || failed="$$failed pcu_lp:equiv"; \
 	$(MAKE) --no-print-directory bench-stack-rules || failed="$$failed bench-stack-rules"; \
 	$(foreach revision,$(SIGNOFF_REVISIONS), \

@@ -1,14 +1,25 @@
-=============================================
-Change note: near-drop interrupt, metal only
-=============================================
+===================================
+Change note: near-drop interrupt
+===================================
 
 The near-drop interrupt is the first late change on the derivative
-``pcu_compact``, made in metal alone on its routed layout with spare cells.
-A near-depth drop, which sets the sticky flag ``STATUS[4]``, now also sets
-``NEAR_DROP``, bit 3 of ``IRQ_STATUS``, and raises ``irq`` when bit 3 of
-``IRQ_ENABLE`` is set. The revision is ``pcu_compact-eco_c``, signed off with
-``signoff/pcu_compact_eco_c.toml``, and it carries both earlier changes. The
-interface document gives the bit's timing and its behaviour under each reset.
+``pcu_compact``. A near-depth drop, which sets the sticky flag ``STATUS[4]``,
+also sets ``NEAR_DROP``, bit 3 of ``IRQ_STATUS``, and raises ``irq`` when bit
+3 of ``IRQ_ENABLE`` is set. The revision is ``pcu_compact-eco_c``, signed off
+with ``signoff/pcu_compact_eco_c.toml``, and it carries both earlier changes.
+The interface document gives the bit's timing and its behaviour under each
+reset.
+
+The revision is laid out from the RTL with all three patches by the
+derivative's own flow, settings and constraints, spares included, and takes
+the derivative's slot, pins and pin order (``make irq``, build folder
+``build/pcu_compact_eco_c``). The change was first made in metal alone on the
+derivative's routed layout, from its spare cells, as the sections The hand
+patch to Results describe. That edit finds its nets in the derivative's
+synthesized netlist, and the derivative was synthesized and laid out again
+with the corrected near-depth compare, so the edit is no longer part of the
+build. ``make metal`` runs it at release 1.4 (commit 406fc85), where it
+rebuilds the signed-off DEF (SHA-1 ``53d7759e``, run r31).
 
 RTL change
 ==========

@@ -9,8 +9,8 @@ HANDOFF_WORK ?= build/handoff-work
 # changes, and so do the 900 MHz grade and the derivative. Each revision
 # also names the abstract that its pins are held to: the grade and the ECO
 # revision keep the base's pins and outline, and the derivative keeps the
-# base's pins on their edges and in their order. The changed derivative,
-# made in metal alone, keeps the derivative's pins, pin order and outline.
+# base's pins on their edges and in their order. The derivative with the
+# near-drop interrupt keeps the derivative's pins, pin order and outline.
 # The low-power revision keeps the base's pins and outline.
 HANDOFF_REVISIONS = base eco grade compact compact_eco_c lp
 
@@ -47,11 +47,11 @@ HANDOFF_compact_DEPS    ?= compact-gds
 HANDOFF_compact_SDC     ?= constraints/pcu_compact_
 HANDOFF_compact_PINS    ?= --pin-order $(HANDOFF)/base/pcu.lef
 
-HANDOFF_compact_eco_c_ODB     ?= $(METAL_BUILD)/layout/final.odb
-HANDOFF_compact_eco_c_DEF     ?= $(METAL_BUILD)/layout/final.def
-HANDOFF_compact_eco_c_GDS     ?= $(METAL_BUILD)/layout/final.gds
-HANDOFF_compact_eco_c_NETLIST ?= $(METAL_BUILD)/layout/results/asap7/pcu/base/6_final.v
-HANDOFF_compact_eco_c_DEPS    ?= metal
+HANDOFF_compact_eco_c_ODB     ?= $(IRQ_BUILD)/final.odb
+HANDOFF_compact_eco_c_DEF     ?= $(IRQ_BUILD)/final.def
+HANDOFF_compact_eco_c_GDS     ?= $(IRQ_BUILD)/final.gds
+HANDOFF_compact_eco_c_NETLIST ?= $(IRQ_BUILD)/results/asap7/pcu/base/6_final.v
+HANDOFF_compact_eco_c_DEPS    ?= irq-gds
 HANDOFF_compact_eco_c_SDC     ?= constraints/pcu_compact_
 HANDOFF_compact_eco_c_PINS    ?= --same-pins $(HANDOFF)/compact/pcu.lef --pin-order $(HANDOFF)/base/pcu.lef
 

@@ -1,4 +1,4 @@
-# Near-drop interrupt, a metal-only change on the routed derivative
+# Derivative with the near-drop interrupt, laid out from the RTL with all three changes
 include = "signoff/pcu_compact.limits.toml"
 name = "pcu_compact-eco_c"
 design = "build/eco/near_irq/design.json"
@@ -7,43 +7,22 @@ patience = 3
 # The two functional clocks come from one source and are timed together
 related_clocks = [["core_clk", "axi_clk"]]
 
-# Build folders of the derivative and of this change (-D compact=... for a trial)
+# Build folders of the derivative and of this revision (-D compact=... for a trial)
 [vars]
 compact = "build/pcu_compact"
-eco = "build/eco/near_irq"
+layout = "build/pcu_compact_eco_c"
 
 [files]
-synth = "$eco/synth/pcu.v"
-def = "$eco/layout/final.def"
-gds = "$eco/layout/final.gds"
+synth = "$layout/synth/pcu.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
-# The change uses spare cells alone, so every cell and fill cell stays where
-# it was, and the masks from V5 up are those of the derivative
+# The revision takes the derivative's slot: its ports, pins, pin order and
+# outline
 [frozen]
 start = "$compact/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "V6", "V7", "V8", "V9", "M6", "M7", "M8", "M9"]
-reason = "a change after the base layers are made must be done in metal alone, and the upper masks are kept so that only M1 to M5 and V1 to V4 are made again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the revision replaces the derivative in the same slot of the cost-down part"
 
 [[mode]]
 name = "func"
