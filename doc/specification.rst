@@ -892,6 +892,18 @@ than 3 / ``GAUSS_INTERVAL`` Gaussians per tested node and with their Gaussian
 leaves spread out rather than in groups of many siblings. The Gaussian rate
 needs ``splat_ready`` high and a Gaussian always waiting in the fetch.
 
+The node rate also needs hierarchies wide enough for the pop rules (see
+Traversal). More than one node is in flight only while more than 16 stack
+entries are free and unreserved. A chunk whose nodes descend with few
+children holds a range for each level and a reservation for each node in
+flight, so it reaches that bound and its pops then wait for the node in
+flight. On four back-to-back full chunks (512 nodes and 80 Gaussians each,
+complete trees numbered breadth first) the block tests one node every 4.457
+cycles with two children per descending node, 3.338 with three, 3.005 with
+four and 3.000 with five to eight (run r32). One node every 3 cycles is
+therefore met on hierarchies of five or more children per node, as in the
+workload, and missed on narrower ones.
+
 The testbench's workload run (``+test=workload``) streams at least three
 back-to-back full chunks under one setting. It measures the node interval as
 core cycles per node test over at least 1,000 node tests, in a stretch in

@@ -335,3 +335,12 @@ produce the figure.
      - 0
      - pass on 124 of 620 windows (base)
      - DEFs equal to the signed-off ones
+   * - `r32 <r32-node-rate-narrow.rst>`_
+     - Node rate on complete trees of 2, 3, 4 and 5 to 8 children per node, four full chunks back to back: 4.457, 3.338, 3.005 and 3.000 cycles per node test; pops held by the stack load bound
+     - 8c627c2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
