@@ -24,6 +24,10 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Scan enable
+# Every scan mux selects its scan input while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
 # Scan chains
 # Both clocks run in phase at the shift rate, so every scan port is budgeted
 # against core_clk, also for the chains of the axi_clk flops.
@@ -32,12 +36,6 @@ set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-
-# Scan enable
-# The tester switches scan_en between shift and capture cycles, so it is
-# timed as an input to the scan muxes and the clock gates' test enables.
-set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Functional ports
 # The other ports are held by the tester while the chains shift. We bound

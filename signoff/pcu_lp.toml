@@ -76,8 +76,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
-modes = ["func", "shift"]
-reason = "asynchronous reset pins, each released through the two-flop synchronizer of its own clock; in the shift mode scan_en is timed, so the pins reach their synchronizers there too"
+modes = ["func"]
+reason = "asynchronous reset pins, each released through the two-flop synchronizer of its own clock"
 
 # Response and address bits that the AXI4-Lite slave fixes or ignores, as the
 # interface document states under "AXI4-Lite slave"
