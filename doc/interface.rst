@@ -242,8 +242,8 @@ low until it has been released.
    * - ``scan_en``
      - in
      - 1
-     - shift
-     - 4.0 ns
+     - static
+     - None, not timed
      - None
      - None
    * - ``scan_in``
@@ -261,8 +261,9 @@ low until it has been released.
      - None
      - None
 
-``scan_en`` is low in functional operation, and the scan ports are timed only
-in shift mode. The chains are stitched in the layout, so in the RTL
+``scan_en`` is low in functional operation and high in shift mode, static in
+each, so no path from it is timed. The other scan ports are timed only in
+shift mode. The chains are stitched in the layout, so in the RTL
 ``scan_out`` is driven low and ``scan_in`` is unused.
 
 A reset input is held low for at least the minimum length given in the

@@ -1011,7 +1011,9 @@ Modes and scan
 --------------
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
-clocks at 10 ns in phase, both reset inputs held high). The block has full
+clocks at 10 ns in phase, both reset inputs held high). ``scan_en`` is static
+in each mode, held by case analysis in both modes' constraints, so it has no
+budget and no path from it is timed. The block has full
 scan in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched in the
 layout by location. No chain mixes ``core_clk`` and ``axi_clk`` flops, and the
 chains of each clock are about equal in length. No chain ends on a
@@ -1072,10 +1074,14 @@ budget covers that enable's fan-out.
      - ``axi_clk``
      - 1,250 ps
      - 1,210 ps
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - shift, 10 ns
      - 4.0 ns
      - 5.96 ns
+   * - ``scan_en``
+     - none, static in each mode
+     - none
+     - not timed
    * - SRAM read data to bank flop
      - ``core_clk``
      - none
