@@ -5,6 +5,7 @@
 # the changed nets again and keeps a round only where it gains.
 
 set_propagated_clock [all_clocks]
+source flow/slew_limit.tcl
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
