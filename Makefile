@@ -49,9 +49,11 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/pcu.v.inputs $(FLOW_SETTINGS) flow/outline.tcl f
 PLACE_INPUTS     = $(BUILD)/floorplan.def.inputs $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl \
                    flow/port_buffers.tcl tools/scan_enable.tcl $(PIN_PLACEMENT_DEF) $(PLACE_HOOKS)
 CTS_INPUTS       = $(BUILD)/placed.def.inputs $(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk \
-                   flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/clock_report.tcl
-GRT_INPUTS       = $(BUILD)/cts.def.inputs $(FLOW_SETTINGS) flow/global_route.tcl flow/global_route_report.tcl
-ROUTE_INPUTS     = $(BUILD)/grt.def.inputs $(FLOW_SETTINGS) tools/routed_repair.tcl
+                   flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/clock_report.tcl \
+                   flow/slew_limit.tcl
+GRT_INPUTS       = $(BUILD)/cts.def.inputs $(FLOW_SETTINGS) flow/global_route.tcl flow/global_route_report.tcl \
+                   flow/slew_limit.tcl
+ROUTE_INPUTS     = $(BUILD)/grt.def.inputs $(FLOW_SETTINGS) tools/routed_repair.tcl flow/slew_limit.tcl
 FINAL_INPUTS     = $(BUILD)/route.def.inputs $(FLOW_SETTINGS) flow/final_report.tcl flow/final_timing.tcl
 GDS_INPUTS       = $(BUILD)/final.def.inputs
 VIEW_INPUTS      = $(BUILD)/final.def.inputs flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)

@@ -56,3 +56,9 @@ export CLOCK_BALANCE_LEAD = -60
 
 # Port buffers
 export POST_GLOBAL_PLACE_TCL = flow/port_buffers.tcl
+
+# Slew limit of the repairs
+# After fill, the final extraction put slew over the library's 320 ps on the
+# register file's fan-out trees (up to 18 ps), which the repairs had seen under it, so they
+# repair to a lower limit.
+export FLOW_MAX_SLEW = 300

@@ -28,3 +28,9 @@ export POST_GLOBAL_PLACE_TCL = flow/port_buffers.tcl
 # takes instead the net at that level whose driver lies nearest its pin
 # (run r30, pass 4 against pass 1).
 export SRAM_GATE_NEAREST_DRIVER = 1
+
+# Slew limit of the repairs
+# After fill, the final extraction put slew over the library's 320 ps on the
+# register file's fan-out trees and the scan enable tree (up to 47 ps), which the repairs had seen under it, so they
+# repair to a lower limit.
+export FLOW_MAX_SLEW = 300

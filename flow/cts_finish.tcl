@@ -168,6 +168,7 @@ for {set stage 0} {$stage < 12} {incr stage} {
 # constraints find once the tree is marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] slew_limit.tcl]
 estimate_parasitics -placement
 clock_report $::env(REPORTS_DIR)/4_clock_tree_built.rpt
 

@@ -12,3 +12,6 @@ set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
 # less, so that the long horizontal wires there find room above the cells.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+
+# Slew limit for the repairs after global routing
+source [file join [file dirname [info script]] slew_limit.tcl]
