@@ -34,3 +34,9 @@ export SRAM_GATE_NEAREST_DRIVER = 1
 # register file's fan-out trees and the scan enable tree (up to 47 ps), which the repairs had seen under it, so they
 # repair to a lower limit.
 export FLOW_MAX_SLEW = 300
+
+# Scan enable tree
+# Routed, one inverter of the tree put 465 ps of slew on its two flops where
+# the tree step had estimated it under 65% of the limit, so the tree step
+# keeps 70% of the limit in hand here.
+export SCAN_ENABLE_SLEW_MARGIN = 70
