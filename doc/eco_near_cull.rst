@@ -55,12 +55,27 @@ The cone
 ========
 
 ``eco/near_cull/netlist.tcl`` builds the compare by hand from the depth
-field and ``cfg_near`` registers: a chain of majority gates in five blocks,
-each upper block built for both values of its incoming carry and joined in a
-tree, with the NaN test of ``NEAR``. It needs only the inverted ``NEAR``
-bits, which the registers give, so it adds no inverters, and it sits beside
-the ``NEAR`` registers, with the depth bits coming over the long wires from
-inverters that repair can size. The output buffer's next-state logic (head
+field and ``cfg_near`` registers: a chain of majority gates over the
+magnitudes (bits 30 to 0) in five blocks, each upper block built for both
+values of its incoming carry and joined in a tree. The lowest block starts
+from the sign bit of ``NEAR``, so the one chain gives depth > ``NEAR`` where
+``NEAR`` is negative and depth >= ``NEAR`` otherwise, which is what each sign
+case needs:
+
+* a negative depth is dropped when ``NEAR`` is positive or zero, or when
+  ``NEAR`` is negative and the depth's magnitude is the greater
+* a depth that is not negative is dropped when ``NEAR`` is positive and the
+  depth's magnitude is the smaller
+* a depth or ``NEAR`` with a zero exponent counts as zero, and a NaN on
+  either side drops nothing. A NaN has the greatest magnitude, so the
+  compare alone keeps a positive NaN depth.
+
+The compare needs only the inverted ``NEAR`` bits, which the registers give,
+so it adds no inverters, and it sits beside the ``NEAR`` registers with the
+``NEAR`` tests. The depth bits come over the long wires from inverters that
+repair can size, and the depth's NaN and sign tests sit beside the depth
+register, so that only their results cross. ``drop`` is one gate behind the
+compare and ``keep`` two. The output buffer's next-state logic (head
 and skid valid, ``sent``, ``drop_wait``, ``near_drop`` and ``sent_ctx``) is
 written out gate by gate in the script. The splat counter's enable and the
 new sticky registers take their logic from the synthesized netlist of the
@@ -75,13 +90,11 @@ and the release run s6 failed the floorplan check on it.
 Results
 =======
 
-The layout stage reports its edit, and the sign-off run s6b (the layout of
-commit 496687c, with the release bars) judged the result against the
-stack-full fallback of run s5a with the same limits. It ended in ``SIGNOFF
-PASS`` (30 checks passed), and its figures matched the record of the first
-run of this change (s5b), which was made before the scan join was fixed.
+The layout stage reports its edit, and the sign-off run s26 judged the
+result against the stack-full fallback with the same limits. It ended in
+``SIGNOFF PASS`` (29 checks passed, the record written).
 
-.. list-table:: Cells, from sign-off's frozen check
+.. list-table:: Cells, from sign-off's frozen check (run s26)
    :header-rows: 1
 
    * - Added
@@ -89,65 +102,54 @@ run of this change (s5b), which was made before the scan join was fixed.
      - Resized
      - Moved
      - Nets routed again
-   * - 136
+   * - 144
      - 7
      - 31
      - 10
-     - 315
+     - 350
 
 The ports, pins, pin order and outline are unchanged, and the clock tree
 differs only by the six new sinks, which ``frozen.except`` lists. The limits
-are 150 cells added and 300 moved. Counted by name in the final DEF, 75 of
-the added cells form the compare with the zero and NaN tests, 25 the output
-buffer's new next-state logic with its two flops, 24 the register file's
-counter enable, sticky flag and read data with their four flops, and 12 sit
-at the top level: three gates taken from the synthesized netlist, five
-buffers that repair added for slew and four hold buffers on the new scan
-links. The seven removed cells are inverters and gates of the output
-buffer's old next-state logic that the new logic replaces.
+are 150 cells added and 300 moved. Counted by name in the final DEF, 93 of
+the added cells form the compare with its NaN, sign and zero tests and the
+keep and drop terms, 17 the output buffer's new next-state logic with its two
+flops, 24 the register file's counter enable, sticky flag and read data with
+their four flops, and 10 sit at the top level: three gates taken from the
+synthesized netlist and seven buffers that repair added for slew. The seven
+removed cells are inverters and gates of the output buffer's old next-state
+logic that the new logic replaces.
 
 .. list-table:: Worst slack in ps, from the sign-off command
    :header-rows: 1
 
    * - Check
      - Before (run s5a)
-     - After (run s6b)
+     - After (run s26)
    * - Setup, func, slow corner
      - +59.1
-     - +59.1
-   * - Setup, func, fast corner
-     - +396.8
-     - +396.6
+     - +48.7
    * - Hold, func, slow corner
      - +21.7
      - +21.7
    * - Hold, func, fast corner
      - +9.1
-     - +9.5
+     - +4.9
    * - Setup, shift, slow corner
      - +1143.5
-     - +1145.4
-   * - Setup, shift, fast corner
-     - +1189.5
-     - +1193.0
-   * - Hold, shift, slow corner
-     - +21.7
-     - +21.7
+     - +1144.7
    * - Hold, shift, fast corner
      - +9.1
-     - +9.5
+     - +4.9
 
-In the router's extraction on the earlier base the compare-to-``sent`` path
-had +56.5 ps left. Equivalence of the final netlist with the resynthesized
-RTL of both patches is proved for all 13,710 registers, 236 outputs and
-1,284 macro inputs (sign-off ``equiv``), and the ``rtl`` check passes with
-567 of 42,677 points resting on random cycles. The scan chains hold 13,710
-flops, with the core-clock chains at 1,798 and 1,799 flops. Static drop is
-9.39 mV (1.49% of 0.63 V), power 63.5 mW, coverage 98.5% of lines and
-97.9% of branches, and mutants 26 of 30 (20 of 20 in control logic). The
-new survivor is a mutant of the Gaussian fetch's context-busy compare
-(``pcu_gfetch.sv`` line 272), which the base's bench catches; the other three
-are the base's.
+The worst setup path runs from the depth field through the compare to
+``sent``. The worst hold path at FF is the new scan link into
+``u_out/near_drop`` (from ``u_regs/cfg_row_c[13]``). Equivalence of the
+final netlist with the resynthesized RTL of both patches is proved for all
+13,710 registers, 236 outputs and 1,284 macro inputs (sign-off ``equiv``),
+and the ``rtl`` check proves 13,178 of 13,763 registers, with 585 of 42,677
+points resting on random cycles. Static drop is 9.38 mV (1.49% of 0.63 V),
+power 63.5 mW, coverage 98.5% of lines and 97.9% of branches, and mutants
+28 of 30 (20 of 20 in control logic); the two survivors are the base's.
 
 Equivalence reference
 =====================
@@ -155,36 +157,40 @@ Equivalence reference
 As for the stack-full fallback, the reference is the Makefile's own
 synthesis of the copy with both patches, with the base's script, constraints,
 libraries, barred cells, kept hierarchy and register policy, so that its
-13,710 registers pair with the layout's by name and polarity. It has 72,605
-cells (sign-off counts 72,593) against the base's 73,904 (73,892). The
-cause is the one given in the stack-full fallback's note: any live change of
-the logic moves where synthesis ends its trade of spare time for area, and
-the base's run ended with more cells and 10 ps of its estimate unspent. The
-near-depth cull alone on the base gives 72,313 cells, the fallback alone
-72,233 (run r20). Only equality with the patched RTL, which the ``rtl``
+13,710 registers pair with the layout's by name and polarity. Sign-off
+counts 72,463 cells in it (run s26) against the base's 73,892. The cause is
+the one given in the stack-full fallback's note: any live change of the
+logic moves where synthesis ends its trade of spare time for area, and the
+base's run ended with more cells and 10 ps of its estimate unspent (run
+r20). Only equality with the patched RTL, which the ``rtl``
 check proves, enters the proof.
 
 Tests
 =====
 
-* ``+test=near`` (patched copy): seven cases under ``NEAR`` = 4.0, +0, -0,
-  -1, NaN, -NaN and a subnormal, each with depths below (0x407FFFFF), equal to
-  and just above (0x40800001) ``NEAR``, and +0, -0, -4, +infinity, -infinity,
-  NaN, 10, 1 and 2^-8. The 4.0 case adds a chunk of four nodes whose 18
-  Gaussians are all dropped, which must complete, count in ``CHUNKS_DONE`` and
-  raise its events, and a chunk of alternately kept and dropped Gaussians sent
-  back to back under 40% ``splat_ready``. Every chunk's splat set, the growth
-  of ``SPLATS_SENT`` and ``STATUS[4]`` are checked.
+* ``+test=near`` (patched copy): a chunk of every kind of depth around
+  ``NEAR`` = 4.0 (below, equal, just above, +0, -0, -4, the infinities, NaN
+  and small positives), a chunk of four nodes whose 18 Gaussians are all
+  dropped, which must complete, count in ``CHUNKS_DONE`` and raise its
+  events, and a chunk of alternately kept and dropped Gaussians sent back to
+  back under 40% ``splat_ready``; then one chunk under each of ``NEAR`` = +0,
+  -0, -1.0, NaN, -NaN and the smallest subnormal (``near_zero``,
+  ``near_minus_zero``, ``near_negative``, ``near_nan``, ``near_minus_nan``,
+  ``near_subnormal``). Every chunk's splat set, the growth of ``SPLATS_SENT``
+  and ``STATUS[4]`` are checked.
 * A drop moved one core cycle at a time over 24 rounds against a W1C clear of
   ``STATUS[4]`` gives one clean step, as for ABORTED, and 16 rounds make a
   drop meet a transfer at the port.
-* The unit benches of the output buffer (six ``NEAR`` values, +infinity
-  included) and of the register file (a clear race of ``STATUS[4]``) pass.
-* Without the RTL patch, near, arith and trees fail with an unexpected
-  splat. In the patched copy arith drops four Gaussians and the trees run's
-  chunks with w = +0 and -0 become chunks whose every Gaussian is dropped.
-* Every bench run passes on the copy with both changes, and the workload run
-  still measures one Gaussian every 11 cycles and one node every 3.
+* The unit benches of the output buffer (random depths and ``NEAR`` values,
+  NaNs, zeros and subnormals of both signs included) and of the register
+  file (a clear race of ``STATUS[4]``) pass.
+* With the compare of the earlier rule, which dropped every depth that was
+  zero or had its sign set, ``+test=near`` fails in all six ``NEAR``
+  variants, ``+test=trees`` fails on its chunks at the near plane, and the
+  output buffer's unit bench fails. With the ordered compare every bench run
+  of the patched copy passes, in Verilator and in the simulator, and the
+  workload run still measures one Gaussian every 11 cycles and one node
+  every 3.
 
 Not checked
 ===========

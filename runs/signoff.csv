@@ -39,38 +39,38 @@ pcu-eco_b,bench_cycles,27843
 pcu-eco_b,bench_gaussian_interval,11
 pcu-eco_b,bench_mac_units,6
 pcu-eco_b,bench_node_interval,3
-pcu-eco_b,cell_area_um2,12190.1
+pcu-eco_b,cell_area_um2,12191.5
 pcu-eco_b,core_area_um2,56745.8
 pcu-eco_b,die_area_um2,58880.8
 pcu-eco_b,excepted_endpoints,8
 pcu-eco_b,exceptions,6
 pcu-eco_b,gaussian_interval_over_target,0
-pcu-eco_b,hold_slack_ns,0.009102
+pcu-eco_b,hold_slack_ns,0.004941
 pcu-eco_b,max_delays_ns,1.25
 pcu-eco_b,period_ns,1.25
-pcu-eco_b,power_mw,63.5042
-pcu-eco_b,setup_slack_ns,0.059098
-pcu-eco_b,synth_cells,72593
+pcu-eco_b,power_mw,63.5045
+pcu-eco_b,setup_slack_ns,0.048695
+pcu-eco_b,synth_cells,72463
 pcu-eco_b,timed_endpoints,58146
-pcu-eco_b,wire_length_um,629870
+pcu-eco_b,wire_length_um,630908
 pcu_900,bench_cycles,27843
 pcu_900,bench_gaussian_interval,11
 pcu_900,bench_mac_units,6
 pcu_900,bench_node_interval,3
-pcu_900,cell_area_um2,12000.5
+pcu_900,cell_area_um2,12061.8
 pcu_900,core_area_um2,56745.8
 pcu_900,die_area_um2,58880.8
 pcu_900,excepted_endpoints,8
 pcu_900,exceptions,6
 pcu_900,gaussian_interval_over_target,0
-pcu_900,hold_slack_ns,0.009419
+pcu_900,hold_slack_ns,0.008461
 pcu_900,max_delays_ns,1.111
 pcu_900,period_ns,1.111
-pcu_900,power_mw,70.645
-pcu_900,setup_slack_ns,0.038688
-pcu_900,synth_cells,74004
+pcu_900,power_mw,70.954
+pcu_900,setup_slack_ns,0.043136
+pcu_900,synth_cells,73883
 pcu_900,timed_endpoints,58146
-pcu_900,wire_length_um,631132
+pcu_900,wire_length_um,632850
 pcu_compact,bench_cycles,27843
 pcu_compact,bench_gaussian_interval,11
 pcu_compact,bench_mac_units,6
