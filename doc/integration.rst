@@ -471,7 +471,9 @@ Scan
 The block has full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``,
 enabled by ``scan_en``. In the shift mode ``scan_en`` is high, both clocks run
 in phase at 10 ns and both reset inputs are held high. In the functional mode
-``scan_en`` must be held low. ASAP7's scan flop has only an inverted output,
+``scan_en`` must be held low. The constraints hold ``scan_en`` static in each
+mode, so no path from it is timed: it has no budget, and the top must not
+switch it between a shift cycle and a capture cycle at a rate that needs one. ASAP7's scan flop has only an inverted output,
 and the inverters between flops come in pairs on every chain, so a chain of
 odd length returns its input inverted.
 
@@ -568,6 +570,15 @@ models, so they are estimates.
 
 Figures by revision
 ===================
+
+The revisions with the near-depth cull (the ECO revision, the 900 MHz
+grade, the derivative, the derivative with the near-drop interrupt and the
+low-power revision) were laid out again with the ordered compare of the
+cull, and signed off in runs s26 to s30 (runs, record r33). Their sign-off
+figures now are in the README's table. The figures in this section and the
+next four are those of their earlier layouts, from the runs that each
+table names, and the hand-off views in ``build/handoff`` are written from
+the present layouts.
 
 The ECO revision's column comes from run s6b and from the views of its
 database (``build/handoff/eco``). Both runs end in ``SIGNOFF PASS``.
@@ -798,11 +809,12 @@ by the 88 spare flops. The derivative with spares was signed off again in run
 s16 (see Runs, record r26).
 
 The revision ``pcu_compact-eco_c`` is the derivative with the near-drop
-interrupt, made from spares on the derivative's routed layout. Its cells and
-fill, its pins, outline and clock tree, and its wires and vias on V5 and above
-are the derivative's, so only the masks of M1 to M5 and V1 to V4 differ. Its
-views are in ``build/eco/near_irq/layout/views`` under the same names. It
-was signed off in run s17 (see Runs, record r27).
+interrupt, laid out from the RTL by the derivative's flow in the derivative's
+outline, with its pins in the same places and its 657 spares. Chip
+integration takes ``build/handoff/compact_eco_c``, with the same files under
+the same names as the derivative's. It was signed off in run s29 (see Runs,
+record r33). Its first build, from spares on the derivative's routed layout
+with only the masks of M1 to M5 and V1 to V4 changed, is record r27.
 
 .. list-table:: Bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` by revision
    :header-rows: 1
@@ -812,10 +824,10 @@ was signed off in run s17 (see Runs, record r27).
    * - ``pcu_compact-eco_c``
      - ``NEAR_DROP``: set by a near-depth drop, W1C in ``IRQ_STATUS``,
        read/write in ``IRQ_ENABLE``, and ORed into ``irq`` when enabled
-   * - ``pcu``, ``pcu-eco_a``, ``pcu-eco_b``, ``pcu_900``, ``pcu_compact``
+   * - ``pcu``, ``pcu-eco_a``, ``pcu-eco_b``, ``pcu_900``, ``pcu_compact``, ``pcu_lp``
      - Reads 0 and ignores writes in both registers. A driver polls
        ``STATUS[4]`` for drops in the revisions that have the near-depth cull
-       (``pcu-eco_b``, ``pcu_900`` and ``pcu_compact``)
+       (``pcu-eco_b``, ``pcu_900``, ``pcu_compact`` and ``pcu_lp``)
 
 A driver written for the changed revision that clears ``IRQ_STATUS`` with
 0xF works on every revision, because bit 3 ignores writes where it does not

@@ -344,3 +344,12 @@ produce the figure.
      - \-
      - \-
      - \-
+   * - `r33 <r33-near-compare-layout-pass.rst>`_
+     - The ordered near-depth compare laid out once more on the five revisions with the cull, the interrupt revision from the RTL, slew repaired to 300 ps after fill on three of them; sign-off runs s26 to s30 with ``--record``, and ``--only rtl`` runs s24 and s25 on the base and the stack-full fallback
+     - 607bc11, ff81891
+     - +48.7 (both changes)
+     - 0
+     - +4.9 (both changes)
+     - 0
+     - pass on 124 of 620 windows (both changes)
+     - 81,650 cells placed (both changes)

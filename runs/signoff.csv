@@ -75,20 +75,20 @@ pcu_compact,bench_cycles,27843
 pcu_compact,bench_gaussian_interval,11
 pcu_compact,bench_mac_units,6
 pcu_compact,bench_node_interval,3
-pcu_compact,cell_area_um2,12078.3
+pcu_compact,cell_area_um2,12073.7
 pcu_compact,core_area_um2,47775.7
 pcu_compact,die_area_um2,49735.3
 pcu_compact,excepted_endpoints,8
 pcu_compact,exceptions,6
 pcu_compact,gaussian_interval_over_target,0
-pcu_compact,hold_slack_ns,0.008778
+pcu_compact,hold_slack_ns,0.004321
 pcu_compact,max_delays_ns,1.25
 pcu_compact,period_ns,1.25
-pcu_compact,power_mw,64.0402
-pcu_compact,setup_slack_ns,0.052668
-pcu_compact,synth_cells,72593
+pcu_compact,power_mw,63.7572
+pcu_compact,setup_slack_ns,0.049952
+pcu_compact,synth_cells,72463
 pcu_compact,timed_endpoints,58322
-pcu_compact,wire_length_um,641997
+pcu_compact,wire_length_um,631134
 pcu_compact-eco_c,bench_cycles,27843
 pcu_compact-eco_c,bench_gaussian_interval,11
 pcu_compact-eco_c,bench_mac_units,6
@@ -111,17 +111,17 @@ pcu_lp,bench_cycles,27843
 pcu_lp,bench_gaussian_interval,11
 pcu_lp,bench_mac_units,6
 pcu_lp,bench_node_interval,3
-pcu_lp,cell_area_um2,11962.9
+pcu_lp,cell_area_um2,12404.9
 pcu_lp,core_area_um2,56745.8
 pcu_lp,die_area_um2,58880.8
 pcu_lp,excepted_endpoints,8
 pcu_lp,exceptions,6
 pcu_lp,gaussian_interval_over_target,0
-pcu_lp,hold_slack_ns,0.008924
+pcu_lp,hold_slack_ns,0.010456
 pcu_lp,max_delays_ns,1.25
 pcu_lp,period_ns,1.25
-pcu_lp,power_mw,38.1019
-pcu_lp,setup_slack_ns,0.041156
-pcu_lp,synth_cells,72763
+pcu_lp,power_mw,38.2333
+pcu_lp,setup_slack_ns,0.038187
+pcu_lp,synth_cells,72788
 pcu_lp,timed_endpoints,58170
-pcu_lp,wire_length_um,614593
+pcu_lp,wire_length_um,621960
