@@ -1,5 +1,5 @@
 r33: the ordered near-depth compare, one layout pass per revision, and sign-off runs s24 to s30
-============================================================================================
+===============================================================================================
 
 The near-depth cull of every revision that carries it dropped each depth
 that was zero or had its sign set, whatever ``NEAR`` held. The RTL patch now
