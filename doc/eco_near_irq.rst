@@ -31,8 +31,10 @@ and taken at the next ``axi_clk`` edge (``events_at_axi[2]``), and
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` grow to four bits. That is five new flops.
 The model patch adds a case with drops in three chunks, and the bench patch
 adds the ``near_irq`` test to the top-level and register file benches, written
-from the interface document. The patched RTL is synthesized only as the
-reference of the equivalence proof (72,622 cells).
+from the interface document. The patched RTL is synthesized for the
+revision's layout (73,139 cells in sign-off's count, run s29); for the
+metal-only edit it was the reference of the equivalence proof (72,622
+cells).
 
 The hand patch
 ==============

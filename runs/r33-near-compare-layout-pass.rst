@@ -147,11 +147,11 @@ threads each, two or three at a time.
      - 565 of 42,718
    * - s29
      - ``pcu_compact-eco_c``
-     - not finished
-     - \-
-     - \-
-     - \-
-     - \-
+     - ``SIGNOFF PASS``
+     - +57.5 ps
+     - +8.5 ps
+     - 81,013
+     - 553 of 42,735
    * - s30
      - ``pcu_lp``
      - ``SIGNOFF PASS``
@@ -168,7 +168,5 @@ Not checked
 -----------
 
 The base and the stack-full fallback had no full sign-off run at this
-commit (see the README's open items). The hand-off views of the interrupt
-revision and the low-power revision were checked on their builds before
-the slew limit; the views check ran again on the present layouts where the
-README says so.
+commit (see the README's open items). The hand-off views check ran on all
+six view sets of the present layouts and passed.

@@ -93,20 +93,20 @@ pcu_compact-eco_c,bench_cycles,27843
 pcu_compact-eco_c,bench_gaussian_interval,11
 pcu_compact-eco_c,bench_mac_units,6
 pcu_compact-eco_c,bench_node_interval,3
-pcu_compact-eco_c,cell_area_um2,12078.3
+pcu_compact-eco_c,cell_area_um2,12155.4
 pcu_compact-eco_c,core_area_um2,47775.7
 pcu_compact-eco_c,die_area_um2,49735.3
 pcu_compact-eco_c,excepted_endpoints,8
 pcu_compact-eco_c,exceptions,6
 pcu_compact-eco_c,gaussian_interval_over_target,0
-pcu_compact-eco_c,hold_slack_ns,0.008778
+pcu_compact-eco_c,hold_slack_ns,0.008462
 pcu_compact-eco_c,max_delays_ns,1.25
 pcu_compact-eco_c,period_ns,1.25
-pcu_compact-eco_c,power_mw,64.0405
-pcu_compact-eco_c,setup_slack_ns,0.052668
-pcu_compact-eco_c,synth_cells,72884
-pcu_compact-eco_c,timed_endpoints,58332
-pcu_compact-eco_c,wire_length_um,642418
+pcu_compact-eco_c,power_mw,64.1978
+pcu_compact-eco_c,setup_slack_ns,0.057466
+pcu_compact-eco_c,synth_cells,73139
+pcu_compact-eco_c,timed_endpoints,58350
+pcu_compact-eco_c,wire_length_um,643200
 pcu_lp,bench_cycles,27843
 pcu_lp,bench_gaussian_interval,11
 pcu_lp,bench_mac_units,6
